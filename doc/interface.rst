@@ -1,0 +1,469 @@
+Interface
+=========
+
+Basalt-IPF has two clock domains. Everything is on the core clock ``clk``
+except the register port, which runs on ``cfg_clk``. All inputs are sampled
+and all outputs are driven on the rising edge of their clock. Every output
+comes from a register. Signals are active high unless the name ends in
+``_n``.
+
+A line address ``A[33:0]`` names a 64-byte line. The bank is ``A[1:0]``, the
+set ``A[7:2]`` and the tag ``A[33:8]``. Inside a bank the line is named by
+``A[33:2]`` (32 bits).
+
+Top-level ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 851 ps
+   * - ``rst_n``
+     - in
+     - 1
+     - clk
+     - core reset, synchronous, active low
+   * - ``cfg_clk``
+     - in
+     - 1
+     -
+     - configuration clock, 5 ns, asynchronous to ``clk``
+   * - ``cfg_rst_n``
+     - in
+     - 1
+     - cfg_clk
+     - register port reset, synchronous, active low
+   * - ``fetchP_req_valid``
+     - in
+     - 1
+     - clk
+     - fetch request of port P (0 to 3)
+   * - ``fetchP_req_ready``
+     - out
+     - 1
+     - clk
+     - the port takes a request in this cycle
+   * - ``fetchP_req_addr``
+     - in
+     - 34
+     - clk
+     - line address
+   * - ``fetchP_req_wave``
+     - in
+     - 6
+     - clk
+     - wave ID
+   * - ``fetchP_rsp_valid``
+     - out
+     - 1
+     - clk
+     - a line is returned to port P
+   * - ``fetchP_rsp_wave``
+     - out
+     - 6
+     - clk
+     - wave ID of the returned line
+   * - ``fetchP_rsp_line``
+     - out
+     - 512
+     - clk
+     - the line, byte 0 in bits 7:0
+   * - ``l2_req_valid``
+     - out
+     - 1
+     - clk
+     - an L2 request, which spends one credit
+   * - ``l2_req_data``
+     - out
+     - 64
+     - clk
+     - request word (see below)
+   * - ``l2_req_credit``
+     - in
+     - 1
+     - clk
+     - returns one credit
+   * - ``l2_fill_valid``
+     - in
+     - 1
+     - clk
+     - a fill beat
+   * - ``l2_fill_id``
+     - in
+     - 8
+     - clk
+     - fill ID from the request
+   * - ``l2_fill_beat``
+     - in
+     - 1
+     - clk
+     - 0 for bytes 0 to 31, 1 for bytes 32 to 63
+   * - ``l2_fill_data``
+     - in
+     - 256
+     - clk
+     - beat data, lowest byte in bits 7:0
+   * - ``launch_valid``
+     - in
+     - 1
+     - clk
+     - wave launch
+   * - ``launch_ready``
+     - out
+     - 1
+     - clk
+     - the launch is taken in this cycle
+   * - ``launch_wave``
+     - in
+     - 6
+     - clk
+     - wave ID
+   * - ``launch_hint``
+     - in
+     - 9
+     - clk
+     - index of the wave's entry hint
+   * - ``cfg_req``
+     - in
+     - 1
+     - cfg_clk
+     - register request (four-phase)
+   * - ``cfg_write``
+     - in
+     - 1
+     - cfg_clk
+     - 1 for a write
+   * - ``cfg_addr``
+     - in
+     - 12
+     - cfg_clk
+     - word address
+   * - ``cfg_wdata``
+     - in
+     - 32
+     - cfg_clk
+     - write data
+   * - ``cfg_ack``
+     - out
+     - 1
+     - cfg_clk
+     - acknowledge (four-phase)
+   * - ``cfg_rdata``
+     - out
+     - 32
+     - cfg_clk
+     - read data, valid while ``cfg_ack`` is high
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable, low in functional mode
+   * - ``scan_in``
+     - in
+     - 21
+     -
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 21
+     -
+     - scan chain outputs
+
+A transfer on a valid/ready pair takes place at a rising edge where both are
+high. The ready outputs are registers. Valid may rise without waiting for
+ready, and the request must be held until it is taken.
+
+Fetch ports
+-----------
+
+A fetch request names a line and a wave. The block returns the line on the
+same port with the wave ID. There is no back-pressure on the return side. A
+wave has at most one fetch outstanding. Responses for different waves may
+come in any order.
+
+Latency of a hit. A request taken at edge 0 loads the port's input register.
+When it hits and meets no bank conflict, ``fetchP_rsp_valid`` is high after
+edge 7 (7 cycles). The limit is 8 cycles. A bank conflict is a cycle in which
+the request's bank slot goes to another operation, and adds one cycle per
+lost slot.
+
+Throughput. Each port can have a request taken in every cycle. With the
+four ports addressing four different banks in every cycle, all four
+requests are taken in every cycle and four lines are returned in every cycle.
+
+Misses. A miss sends at most one L2 request for a line while that line is
+outstanding. Every fetch that misses on the line is answered after the fill,
+on its own port, in some order. A fetch that misses while the bank has no
+free fill-buffer entry, or no free way in the line's set, is held inside the
+block and issued again once the bank frees an entry. It is still answered
+exactly once. No fetch is answered with a line other than the one it named.
+
+While a replay of a waiting fetch, or a held fetch that is being issued
+again, waits for port P, ``fetchP_req_ready`` is low. Requests already taken
+go ahead of that replay, at most two of them.
+
+Rule violations. If a wave sends a second fetch while its first is
+outstanding, the block gives one or two responses for the two, in either
+order. Two fetches of one wave to the same missing line are merged and
+answered once. A held fetch is replaced by the wave's later fetch.
+
+L2 request channel
+------------------
+
+``l2_req_valid`` is high for one cycle per request and spends one credit.
+The block starts with 8 credits after a core reset. Each cycle with
+``l2_req_credit`` high returns one credit. The L2 side returns a credit when
+it takes a request off its queue, and never returns more credits than it
+received requests.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``l2_req_data`` bits
+     - Field
+   * - 33:0
+     - line address ``A[33:0]``
+   * - 41:34
+     - fill ID: bank ``A[1:0]`` in bits 41:40, fill-buffer entry in bits 39:34
+   * - 42
+     - 1 for a prefetch, 0 for a demand miss
+   * - 63:43
+     - zero
+
+The L2 side answers each request with one fill: two beats on consecutive
+cycles, beat 0 first, both with the request's fill ID. Fills are not
+interleaved. Fills may come in any order and at any rate down to one beat
+per cycle. A fill whose ID names an entry that is not waiting for a fill is
+dropped and counted.
+
+Core reset. The credit count is set to 8 while ``rst_n`` is low. Credits and
+fill beats that arrive while the core is in reset, or during the tag walk
+that follows, are ignored. The L2 side must discard every request made before
+the reset, send no fill for it and return no credit for it once the tag walk
+has ended.
+
+Wave launch and hints
+---------------------
+
+A launch takes a wave ID and a hint index. It activates that wave's stream at
+the hint. A hint is 64 bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hint bits
+     - Field
+   * - 33:0
+     - first line address of the run
+   * - 39:34
+     - run length in lines, minus one (1 to 64 lines)
+   * - 48:40
+     - index of the hint for the taken target at the run's end
+   * - 49
+     - 1 when bits 48:40 are valid, 0 when the run ends the stream
+   * - 63:50
+     - ignored
+
+Each wave's stream issues prefetches along its run and then follows the
+chain. It issues at most the depth set in the control register of lines ahead
+of the wave's demand fetches. A stream keeps the lines that it has prefetched
+and that the wave has not yet fetched, at most four, in order (the window).
+
+- A demand fetch by the wave of the oldest line in the window removes that
+  line from the window.
+- A demand fetch of the next line that the stream would prefetch, while the
+  window is empty, moves the stream one line on without a prefetch.
+- Any other demand fetch restarts the stream: the window is emptied and the
+  stream continues sequentially from the line after the fetched one, without
+  end and without a chained hint.
+- A demand fetch by a wave that has not been launched starts such a
+  sequential stream.
+- A stream stops when its last run ends without a chained hint.
+
+One prefetch is issued per cycle, round-robin over the streams that may
+issue. A prefetch goes to its bank's prefetch queue. The bank drops a
+prefetch whose line is one of the last MISS_ENTRIES lines that it queued, or
+when its queue is full. A queued prefetch takes only a bank slot that no
+demand, replay or fill uses. A prefetch that hits, or that matches a
+fill-buffer entry, is dropped. A prefetch that misses allocates an entry only
+while more than 8 entries are free, and is dropped otherwise. Prefetches
+never produce a response on a fetch port.
+
+Register port
+-------------
+
+The register port is a four-phase handshake on ``cfg_clk``. The requester
+drives ``cfg_write``, ``cfg_addr`` and ``cfg_wdata``, raises ``cfg_req`` and
+holds all four until ``cfg_ack`` is high. It then lowers ``cfg_req``, and
+waits until ``cfg_ack`` is low before the next request. For a read,
+``cfg_rdata`` is valid while ``cfg_ack`` is high.
+
+The request is synchronized into the core domain. The core copies address,
+direction and write data into its own registers when it sees the request
+rise, makes the access, and raises its acknowledge, which is synchronized
+back. The core starts a new access only after it has seen the request low.
+It gives no acknowledge to a request that fell before its access ended.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Description
+   * - 0x000 to 0x3FF
+     - HINT
+     - RW
+     - kept
+     - hint h: bits 31:0 at 2h, bits 63:32 at 2h+1. A write of 2h is held;
+       the write of 2h+1 writes the whole hint with the held low word. A
+       read returns the stored word.
+   * - 0x400
+     - CONTROL
+     - RW
+     - 0x41
+     - bit 0 prefetch enable (1); bits 6:4 prefetch depth (4). A depth of
+       0 stops prefetching, and depths above 4 act as 4. Other bits read 0.
+   * - 0x401
+     - COMMAND
+     - W
+     -
+     - write bit 0 as 1 to start invalidate all. Reads 0.
+   * - 0x402
+     - STATUS
+     - R
+     - 0x800
+     - bit 0 invalidate in progress; bits 11:8 L2 credits available
+   * - 0x410 + 8b + k
+     - COUNTER
+     - R
+     - 0
+     - 32-bit counter k of bank b (b 0 to 3), wrapping. k = 0 demand hits,
+       1 demand misses, 2 demand misses merged into an entry, 3 prefetches
+       that allocated an entry, 4 prefetches dropped (filter, full queue,
+       hit, match or no entry), 5 fills dropped.
+
+Other addresses read 0 and ignore writes. The counters and CONTROL are
+cleared to their reset values by a core reset. The hint table keeps its
+contents through every reset.
+
+Invalidate all
+--------------
+
+A write of 1 to COMMAND bit 0 starts invalidate all. The block stops taking
+fetch requests, launches and prefetches, lets every outstanding miss fill and
+replay, and then writes every tag invalid. Replays of waiting fetches keep
+their slots throughout, also to a port whose input register holds a request.
+STATUS bit 0 is high from the write until the walk has ended. No line that
+was in the cache before the command is returned after STATUS bit 0 falls.
+Lines returned while it is high may be old or new.
+
+Resets
+------
+
+``rst_n`` and ``cfg_rst_n`` are each registered once next to their pin. The
+domain is reset from that register. Every ready and acknowledge of a domain
+is low while its registered reset is low. A transfer taken at the edge at
+which a reset input is first sampled low is discarded without a response.
+
+Core reset. The stream file, the fill buffers, the prefetch queues and
+filters, the credits, the arbiters, CONTROL and the counters are cleared.
+When the registered reset rises, every bank writes all its tags invalid, 64
+cycles with four ways at once. No fetch, launch or register access is taken
+until that walk has ended. The hint table keeps its contents. The core side
+of the register port starts as if it had seen the request low: a request that
+is still high when the walk ends is made and acknowledged, so a write that
+had already taken effect may take effect twice.
+
+Register port reset. ``cfg_ack`` is low and the cfg side is cleared, so the
+core sees the request fall. A core access already under way completes
+without an acknowledge. It may or may not take effect. The next request is
+taken normally.
+
+Bank partition ``ipf_bank``
+---------------------------
+
+The four banks are copies of ``ipf_bank`` with MISS_ENTRIES = 64. They have
+no bank number: the top adds it. All signal pins are on the bank's north edge
+and its scan pins on its south edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``slot_valid``, ``slot_kind``, ``slot_port``, ``slot_wave``, ``slot_line``
+     - in
+     - 1, 2, 2, 6, 32
+     - the operation granted to the bank slot in this cycle, loaded into the
+       bank input register at edge 1. Kind 0 demand, 1 replay (the offered
+       waiter for ``slot_port``), 2 fill write (the offered fill).
+   * - ``offer_fill``
+     - out
+     - 1
+     - a staged fill waits for its write slot. It must be granted in the same
+       cycle.
+   * - ``offer_replay``
+     - out
+     - 4
+     - a waiting fetch for port P can be replayed
+   * - ``rsp_valid``, ``rsp_retry``, ``rsp_port``, ``rsp_wave``, ``rsp_line``
+     - out
+     - 1, 1, 2, 6, 512
+     - after edge 5: a line for a hit or a replay, or a retry for a demand
+       miss that found no entry or no way
+   * - ``entry_freed``
+     - out
+     - 1
+     - a fill-buffer entry was freed
+   * - ``walking``
+     - out
+     - 1
+     - the tags are being written invalid after a reset or an invalidate
+   * - ``prefetch_valid``, ``prefetch_line``
+     - in
+     - 1, 32
+     - a prefetch for the bank's queue
+   * - ``inval_req``, ``inval_done``
+     - in, out
+     - 1, 1
+     - invalidate all: the request is held until the bank raises done
+   * - ``miss_valid``, ``miss_line``, ``miss_entry``, ``miss_prefetch``
+     - out
+     - 1, 32, 6, 1
+     - an L2 request into the bank's own two-entry queue at the top
+   * - ``miss_credit``
+     - in
+     - 1
+     - the top's queue has taken a request off; the bank starts with 2 credits
+   * - ``fill_valid``, ``fill_beat``, ``fill_entry``, ``fill_data``
+     - in
+     - 1, 1, 6, 256
+     - a fill beat for this bank
+   * - ``event_*``
+     - out
+     - 1 each
+     - one-cycle counter events: hit, miss, merge, prefetch_taken,
+       prefetch_dropped, fill_dropped
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 4, 4
+     - four scan chains
+
+Offers are registers. When the top grants an offer, the bank's next offer for
+that port, or its next fill, is on the pins after the edge at which the grant
+is loaded, so no offer is granted twice. ``rsp_retry`` and ``entry_freed``
+come from registers of the same stage: an entry freed at or after a miss's
+edge 4 shows in ``entry_freed`` no earlier than that miss's retry.

@@ -1,0 +1,23 @@
+// behavioural model of the kit macro: a write replaces the word, a read
+// returns the word as it was before the edge, and rd_out holds while ce_in is low
+module fakeram7_64x28 (
+  output logic [27:0] rd_out,
+  input  logic [5:0] addr_in,
+  input  logic we_in,
+  input  logic [27:0] wd_in,
+  input  logic clk,
+  input  logic ce_in
+);
+
+  logic [27:0] mem [0:63];
+
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        mem[addr_in] <= wd_in;
+      end
+      rd_out <= mem[addr_in];
+    end
+  end
+
+endmodule
