@@ -1,0 +1,21 @@
+{
+  "top": "ipf_bank",
+  "files": ["rtl/pkg/ipf_pkg.sv", "rtl/common/*.sv", "rtl/bank/*.sv"],
+  "inc": [],
+  "clocks": [{"port": "clk", "period_ns": 0.851, "target_ns": 0.851}],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "basalt_ipf_tb",
+    "files": ["rtl/top/*.sv", "tb/pkg/*.sv", "tb/*.sv"],
+    "inc": [],
+    "instance": "dut.u_bank0",
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "tb/pkg/ipf_model_pkg.sv",
+  "macros": ["fakeram_256x128", "fakeram7_64x28"],
+  "platform": "asap7",
+  "flow": {"config": "flow/ipf_bank/config.mk", "sdc": ["constraints/ipf_bank.sdc"]},
+  "goal": {"figure": "bench_hit_gbps", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
