@@ -1,0 +1,306 @@
+Design Review
+=============
+
+The architecture plan was reviewed against the Basalt-IPF requirements before
+any design work. Every finding was shown with a concrete failing case, and the
+plan was then fixed. No requirement was relaxed. The fixes are part of the
+Specification, and each row names the section that holds its fix. A test or
+run marked planned has not been run yet. A later change to the architecture
+is reviewed the same way and added here.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - R1
+     - Five lines 16 KB apart (one bank, one set) miss with several waiters
+       each and fill back to back. Fills 1 to 4 take the four ways and hold
+       them while their replays run, so fill 5 finds no victim. The bank
+       deadlocks, loses the next fill, or replays the wrong line into a held
+       way.
+     - high
+     - The victim way is chosen and reserved at allocation and held until the
+       entry is freed, so at most four entries are live in a set and a fill
+       never waits for a victim. A demand miss without a free way or entry is
+       retried, and a prefetch is dropped (Specification, Miss, merge and
+       fill).
+     - Directed case with the five lines and back-to-back fills, every
+       replayed line checked against the reference model (planned). Pipeline
+       model at one set of two ways and three entries (planned).
+   * - R2
+     - Fills for one bank arrive one line every two cycles. With one staged
+       line, beat 0 of the next fill overwrites the first line about four
+       cycles before its data write, and its waiters get a mixed line.
+     - high
+     - Three lines of staging, held from the first beat to the data write at
+       edge 4. The two beats of a fill are consecutive and fills are not
+       interleaved (Specification, Fill staging).
+     - Directed fill burst to one bank at the full rate, with the testbench's
+       L2 returning credits at once, replayed lines checked against the
+       model (planned).
+   * - R3
+     - Eight waves on port 0 wait on one line. After the fill, port 0 gets
+       replays for eight cycles, and a port-0 hit to another, idle bank waits
+       behind them for 15 cycles against the limit of 8.
+     - high
+     - A request already in the port's input register goes before any replay
+       to that port, and the port's ready is low while a replay waits
+       (Specification, Slot schedule).
+     - Directed case with 8 waiters on port 0 and a port-0 hit to another bank
+       during the replays (planned). ``+test=workload`` checks that every
+       conflict-free hit takes at most 8 cycles (planned).
+   * - R4
+     - Prefetches fill a bank's entries. A rule that admits a demand at
+       edge 1 only while free entries exceed the lookups in flight then
+       refuses hits to that bank for an L2 round trip, and the refused
+       request blocks its port's hits to other banks.
+     - high
+     - Every demand is taken at edge 1. A demand miss without an entry
+       returns a retry, and the top issues it again from the stream file
+       after the bank reports a freed entry (Specification, Retry).
+     - Run with prefetch enabled that drives one bank to zero free entries
+       while other ports hit it and other banks, latency checked (planned).
+   * - R5
+     - All four banks hold replays for port 0 only. One replay a cycle is
+       granted, and the other three banks' slots stay reserved and idle, so
+       the block delivers one line a cycle.
+     - medium
+     - A slot is reserved only for a granted replay, and each bank offers its
+       next waiter for each port (Specification, Slot schedule).
+     - ``+test=workload`` phase with a miss burst on one port, checking that
+       throughput returns to four lines a cycle and counting idle slots while
+       demands wait (planned).
+   * - R6
+     - A cfg reset during a slow register access X is followed by access Y
+       in the first cfg cycle after it. The core finishes X and acknowledges
+       while Y's request is high, so Y completes with X's data or Y's write
+       is never made. Address and data were not held either.
+     - high
+     - The core copies address, direction and data when it sees the request
+       rise, gives no acknowledge to a request that fell before its access
+       ended, and each side starts a transfer only after seeing the other's
+       level low. An access cut short by a cfg reset may or may not take
+       effect and is never acknowledged (Specification, Register port and
+       Resets).
+     - Directed case with a one-cycle cfg reset at every core-cycle offset
+       during a slow access, then a read and a write in the first cfg cycle
+       after the reset (planned).
+   * - R7
+     - Bank flags reach the arbiter one cycle late, so with one free entry
+       two demands are admitted and the second misses without an entry. A
+       replay announced from a register is granted twice.
+     - medium
+     - The edge-1 admission rule is gone (R4). Offers are computed in advance
+       and change at the edge at which the grant arrives (Specification, Slot
+       schedule).
+     - Pipeline model with the registered offers and grants (planned).
+       Directed case with demands from all ports to one bank at 0 to 4 free
+       entries (planned).
+   * - R8
+     - ``rst_n`` falls while a fetch valid is high. The registered ready is
+       still 1, so the request is taken at the edge at which the reset acts
+       and is never answered.
+     - medium
+     - Each reset input is registered once at its pin, the domain is reset
+       from that register, and every ready and acknowledge is low while it is
+       low. A transfer taken at the edge at which the reset is first sampled
+       low is discarded without a response, and the specification says so
+       (Specification, Resets).
+     - Directed case with valid held on every fetch port and on launch across
+       a core reset in mid-traffic, an assertion that no transfer completes
+       while the registered reset is low, and a fetch in the first cycle
+       after the tag walk (planned).
+   * - R9
+     - The plan's own figures fail. 2,800 nets across the middle at 23.7
+       tracks per um need 118 um of strip, not 100, and two stacked data
+       SRAMs (168 um plus halos) set the bank height, so 560 x 280 um does
+       not fit.
+     - high
+     - Strip of about 125 um, which includes the M6 taken by its own power
+       straps. Data SRAMs side by side along the bank's south edge in two
+       facing pairs, banks about 128 x 155 um, outline about 560 x 280 um
+       (Specification, Floorplan).
+     - Global route of the first placed top, with the congestion at the
+       middle cut (planned). Floorplan check of strip height, channel widths
+       and aspect (planned).
+   * - R10
+     - Port 3's skid buffer under its pins and the arbiter in the middle form
+       a loop of about 590 um of wire and 12 to 14 logic levels, about 850
+       to 920 ps. The reserved eighth cycle cannot shorten a loop.
+     - medium
+     - The input registers stand beside the arbiter in the middle of the
+       strip, and the bank offers are registered at the bank's north pins and
+       computed in advance. The pop and ready loop is local and the bank loop
+       has a full cycle (Specification, Hit pipeline and Placement).
+     - Placed top timing through the grant, offer and skid nets (planned).
+       ``+test=workload`` at four lines a cycle (planned).
+   * - R11
+     - What the plan puts in a bank counts to about 29,000 cells at 48
+       entries and 35,000 at 64, against the estimate of 57,500. The sizing
+       rule always lands on 64, and the bank is smaller than planned.
+     - medium
+     - 64 entries are expected. The bank outline follows trial synthesis. If
+       the bank is still short, the estimate is corrected and no logic is
+       added to reach it (Specification, Sizing).
+     - Trial synthesis at 48 and 64 entries with cell counts (planned).
+       Floorplan check of bank utilization and aspect (planned).
+
+Lesser findings
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - L1
+     - A clock-gated register with a synchronous reset never sees the reset
+       while its enable is low.
+     - low
+     - The clock-gate wrapper ORs the domain reset into the enable
+       (Specification, Resets).
+     - Four-state simulation after reset, with no control output unknown
+       (planned).
+   * - L2
+     - Invalidate all under traffic can return a line fetched before the
+       command.
+     - low
+     - Invalidate all stops lookups, lets the fill buffer drain, and then
+       walks the tags (Specification, Invalidate all).
+     - Directed invalidate case under traffic, checking that no line from
+       before the command is returned after STATUS bit 0 falls (planned).
+       Message model with invalidate (planned).
+   * - L3
+     - Fill IDs carry no generation, so a fill for a request made before a
+       core reset could be taken for a new entry.
+     - low
+     - The L2 side discards every response to a request made before a core
+       reset. A fill for an entry that is not waiting, or beyond
+       ``MISS_ENTRIES``, is dropped and counted (Specification, Resets and
+       Fill staging).
+     - Directed case with fills for entries that are not waiting, checking
+       the fills-dropped counter (planned).
+   * - L4
+     - A second fetch for a waiting wave can get one or two responses, in
+       either order.
+     - low
+     - The specification states this outcome (Specification, Waves that
+       break the rule).
+     - Directed case with a second fetch of a waiting wave, the scoreboard
+       accepting either order (planned).
+   * - L5
+     - The handshake between a bank's miss queue and the L2 interface crosses
+       the die in one cycle.
+     - low
+     - Each bank sends on credits into its own two-entry queue at the east
+       end of the strip (Specification, L2 requests and credits).
+     - Placed top timing of the miss buses (planned).
+   * - L6
+     - The fetch snoop from port 3 to the stream file is about 470 um long.
+     - low
+     - The snoop is registered on arrival at the west end (Specification,
+       Prefetch).
+     - Placed top timing of the snoop nets (planned).
+   * - L7
+     - The platform's default macro halo of 10 um does not fit the bank.
+     - low
+     - The floorplan script sets its own halos (Specification, Placement).
+     - Floorplan check of the keep-outs (planned).
+   * - L8
+     - The strip's cells and the hint SRAMs need a lower grid under M8 and
+       M9.
+     - low
+     - The strip has its own M5 and M6 straps, counted in its height
+       (Specification, Power and Strip height).
+     - Power-grid and static IR-drop checks of the sign-off run (planned).
+   * - L9
+     - At four hits a cycle, prefetches get no slot.
+     - low
+     - None. This costs performance only, and the specification says so
+       (Specification, Prefetch).
+     - None needed. ``+test=workload`` reports the prefetches dropped
+       (planned).
+
+Second review
+-------------
+
+The plan was reviewed a second time, working through concrete cases of
+invalidate, reset and retry. Every case below is fixed in the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 26 12 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Disposition
+     - Test or run
+   * - S1
+     - Wave 3 of port 0 waits on an entry in bank 1. Wave 7's request sits in
+       port 0's input register after a bank conflict. Software writes
+       invalidate all, lookups stop, and wave 7's request stays. The fill
+       arrives and bank 1 offers wave 3's replay, which rule 1 refuses
+       because the request in the input register goes first. The entry never
+       frees, the invalidate waits forever, and port 0 is dead.
+     - high
+     - While invalidate all holds demands back, replays are granted ahead of
+       the held requests. The tag walk starts only when the lookup pipeline
+       is empty (Specification, Slot schedule and Invalidate all).
+     - fixed in the specification
+     - Pipeline model with invalidate (planned). Directed invalidate case
+       with a request held in the input register behind a bank conflict
+       (planned).
+   * - S2
+     - The L2 credit count after a core reset is undefined. With an L2 queue
+       of 8 slots, 5 of them holding our requests, the core alone is reset.
+       Restarting at 0 hangs when L2 returns fewer credits. Restarting at 8
+       overruns the 3 free slots, and the 5 old credits later raise the count
+       to 13.
+     - high
+     - The block starts with 8 credits and reloads them at every core reset.
+       The L2 side discards every request made before the reset and returns
+       no credit for it once the tag walk has ended (Specification, Resets).
+     - fixed in the specification
+     - Directed core reset with L2 requests queued and credits outstanding
+       (planned).
+   * - S3
+     - Four entries are live in set S of bank 0. Wave 5 on port 0 misses a
+       fifth line of set S and is retried. The top holds it until bank 0
+       frees an entry, which can take an L2 round trip. If
+       ``fetch0_req_ready`` stays low all that time, every other wave of
+       port 0 stops, even for hits to idle banks, against the rule that a
+       full fill buffer never delays a hit.
+     - medium
+     - A held demand waits in the stream file and lowers its port's ready
+       only after its bank has reported a freed entry and it competes for a
+       slot (Specification, Retry).
+     - fixed in the specification
+     - Directed case with a held demand on port 0 while other waves of
+       port 0 hit idle banks, latency checked (planned).
+   * - S4
+     - The cfg side has raised its request, and the core has copied the
+       address but not acknowledged. ``rst_n`` alone is pulsed and the core
+       loses the access. The cfg side holds its request until it sees an
+       acknowledge, and the core copies the address only on a rise, so both
+       sides wait until a cfg reset.
+     - high
+     - A core reset sets the core side to request-seen-low. A request still
+       high when the tag walk ends is made and acknowledged, so a write may
+       take effect twice (Specification, Resets).
+     - fixed in the specification
+     - Directed core reset at every phase of a register access, then a
+       check that the access completes (planned).
