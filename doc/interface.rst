@@ -390,6 +390,128 @@ core sees the request fall. A core access already under way completes
 without an acknowledge. It may or may not take effect. The next request is
 taken normally.
 
+Collisions and ordering
+-----------------------
+
+The table gives the outcome wherever two requests can meet on one line,
+one entry, one bank slot, one port or one register. Where the outcome is
+marked free, any of the outcomes named is correct, and a test must accept
+each of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Two misses to one line in consecutive cycles
+     - The second matches the entry that the first allocated. One L2
+       request is sent. A demand joins the entry's waiters and a prefetch is
+       dropped.
+   * - Demand misses to one line from several ports or waves
+     - Merged into one entry and one L2 request. Each fetch is answered on
+       its own port after the fill, in any order.
+   * - A demand and a prefetch to one line
+     - If the demand allocates first, the prefetch is dropped. If the
+       prefetch allocates first, the demand merges into its entry. Whether
+       bit 42 of that L2 request is 0 or 1 is free.
+   * - A demand miss that matches an entry while no entry or way is free
+     - It merges. Only a miss without a match is held and issued again.
+   * - A fetch of a line whose fill write is in flight
+     - A lookup that read the tags before the fill write misses, merges
+       into the entry and is answered by a replay. A later lookup hits. The
+       fetch gets the new line in both cases.
+   * - A fetch of the line that a fill replaces
+     - A lookup that read the tags before the fill write hits the old line.
+       A later one misses.
+   * - Two fetches of one wave to the same missing line
+     - Merged and answered once.
+   * - A second fetch of a waiting wave to another line
+     - One or two responses for the two, in either order.
+   * - A later fetch of a wave whose fetch is held
+     - The held fetch is replaced by the later one.
+   * - A fill write and a demand for one bank in one cycle
+     - The fill takes the slot. The demand waits in its skid buffer (a bank
+       conflict).
+   * - A fill write and a replay for one bank in one cycle
+     - The fill takes the slot and the replay stays offered.
+   * - A replay for port P and a request in port P's input register
+     - The request goes first. ``fetchP_req_ready`` is low until the replay
+       is granted, so at most two requests go ahead of it. During
+       invalidate all the replay goes first.
+   * - A replay for port P and a demand of another port for the same bank
+     - The granted replay takes the slot and the demand waits (a bank
+       conflict).
+   * - Two or more banks replaying to one port
+     - One is granted a cycle, in round-robin order.
+   * - One bank with replays for several ports
+     - One is granted a cycle. The order among the ports is free.
+   * - Several ports demanding one bank
+     - One is granted, in round-robin order. The others wait in their skid
+       buffers.
+   * - A queued prefetch and any other operation for a bank slot
+     - The other operation takes the slot and the prefetch waits in the
+       bank's queue.
+   * - A held fetch and new requests on its port
+     - Until the bank reports a freed entry, the port takes and issues
+       requests as usual. Once the held fetch competes for a slot,
+       ``fetchP_req_ready`` is low and at most two requests go ahead of it.
+   * - An entry freed in the cycle of a retry
+     - ``entry_freed`` shows no earlier than the retry, so the held fetch is
+       issued again.
+   * - An L2 request and a returned credit in one cycle
+     - The count is unchanged. It never exceeds 8.
+   * - Fills for one bank back to back at the full rate
+     - Every beat is staged. None is refused or overwritten.
+   * - A fill for an entry that is not waiting
+     - Dropped and counted (counter 5).
+   * - Fill beats or credits during a core reset or its tag walk
+     - Ignored.
+   * - A fetch outstanding at a core reset
+     - Not answered. Whether a response that the output register loads at
+       the edge at which ``rst_n`` is first sampled low still shows for that
+       one cycle is free.
+   * - A launch of a wave whose stream is active
+     - The stream restarts at the new hint with an empty window.
+   * - A launch and a demand fetch of one wave in the same cycle
+     - Free. The stream follows either the launch or the fetch.
+   * - Two streams prefetching one line
+     - The second is dropped by the filter, or hits or matches the entry
+       and is dropped.
+   * - A write of CONTROL while streams issue
+     - The new enable and depth apply from a cycle after the write. Whether
+       prefetches issued or queued before then still go is free.
+   * - A write of a hint while the hint walker reads it
+     - The order of the two is free. A hint is written whole, so the walker
+       reads the old or the new hint, never a mix.
+   * - A write of word 2h followed by a write of word 2k+1
+     - Hint k is written with the low word held from the write of 2h.
+   * - A counter read and a counter event in one cycle
+     - Free. The read returns the count before or after the event.
+   * - A register access during invalidate all
+     - The access is made. STATUS bit 0 reads 1 until the tag walk has
+       ended.
+   * - A write of COMMAND bit 0 while invalidate all is in progress
+     - Free. It starts another invalidate or has no effect. No line that
+       was in the cache before the write is returned after STATUS bit 0
+       falls in either case, because no line is filled once the walk starts.
+   * - Fetch requests and launches during invalidate all
+     - Not taken. Requests already in the skid buffers are held, and are
+       issued after the walk and miss. A held fetch waits until the walk has
+       ended.
+   * - A core reset during invalidate all
+     - The reset ends the invalidate. STATUS bit 0 is cleared and the walk
+       after the reset writes every tag invalid.
+   * - A register access during a core reset or its tag walk
+     - Not made until the walk has ended. A request that is still high then
+       is made and acknowledged, so a write may take effect twice.
+   * - A core reset while the acknowledge of an access is on its way to
+       ``cfg_clk``
+     - Free. The access is acknowledged, or it is made again after the walk
+       and then acknowledged.
+   * - A register port reset during an access
+     - The core completes the access without an acknowledge. It may or may
+       not take effect.
+
 Bank partition ``ipf_bank``
 ---------------------------
 
