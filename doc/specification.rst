@@ -492,7 +492,8 @@ alone.
        miss queues and the top's L2 queues, the arbiters, CONTROL and the
        counters are cleared. The L2 credits are set to 8 and each bank's miss
        credits to 2. Every fetch outstanding at the reset is lost and is
-       never answered. The hint table keeps its contents.
+       not answered (Interface, Collisions and ordering). The hint table
+       keeps its contents.
    * - Core reset, after the registered reset rises
      - Every bank writes all its tags invalid, 64 cycles with four ways at
        once. No fetch, launch or register access is taken until the walk has
