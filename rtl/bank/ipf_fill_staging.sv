@@ -1,0 +1,200 @@
+module ipf_fill_staging
+  import ipf_pkg::*;
+(
+  input  logic                      clk,
+  input  logic                      rst_n,
+  input  logic                      scan_en,
+
+  // fill beats from the top
+  input  logic                      fill_valid,
+  input  logic                      fill_beat,
+  input  logic [5:0]                fill_entry,
+  input  logic [BEAT_BITS-1:0]      fill_data,
+  input  logic                      walking,
+
+  // entry check against the fill buffer
+  output logic [5:0]                check_entry,
+  input  logic                      check_waiting,
+  input  logic [BANK_LINE_BITS-1:0] check_line,
+  input  logic [1:0]                check_way,
+  output logic                      accept,
+
+  // write offer and grant
+  input  logic                      slot_valid,
+  input  logic [1:0]                slot_kind,
+  output logic                      offer_fill,
+  output logic [1:0]                offer_slot,
+  input  logic                      fill_taken,
+  input  logic [1:0]                fill_taken_slot,
+  output logic [BANK_LINE_BITS-1:0] fill_line,
+  output logic [1:0]                fill_way,
+  output logic [5:0]                fill_entry_taken,
+
+  // data write at edge 4
+  input  logic                      release_valid,
+  input  logic [1:0]                release_slot,
+  output logic [LINE_BITS-1:0]      write_data,
+
+  output logic                      empty,
+  output logic                      event_fill_dropped
+);
+
+  localparam int SLOTS = 3;
+
+  localparam logic [1:0] EMPTY = 2'd0;
+  localparam logic [1:0] READY = 2'd1;
+  localparam logic [1:0] TAKEN = 2'd2;
+
+  logic [1:0]                      state [SLOTS];
+  logic [BANK_LINE_BITS-1:0]       line [SLOTS];
+  logic [1:0]                      way [SLOTS];
+  logic [5:0]                      entry [SLOTS];
+  logic [BEAT_BITS-1:0]            data_low [SLOTS];
+  logic [BEAT_BITS-1:0]            data_high [SLOTS];
+  logic [1:0]                      write_slot;
+  logic [1:0]                      write_next;
+  logic [1:0]                      offer_next;
+
+  assign write_next = (write_slot == 2'd2) ? 2'd0 : write_slot + 2'd1;
+  assign offer_next = (offer_slot == 2'd2) ? 2'd0 : offer_slot + 2'd1;
+
+  // beat 0 is checked in the cycle of beat 1, from its registered entry
+  logic beat0_seen;
+  logic beat0_stored;
+  logic beat0_now;
+  logic beat1_now;
+  logic write_free;
+
+  assign beat0_now = fill_valid & ~fill_beat & ~walking;
+  assign beat1_now = fill_valid & fill_beat & ~walking;
+  assign write_free = (state[write_slot] == EMPTY);
+  assign accept = beat0_stored & beat1_now & check_waiting;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat0_seen <= 1'b0;
+      beat0_stored <= 1'b0;
+      event_fill_dropped <= 1'b0;
+    end else begin
+      beat0_seen <= beat0_now;
+      beat0_stored <= beat0_now & write_free;
+      event_fill_dropped <= (beat0_seen & ~accept) | (beat1_now & ~beat0_seen);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    check_entry <= fill_entry;
+  end
+
+  // beat data, straight from the pins into the slot being written
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
+    logic low_clk;
+    logic high_clk;
+
+    ipf_clock_gate u_low_gate (
+      .clk       (clk),
+      .enable    (beat0_now & write_free & (write_slot == 2'(slot))),
+      .rst_n     (rst_n),
+      .scan_en   (scan_en),
+      .gated_clk (low_clk)
+    );
+
+    ipf_clock_gate u_high_gate (
+      .clk       (clk),
+      .enable    (beat1_now & beat0_stored & (write_slot == 2'(slot))),
+      .rst_n     (rst_n),
+      .scan_en   (scan_en),
+      .gated_clk (high_clk)
+    );
+
+    logic [BEAT_BITS-1:0] low;
+    logic [BEAT_BITS-1:0] high;
+
+    always_ff @(posedge low_clk) begin
+      low <= fill_data;
+    end
+
+    always_ff @(posedge high_clk) begin
+      high <= fill_data;
+    end
+
+    assign data_low[slot] = low;
+    assign data_high[slot] = high;
+
+    always_ff @(posedge clk) begin
+      if (accept && write_slot == 2'(slot)) begin
+        line[slot] <= check_line;
+        way[slot] <= check_way;
+        entry[slot] <= check_entry;
+      end
+    end
+  end
+
+  // slot states: a fill is ready once both beats are in, taken when granted,
+  // and empty again after its data write
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        state[slot] <= EMPTY;
+      end
+      write_slot <= '0;
+    end else begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        if (accept && write_slot == 2'(slot)) begin
+          state[slot] <= READY;
+        end else if (fill_taken && fill_taken_slot == 2'(slot)) begin
+          state[slot] <= TAKEN;
+        end else if (release_valid && release_slot == 2'(slot)) begin
+          state[slot] <= EMPTY;
+        end
+      end
+      if (accept) begin
+        write_slot <= write_next;
+      end
+    end
+  end
+
+  // write offer
+  // the grant arrives late, so both outcomes are ready before it and it only selects one
+  logic [SLOTS-1:0] available;
+  logic             granted;
+
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_available
+    assign available[slot] = ((state[slot] == READY) & ~(fill_taken & (fill_taken_slot == 2'(slot))))
+                           | (accept & (write_slot == 2'(slot)));
+  end
+
+  assign granted = slot_valid & (slot_kind == SLOT_FILL) & offer_fill;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      offer_fill <= 1'b0;
+      offer_slot <= '0;
+    end else begin
+      offer_fill <= granted ? available[offer_next] : available[offer_slot];
+      if (granted) begin
+        offer_slot <= offer_next;
+      end
+    end
+  end
+
+  assign fill_line = line[fill_taken_slot];
+  assign fill_way = way[fill_taken_slot];
+  assign fill_entry_taken = entry[fill_taken_slot];
+  assign write_data = {data_high[release_slot], data_low[release_slot]};
+
+  assign empty = (state[0] == EMPTY) & (state[1] == EMPTY) & (state[2] == EMPTY) & ~beat0_stored;
+
+  // checks
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(beat0_now && !write_free))
+        else $error("fill beat with every staging slot in use");
+      assert (!(beat0_stored && beat1_now && fill_entry != check_entry))
+        else $error("fill beats of one line name two entries");
+      assert (!(fill_taken && fill_taken_slot == 2'd3) && !(release_valid && release_slot == 2'd3))
+        else $error("staging slot out of range");
+    end
+  end
+
+endmodule
