@@ -1,0 +1,270 @@
+Integration Notes
+=================
+
+Basalt-IPF is delivered as one hardened block, ``basalt_ipf``, which contains
+four placed copies of the hardened bank partition ``ipf_bank``. It is built in
+ASAP7 for a core clock of 851 ps at the SS corner. The block serves the four
+wave schedulers of a shader cluster on its north edge and reaches L2 on the
+same edge. Its ports and registers are given in the Interface document and
+its design in the Specification. These notes list the views handed to the
+chip team and what the block expects of its neighbors.
+
+Hand-off views
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Level
+     - Contents
+   * - GDS
+     - ``basalt_ipf``, ``ipf_bank``
+     - final layout, the top merged with its banks and SRAM macros
+   * - Abstract (LEF)
+     - ``ipf_bank``
+     - outline, pins and routing blockages up to M6
+   * - Liberty
+     - ``ipf_bank``
+     - port timing at the slow and fast corners, one file per corner
+   * - Netlist
+     - ``basalt_ipf``, ``ipf_bank``
+     - final Verilog netlist after routing
+   * - SPEF
+     - ``basalt_ipf``, ``ipf_bank``
+     - extracted parasitics, one file per corner
+   * - SDC
+     - ``basalt_ipf``, ``ipf_bank``
+     - constraints for each mode (``func`` and ``shift``)
+   * - Port budgets
+     - ``ipf_bank``
+     - the Port Budgets document
+   * - Pin order
+     - ``basalt_ipf``
+     - North-edge pin order below
+   * - Flat timing report
+     - ``basalt_ipf``
+     - setup and hold across both levels with extracted parasitics, with each
+       partition port's flat slack beside its budget
+
+Every view is built from the repository and the installed tools, and none is
+committed. The Makefile is planned to build them all with ``make handoff``,
+which first runs the targets of the two levels (``make ipf_bank`` and
+``make basalt_ipf``). These target names, and the folder under ``build/``
+that receives the views, follow from the flow and are confirmed here when it
+builds them.
+
+The SRAM macros have a typical Liberty view only, so the SRAM timing in every
+view is an estimate.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Edge
+     - ``func``
+     - ``shift``
+   * - ``clk``
+     - south, in the channel between banks 1 and 2
+     - 851 ps
+     - 10 ns
+   * - ``cfg_clk``
+     - west
+     - 5 ns
+     - 10 ns
+
+The two clocks are asynchronous to each other. The port budgets count from
+the mean clock arrival at the block's port registers, so the chip's clock tree
+must deliver the neighbors' clocks at the same mean time. The block's clock
+insertion delay follows from the clock tree of the first routed top and is
+entered here from that run.
+
+``rst_n`` and ``cfg_rst_n`` are active low and must be synchronous to their
+own clocks at the pins. The block registers each once but does not
+synchronize it. Either domain can be reset alone.
+While a reset is low every ready and acknowledge of its domain is low. A
+transfer that completes at the edge at which a reset input is first sampled
+low is discarded without a response.
+
+After a core reset the banks write all their tags invalid for 64 cycles.
+Fetch ports, launch and register accesses are not taken until that walk has
+ended. Every fetch outstanding at a core reset is lost and is not
+answered. The hint table keeps its contents through every reset, and CONTROL
+and the counters return to their reset values after a core reset.
+
+L2 side
+-------
+
+The L2 side must meet these rules:
+
+- It can hold 8 requests from the block in its queue. The block starts
+  with 8 credits after every core reset and spends one on each request. The L2 side returns one credit,
+  as one cycle of ``l2_req_credit`` high, when it takes a request off its
+  queue, and never returns more credits than it received requests.
+- It answers each request with one fill of two beats on consecutive cycles,
+  beat 0 first, both carrying the request's fill ID. Fills are not
+  interleaved. They may come in any order and as often as one beat every
+  cycle.
+- It sees the block's core reset. The block has no output that announces a
+  reset, so the L2 side must take ``rst_n`` itself or be reset with the block.
+- After a core reset it discards every request made before the reset, and
+  sends no fill and returns no credit for any of them once the tag walk has
+  ended, 64 cycles after the registered reset rises. Fills and credits that
+  arrive during the reset or the walk are ignored.
+
+Fill IDs carry no generation. A fill for a request made before a core reset
+that arrives after the walk is taken for the new entry of the same ID, and
+returns a wrong line. The discard rule above is the only guard against it.
+
+The request word and the fill ID are given in the Interface document (L2
+request channel).
+
+Register port
+-------------
+
+The register port is a four-phase handshake on ``cfg_clk``. The requester
+works through these steps:
+
+1. It drives ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` and raises
+   ``cfg_req``.
+2. It holds all four until ``cfg_ack`` is high. Read data is valid on
+   ``cfg_rdata`` while ``cfg_ack`` is high.
+3. It lowers ``cfg_req``.
+4. It waits until ``cfg_ack`` is low before the next request.
+
+The request and the acknowledge each pass a two-stage synchronizer, so an
+access takes several cycles of each clock and has no fixed latency. An access
+made during a core reset or its tag walk waits until the walk has ended. A
+request that is still high then is made and acknowledged, so a write that had
+already taken effect may take effect twice. An access cut short by a
+register port reset may or may not take effect and is never acknowledged.
+
+North-edge pin order
+--------------------
+
+Every wide interface sits on the north edge, in the pin order of the
+neighboring instruction-distribution block. The groups run from west to
+east in this order, with bits ascending, and the order does not change after
+RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Order
+     - Group
+     - Signals
+     - Bits
+   * - 1
+     - fetch port 0 return
+     - ``fetch0_rsp_valid``, ``fetch0_rsp_wave[5:0]``,
+       ``fetch0_rsp_line[511:0]``
+     - 519
+   * - 2
+     - fetch port 0 request
+     - ``fetch0_req_valid``, ``fetch0_req_ready``,
+       ``fetch0_req_addr[33:0]``, ``fetch0_req_wave[5:0]``
+     - 42
+   * - 3 to 8
+     - fetch ports 1 to 3, return then request for each
+     - as for port 0
+     - 3 x 561
+   * - 9
+     - L2 request
+     - ``l2_req_valid``, ``l2_req_data[63:0]``, ``l2_req_credit``
+     - 66
+   * - 10
+     - L2 fill
+     - ``l2_fill_valid``, ``l2_fill_id[7:0]``, ``l2_fill_beat``,
+       ``l2_fill_data[255:0]``
+     - 266
+
+The north edge carries 2,576 pins in all. The order of the signals inside each
+group is written down here at RTL freeze, and the placed pins are checked
+against it bit for bit.
+
+Wave launch (``launch_*``), the register port (``cfg_*``), ``rst_n``,
+``cfg_clk`` and ``cfg_rst_n`` are on the west edge. ``clk``, ``scan_en``,
+``scan_in`` and ``scan_out`` are on the south edge.
+
+Scan
+----
+
+The block is full scan with 21 chains, each within one clock domain. The
+chains shift at 100 MHz on both clocks with ``scan_en`` high, and
+``scan_en`` must be low in functional mode. The clock gates take their test
+enable from ``scan_en``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``scan_in`` and ``scan_out`` bits
+     - Chains
+   * - 0 to 3
+     - top, core domain
+   * - 4
+     - top, configuration domain
+   * - 5 + 4b to 8 + 4b
+     - bank b (``u_bank0`` to ``u_bank3``), chains 0 to 3
+
+The chain lengths follow from scan insertion and are entered here from that
+run. The SRAMs are not on any chain, and the block has no memory built-in
+self-test.
+
+Power
+-----
+
+The block has one supply pair, ``VDD`` and ``VSS``. The top's grid is on M8
+and M9, with its supply pins on M9, and reaches each bank's M6 supply pins
+through M7. The banks route nothing above M6, and the top routes signals up
+to M7.
+
+The static IR-drop limit is 2.5% per rail, counted from the block's supply
+pins, and is shared out as 1.0% in the bank and 1.5% at the top. Any drop in
+the chip's grid above the block comes on top of it. The analysis assumes
+2.0 mW for each fakeram_256x128, 1.2 mW for each fakeram_256x64 and 0.4 mW
+for each fakeram7_64x28. The cell power follows from the activity of the
+testbench workload and is entered here from the first power analysis.
+
+Not signed off
+--------------
+
+No sign-off run has been made yet, so nothing in the table has passed. The
+table is filled from the sign-off results of both levels, with the figure
+and the reason for every check that is unmet, waived or skipped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ``ipf_bank``
+     - ``basalt_ipf``
+   * - Testbench on RTL and netlists, coverage, mutants
+     - not run
+     - not run
+   * - Equivalence
+     - not run
+     - not run
+   * - Clock-domain crossings
+     - not run
+     - not run
+   * - Setup and hold, both modes, slow and fast corners
+     - not run
+     - not run
+   * - Port budgets and flat timing
+     - not run
+     - not run
+   * - Slew, capacitance and fanout
+     - not run
+     - not run
+   * - Placement, routing, antennas, power grid and static IR drop
+     - not run
+     - not run
+   * - DRC and LVS
+     - not run
+     - not run
+   * - North-edge pin order
+     - not applicable
+     - not run
