@@ -101,9 +101,10 @@ L2 side
 The L2 side must meet these rules:
 
 - It can hold 8 requests from the block in its queue. The block starts
-  with 8 credits after every core reset and spends one on each request. The L2 side returns one credit,
-  as one cycle of ``l2_req_credit`` high, when it takes a request off its
-  queue, and never returns more credits than it received requests.
+  with 8 credits after every core reset and spends one on each request. The
+  L2 side returns one credit, as one cycle of ``l2_req_credit`` high, when it
+  takes a request off its queue, and never returns more credits than it
+  received requests.
 - It answers each request with one fill of two beats on consecutive cycles,
   beat 0 first, both carrying the request's fill ID. Fills are not
   interleaved. They may come in any order and as often as one beat every
