@@ -1,9 +1,9 @@
 Design Review
 =============
 
-The architecture plan was reviewed against the Basalt-IPF requirements before
-any design work. Every finding was shown with a concrete failing case, and the
-plan was then fixed. No requirement was relaxed. The fixes are part of the
+The Basalt-IPF architecture plan was reviewed against the Basalt-IPF
+requirements before any design work. Every finding was shown with a concrete
+failing case, and the plan was then fixed. No requirement was relaxed. The fixes are part of the
 Specification, and each row names the section that holds its fix. A test or
 run marked planned has not been run yet. A later change to the architecture
 is reviewed the same way and added here.
@@ -266,7 +266,8 @@ invalidate, reset and retry. Every case below is fixed in the specification.
        (planned).
    * - S2
      - The L2 credit count after a core reset is undefined. With an L2 queue
-       of 8 slots, 5 of them holding our requests, the core alone is reset.
+       of 8 slots, 5 of them holding the block's requests, the core alone is
+       reset.
        Restarting at 0 hangs when L2 returns fewer credits. Restarting at 8
        overruns the 3 free slots, and the 5 old credits later raise the count
        to 13.
