@@ -267,10 +267,9 @@ invalidate, reset and retry. Every case below is fixed in the specification.
    * - S2
      - The L2 credit count after a core reset is undefined. With an L2 queue
        of 8 slots, 5 of them holding the block's requests, the core alone is
-       reset.
-       Restarting at 0 hangs when L2 returns fewer credits. Restarting at 8
-       overruns the 3 free slots, and the 5 old credits later raise the count
-       to 13.
+       reset. Restarting at 0 hangs when L2 returns fewer credits. Restarting
+       at 8 overruns the 3 free slots, and the 5 old credits later raise the
+       count to 13.
      - high
      - The block starts with 8 credits and reloads them at every core reset.
        The L2 side discards every request made before the reset and returns
