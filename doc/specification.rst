@@ -60,7 +60,7 @@ modes, Outline and pins, Targets).
 Four lines of 64 bytes a cycle at 1.175 GHz are 300.8 GB/s. The bandwidth
 target is only 0.3% below that peak, so it is met only in a window in which
 every port receives a line in every cycle. The workload run of the testbench
-measures it in such a window.
+must measure it in such a window.
 
 Units
 -----
@@ -430,7 +430,8 @@ Each stream prefetches along its run and then follows the chain, at most
 ``PREFETCH_DEPTH`` lines ahead of the wave's last demand fetch (CONTROL bits
 6:4, 4 after reset). The top observes demand fetches at the port input
 registers, and the stream file registers this snoop on arrival at the west
-end, since port 3's input register is about 470 um away. A stream keeps a
+end, so that the long wires from the middle of the strip end on a register.
+A stream keeps a
 window of the lines that it has prefetched and the wave has not yet fetched.
 How each demand fetch moves, restarts or starts a stream is given in the
 Interface document (Wave launch and hints).
@@ -462,7 +463,8 @@ holds them from before the request rises until the acknowledge, so they have
 settled for at least the two synchronizer cycles when the core copies them.
 The core holds its read data while its acknowledge is high, and the cfg side
 copies it when the synchronized acknowledge rises. The two clocks are
-asynchronous, and these buses are constrained for their delay only.
+asynchronous. Every path between them is held to a maximum delay of one core
+period, which keeps the copied words within the two synchronizer cycles.
 
 A write of the low word of a hint is held in the core. The write of the high
 word writes the whole hint into the hint SRAM with the held low word, so the
@@ -633,8 +635,9 @@ Bank outline
 A bank holds four fakeram_256x128 (16.72 x 84 um each) and four
 fakeram7_64x28 (14.63 x 6 um each), about 5,970 um² of macros. At an assumed
 average of 0.11 um² a cell, for a mix in which flops are a large share,
-57,500 cells take about 6,300 um². At the starting utilization of 63% the
-bank then needs about 19,500 um².
+57,500 cells take about 6,300 um². At the starting utilization of 63%,
+counted with the macros as the floorplan counts it, the bank then needs
+about 19,500 um².
 
 The outline fixes the shape. With the strip at 125 um, four banks in a row,
 three channels of 12 um and about 6 um at each end, a 2:1 outline asks for a
