@@ -3,10 +3,10 @@ Design Review
 
 The Basalt-IPF architecture plan was reviewed against the Basalt-IPF
 requirements before any design work. Every finding was shown with a concrete
-failing case, and the plan was then fixed. No requirement was relaxed. The fixes are part of the
-Specification, and each row names the section that holds its fix. A test or
-run marked planned has not been run yet. A later change to the architecture
-is reviewed the same way and added here.
+failing case, and the plan was then fixed. No requirement was relaxed. The
+fixes are part of the Specification, and each row names the section that
+holds its fix. A test or run marked planned has not been run yet. A later
+change to the architecture is reviewed the same way and added here.
 
 First review
 ------------
