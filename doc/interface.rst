@@ -197,8 +197,9 @@ the request's bank slot goes to another operation, and adds one cycle per
 lost slot.
 
 Throughput. Each port can have a request taken in every cycle. With the
-four ports addressing four different banks in every cycle, all four
-requests are taken in every cycle and four lines are returned in every cycle.
+four ports addressing four different banks in every cycle, and every request
+a hit while no fill or replay takes a bank slot, all four requests are taken
+in every cycle and four lines are returned in every cycle.
 
 Misses. A miss sends at most one L2 request for a line while that line is
 outstanding. Every fetch that misses on the line is answered after the fill,
@@ -241,7 +242,7 @@ received requests.
 
 The L2 side answers each request with one fill: two beats on consecutive
 cycles, beat 0 first, both with the request's fill ID. Fills are not
-interleaved. Fills may come in any order and at any rate down to one beat
+interleaved. Fills may come in any order and at any rate up to one beat
 per cycle. A fill whose ID names an entry that is not waiting for a fill is
 dropped and counted.
 
