@@ -1,12 +1,14 @@
 import argparse
 import math
 import os
+import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(sys.argv[0])))
 
 import checklib
 import layout
+import netlist
 from checklib import CannotRun
 
 UTILIZATION_PCT = 63.0
@@ -24,7 +26,7 @@ def parse_arguments():
     parser.add_argument("--level", required=True, choices=["ipf_bank", "basalt_ipf"])
     parser.add_argument("--config", required=True, help="the flow's config.mk")
     parser.add_argument("--placed", required=True, help="DEF of the placed design, after scan stitching")
-    parser.add_argument("--floorplan", help="DEF of the floorplan, for the starting utilization")
+    parser.add_argument("--synthesized", help="synthesized netlist, for the starting utilization")
     parser.add_argument("--lef", action="append", default=[], help="LEF read after the flow's own")
     return parser.parse_args(sys.argv[1:])
 
@@ -34,28 +36,33 @@ def box_um(block, box):
     return box.xMin() / scale, box.yMin() / scale, box.xMax() / scale, box.yMax() / scale
 
 
-def check_utilization(report, settings, lefs, floorplan):
+def check_utilization(report, settings, database, block, synthesized):
+    # the netlist as floorplanned: every flop at the size of the scan twin that replaces it, with the macros
     setting = settings["CORE_UTILIZATION"]
     if setting:
         report.item("utilization setting", float(setting) == UTILIZATION_PCT, f"{setting} %", f"{UTILIZATION_PCT:g} %")
     else:
-        report.info("utilization setting", "none (core area given)")
-    if not floorplan:
-        raise CannotRun("the starting utilization needs the floorplan DEF (--floorplan)")
-    database, block = layout.load_def(floorplan, lefs)
-    core = block.getCoreArea()
-    core_area = core.dx() * core.dy()
-    design_area = 0
-    for inst in block.getInsts():
-        master = inst.getMaster()
+        report.info("utilization setting", "none, the outline script sizes the core")
+    if not synthesized:
+        raise CannotRun("the starting utilization needs the synthesized netlist (--synthesized)")
+    master_scale = database.getTech().getDbUnitsPerMicron()
+    design_area = 0.0
+    for name, number in netlist.leaf_counts([synthesized]).items():
+        twin = re.sub(r"^DFFHQN(x\d_ASAP7_75t_[A-Z]+)$", r"SDFH\1", name)
+        master = database.findMaster(twin)
+        if master is None:
+            raise CannotRun(f"no LEF view of {twin}")
         if not layout.is_physical(master):
-            design_area += master.getWidth() * master.getHeight()
+            design_area += number * master.getWidth() * master.getHeight() / master_scale ** 2
+    core = block.getCoreArea()
+    core_area = core.dx() * core.dy() / block.getDbUnitsPerMicron() ** 2
     if core_area == 0:
-        raise CannotRun(f"{floorplan} has an empty core area")
+        raise CannotRun("the core area is empty")
     measured = 100.0 * design_area / core_area
     low = UTILIZATION_PCT - UTILIZATION_BAND_PCT
     high = UTILIZATION_PCT + UTILIZATION_BAND_PCT
-    report.item("starting utilization", low <= measured <= high, f"{measured:.1f} %", f"{low:g} to {high:g} %")
+    report.item("starting utilization", low <= measured <= high,
+                f"{measured:.1f} % of {core_area:.0f} um2", f"{low:g} to {high:g} %")
 
 
 def check_pins(report, block, classes):
@@ -292,14 +299,14 @@ def check_chains(report, block, chains):
 def main():
     arguments = parse_arguments()
     settings = checklib.flow_settings(arguments.config, SETTINGS)
-    lefs = layout.lef_list(settings) + arguments.lef
+    lefs = checklib.lef_list(settings) + arguments.lef
     report = checklib.Report(f"floorplan {arguments.level}")
     database, block = layout.load_def(arguments.placed, lefs)
     if block.getName() != arguments.level:
         raise CannotRun(f"{arguments.placed} holds {block.getName()}, not {arguments.level}")
 
     if arguments.level == "ipf_bank":
-        check_utilization(report, settings, lefs, arguments.floorplan)
+        check_utilization(report, settings, database, block, arguments.synthesized)
         scan = lambda name: name == "scan_en" or name.startswith(("scan_in[", "scan_out["))
         check_pins(report, block, [("south", scan), ("north", lambda name: not scan(name))])
         check_bank_macros(report, block)

@@ -8,13 +8,12 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import checklib
+import netlist
 from checklib import CannotRun, need_file
 
 SLVT_LIMIT_PCT = 35.0
 FLAVOURS = {"SL": "SLVT", "L": "LVT", "R": "RVT", "SRAM": "SRAM"}
 PHYSICAL_CLASSES = ("CORE SPACER", "CORE WELLTAP", "CORE ANTENNACELL", "ENDCAP", "COVER")
-KEYWORDS = {"input", "output", "inout", "wire", "reg", "assign", "supply0", "supply1", "tri", "parameter",
-            "localparam", "defparam", "specify", "initial", "always", "genvar", "integer"}
 
 
 def read_lef_classes(paths):
@@ -49,47 +48,6 @@ def def_masters(path):
     return masters
 
 
-def netlist_masters(path):
-    # flat count of leaf cells, through any hierarchy that the netlist defines
-    need_file(path, "netlist")
-    with open(path) as handle:
-        text = handle.read()
-    text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
-    text = re.sub(r"//[^\n]*", " ", text)
-    text = re.sub(r"\(\*.*?\*\)", " ", text, flags=re.S)
-    modules = {}
-    for name, body in re.findall(r"\bmodule\s+(\\\S+|[A-Za-z_][\w$]*)(.*?)\bendmodule\b", text, re.S):
-        children = collections.Counter()
-        statements = body.split(";")[1:]
-        for statement in statements:
-            words = statement.split()
-            if not words or words[0] in KEYWORDS:
-                continue
-            found = re.match(r"\s*(\\\S+|[A-Za-z_][\w$]*)\s*(#\s*\(.*?\)\s*)?(\\\S+|[A-Za-z_][\w$]*)\s*(\[[^\]]*\]\s*)?\(",
-                             statement, re.S)
-            if not found:
-                raise CannotRun(f"unparsed statement in module {name} of {path}: {' '.join(words)[:80]}")
-            children[found.group(1)] += 1
-        modules[name] = children
-    if not modules:
-        raise CannotRun(f"{path} defines no module")
-    instantiated = {child for children in modules.values() for child in children}
-    tops = [name for name in modules if name not in instantiated]
-    if len(tops) != 1:
-        raise CannotRun(f"{path} has {len(tops)} top modules: {' '.join(tops[:5])}")
-    flat = collections.Counter()
-
-    def expand(name, count):
-        for child, number in modules[name].items():
-            if child in modules:
-                expand(child, count * number)
-            else:
-                flat[child] += count * number
-
-    expand(tops[0], 1)
-    return flat
-
-
 def main():
     parser = argparse.ArgumentParser(prog="check_vt")
     source = parser.add_mutually_exclusive_group(required=True)
@@ -106,7 +64,7 @@ def main():
     if not lefs:
         raise CannotRun("no LEF given, so cells cannot be told from macros and physical cells")
     classes = read_lef_classes(lefs)
-    masters = netlist_masters(arguments.netlist) if arguments.netlist else def_masters(arguments.def_path)
+    masters = netlist.leaf_counts([arguments.netlist]) if arguments.netlist else def_masters(arguments.def_path)
 
     counts = collections.Counter()
     unknown = []

@@ -75,3 +75,8 @@ def flow_settings(config, names):
     if missing:
         raise CannotRun(f"the flow printed no value for {' '.join(missing)}")
     return values
+
+
+def lef_list(settings):
+    paths = [settings["TECH_LEF"], settings["SC_LEF"]] + settings["ADDITIONAL_LEFS"].split()
+    return list(dict.fromkeys(path for path in paths if path))

@@ -14,15 +14,6 @@ LATCH = re.compile(r"^(DHL|DLL)")
 CLOCK_GATE = re.compile(r"^ICG")
 
 
-def lef_list(settings):
-    paths = [settings["TECH_LEF"], settings["SC_LEF"]] + settings["ADDITIONAL_LEFS"].split()
-    seen = []
-    for path in paths:
-        if path and path not in seen:
-            seen.append(path)
-    return seen
-
-
 def load_def(def_path, lefs):
     need_file(def_path, "DEF")
     database = odb.dbDatabase.create()

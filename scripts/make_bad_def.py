@@ -93,6 +93,16 @@ def cut_chain(block, start, finish):
     print(f"cut the chain from {start} at {victim.getName()}/SI")
 
 
+def disconnect(block, name):
+    inst_name, pin = name.rsplit("/", 1)
+    inst = block.findInst(inst_name)
+    iterm = inst.findITerm(pin) if inst is not None else None
+    if iterm is None or iterm.getNet() is None:
+        raise CannotRun(f"no connected pin {name}")
+    iterm.disconnect()
+    print(f"disconnected {name}")
+
+
 def main():
     parser = argparse.ArgumentParser(prog="make_bad_def")
     parser.add_argument("--config", required=True)
@@ -104,10 +114,11 @@ def main():
     parser.add_argument("--mirror", nargs=2, metavar=("MASTER", "INDEX"))
     parser.add_argument("--move-inst", nargs=3, metavar=("INST", "DX_UM", "DY_UM"))
     parser.add_argument("--cut-chain", nargs=2, metavar=("FROM", "TO"))
+    parser.add_argument("--disconnect", metavar="INST/PIN")
     arguments = parser.parse_args(sys.argv[1:])
 
     settings = checklib.flow_settings(arguments.config, ["TECH_LEF", "SC_LEF", "ADDITIONAL_LEFS"])
-    database, block = layout.load_def(arguments.input, layout.lef_list(settings) + arguments.lef)
+    database, block = layout.load_def(arguments.input, checklib.lef_list(settings) + arguments.lef)
     if arguments.move_pin:
         move_pin(block, *arguments.move_pin)
     if arguments.swap_pins:
@@ -118,6 +129,8 @@ def main():
         move_inst(block, arguments.move_inst[0], float(arguments.move_inst[1]), float(arguments.move_inst[2]))
     if arguments.cut_chain:
         cut_chain(block, *arguments.cut_chain)
+    if arguments.disconnect:
+        disconnect(block, arguments.disconnect)
     if odb.write_def(block, arguments.output) != 1:
         raise CannotRun(f"could not write {arguments.output}")
     return 0

@@ -1,0 +1,6 @@
+# netlist of a placed or routed DEF, for simulation
+foreach lef $::env(CHECK_LEFS) {
+  read_lef $lef
+}
+read_def $::env(CHECK_DEF)
+write_verilog $::env(CHECK_NETLIST)
