@@ -1,0 +1,64 @@
+# checks that run in the simulator, Poppy
+POPPY ?= poppy
+POPPY_THREADS ?= --threads 2 --build-threads 2
+
+.PHONY: check-xprop check-xprop-xidle check-xprop-netlist check-scan-ipf_bank check-scan-basalt_ipf
+.PHONY: selftest-xprop selftest-scan-ipf_bank selftest-scan-basalt_ipf
+
+# $(call poppy_check,LOG,PASS LINE,ARGUMENTS)
+define poppy_check
+	@mkdir -p $(dir $(1))
+	@$(POPPY) sim $(POPPY_THREADS) $(3) > $(1) 2>&1; status=$$?; \
+	  grep -E '^(ok|MISS|info|unknown|stall|chain [0-9]+:|xprop|scan|FATAL)' $(1) | head -80; \
+	  if [ $$status -eq 0 ] && ! grep -q '^$(2)' $(1); then echo "$(notdir $(1)): no '$(2)' line"; status=2; fi; \
+	  echo "$(notdir $(1)): exit $$status"; exit $$status
+endef
+
+# four-state run of the RTL: no control output unknown after the reset registers act
+$(CHECKS)/xprop/rtl.f: $(CHECK_RTL) $(CHECKS)/models/cells.v tests/checks/xprop_tb.sv
+	@mkdir -p $(dir $@)
+	printf '%s\n' $(CHECKS)/models/cells.v $(CHECK_RTL) tests/checks/xprop_tb.sv > $@
+
+check-xprop: $(CHECKS)/xprop/rtl.f
+	$(call poppy_check,$(CHECKS)/xprop/rtl.log,xprop: pass,-f $< --top xprop_tb)
+
+check-xprop-xidle: $(CHECKS)/xprop/rtl.f
+	$(call poppy_check,$(CHECKS)/xprop/rtl-xidle.log,xprop: pass,-f $< --top xprop_tb +xidle)
+
+# the same on the synthesized netlists, from unknown flops, with the cell models
+check-xprop-netlist: $(CHECKS)/models/cells.v $(CHECK_basalt_ipf_SYNTH) $(CHECK_ipf_bank_SYNTH)
+	$(call poppy_check,$(CHECKS)/xprop/netlist.log,xprop: pass,-nospecify rtl/pkg/ipf_pkg.sv $(CHECKS)/models/cells.v \
+	  $(wildcard sim/*.sv) $(CHECK_ipf_bank_SYNTH) $(CHECK_basalt_ipf_SYNTH) tests/checks/xprop_tb.sv --top xprop_tb)
+
+selftest-xprop: $(CHECKS)/xprop/rtl.f
+	scripts/expect_miss.sh $(CHECKS)/bad/xprop_inject.log 'launch_ready' $(POPPY) sim $(POPPY_THREADS) -f $< --top xprop_tb -D XPROP_INJECT
+
+# scan shift through every chain of a level; chains invert once a flop, since SDFH has only QN
+$(CHECKS)/scan/ipf_bank.flops: $(CHECKS)/scan/ipf_bank.v
+	$(CHECK_PYTHON) scripts/count_cells.py --pattern '^SDF' $< > $@
+
+$(CHECKS)/scan/basalt_ipf.flops: $(CHECKS)/scan/basalt_ipf.v $(CHECKS)/scan/ipf_bank.v
+	$(CHECK_PYTHON) scripts/count_cells.py --pattern '^SDF' $^ > $@
+
+check-scan-ipf_bank: $(CHECKS)/models/cells.v $(CHECKS)/scan/ipf_bank.v $(CHECKS)/scan/ipf_bank.flops
+	$(call poppy_check,$(CHECKS)/scan/ipf_bank.log,scan: pass,-nospecify $(CHECKS)/models/cells.v $(wildcard sim/*.sv) \
+	  $(CHECKS)/scan/ipf_bank.v tests/checks/scan_tb.sv --top scan_tb +flops=$$(cat $(CHECKS)/scan/ipf_bank.flops) +polarity=$(CHECK_SCAN_POLARITY))
+
+check-scan-basalt_ipf: $(CHECKS)/models/cells.v $(CHECKS)/scan/ipf_bank.v $(CHECKS)/scan/basalt_ipf.v $(CHECKS)/scan/basalt_ipf.flops
+	$(call poppy_check,$(CHECKS)/scan/basalt_ipf.log,scan: pass,-nospecify -D SCAN_TOP $(CHECKS)/models/cells.v \
+	  $(wildcard sim/*.sv) $(CHECKS)/scan/ipf_bank.v $(CHECKS)/scan/basalt_ipf.v tests/checks/scan_tb.sv --top scan_tb \
+	  +flops=$$(cat $(CHECKS)/scan/basalt_ipf.flops) +polarity=$(CHECK_SCAN_POLARITY))
+
+selftest-scan-ipf_bank: $(CHECKS)/models/cells.v $(CHECKS)/scan/ipf_bank.v $(CHECKS)/scan/ipf_bank.flops
+	$(CHECK_PYTHON) scripts/make_bad_netlist.py --input $(CHECKS)/scan/ipf_bank.v --output $(CHECKS)/bad/ipf_bank_cut.v \
+	  --cut-scan-input -1
+	scripts/expect_miss.sh $(CHECKS)/bad/ipf_bank_scan.log 'chain ' $(POPPY) sim $(POPPY_THREADS) -nospecify $(CHECKS)/models/cells.v \
+	  $(wildcard sim/*.sv) $(CHECKS)/bad/ipf_bank_cut.v tests/checks/scan_tb.sv --top scan_tb \
+	  +flops=$$(cat $(CHECKS)/scan/ipf_bank.flops) +polarity=$(CHECK_SCAN_POLARITY)
+
+selftest-scan-basalt_ipf: $(CHECKS)/models/cells.v $(CHECKS)/scan/ipf_bank.v $(CHECKS)/scan/basalt_ipf.v $(CHECKS)/scan/basalt_ipf.flops
+	$(CHECK_PYTHON) scripts/make_bad_netlist.py --input $(CHECKS)/scan/basalt_ipf.v --output $(CHECKS)/bad/basalt_ipf_cut.v \
+	  --cut-scan-input -1
+	scripts/expect_miss.sh $(CHECKS)/bad/basalt_ipf_scan.log 'chain ' $(POPPY) sim $(POPPY_THREADS) -nospecify -D SCAN_TOP \
+	  $(CHECKS)/models/cells.v $(wildcard sim/*.sv) $(CHECKS)/scan/ipf_bank.v $(CHECKS)/bad/basalt_ipf_cut.v \
+	  tests/checks/scan_tb.sv --top scan_tb +flops=$$(cat $(CHECKS)/scan/basalt_ipf.flops) +polarity=$(CHECK_SCAN_POLARITY)
