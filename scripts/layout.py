@@ -140,13 +140,13 @@ def trace_back(net, stop_at_gates=False):
 
 
 def trace_forward(net, inverted, seen):
-    # chain ends that a net reaches through repeaters: scan inputs of flops and macros, output ports
+    # chain ends that a net reaches through repeaters: scan inputs of flops and macros, scan output ports
     ends = []
     pending = [(net, inverted)]
     while pending:
         net, inverted = pending.pop()
         for bterm in net.getBTerms():
-            if bterm.getIoType() == "OUTPUT":
+            if bterm.getIoType() == "OUTPUT" and bterm.getName().startswith("scan_out"):
                 ends.append(("port", bterm.getName(), inverted))
         for iterm in net.getITerms():
             if not iterm.isInputSignal():

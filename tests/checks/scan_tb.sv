@@ -80,6 +80,7 @@ module scan_tb;
   int length [CHAINS];
   logic inverts [CHAINS];
   int errors [CHAINS];
+  int checked [CHAINS];
   bit history [CHAINS][$];
   int cycle = 0;
   bit pattern_on [CHAINS];
@@ -104,6 +105,7 @@ module scan_tb;
     foreach (length[chain]) begin
       length[chain] = -1;
       errors[chain] = 0;
+      checked[chain] = 0;
       pattern_on[chain] = 0;
     end
   end
@@ -116,8 +118,9 @@ module scan_tb;
         inverts[chain] = scan_out[chain];
         pattern_on[chain] = cycle > 0;
         history[chain].delete();
-      end else if (pattern_on[chain] && history[chain].size() >= length[chain]) begin
+      end else if (pattern_on[chain] && history[chain].size() >= length[chain] && checked[chain] < PATTERN_BITS) begin
         bit sent;
+        checked[chain]++;
         sent = history[chain][history[chain].size() - length[chain]];
         if (scan_out[chain] !== (sent ^ inverts[chain])) begin
           if (errors[chain] < 3) begin
@@ -146,7 +149,7 @@ module scan_tb;
       @(posedge clk);
       done = 1;
       for (int chain = 0; chain < CHAINS; chain++) begin
-        if (length[chain] < 0 || (pattern_on[chain] && history[chain].size() < length[chain] + PATTERN_BITS)) begin
+        if (length[chain] < 0 || (pattern_on[chain] && checked[chain] < PATTERN_BITS)) begin
           done = 0;
         end
       end
@@ -175,11 +178,11 @@ module scan_tb;
       end else begin
         expected = polarity;
       end
-      ok = errors[chain] == 0 && history[chain].size() >= length[chain] + PATTERN_BITS && length[chain] > 0
+      ok = errors[chain] == 0 && checked[chain] == PATTERN_BITS && length[chain] > 0
            && (inverts[chain] ? "inverting" : "true") == expected;
-      $display("%-4s  chain %-3d  %5d stages, %-9s, %3d of %0d bits wrong  limit 0 wrong, %s", ok ? "ok" : "MISS",
+      $display("%-4s  chain %-3d  %5d stages, %-9s, %3d of %0d bits wrong  limit 0 of %0d wrong, %s", ok ? "ok" : "MISS",
                chain, length[chain], inverts[chain] ? "inverting" : "true",
-               errors[chain], PATTERN_BITS, expected);
+               errors[chain], checked[chain], PATTERN_BITS, expected);
       if (!ok) begin
         failures++;
       end
