@@ -11,7 +11,9 @@ CHECK_ipf_bank_CONFIG := flow/ipf_bank/config.mk
 CHECK_ipf_bank_SYNTH ?= build/ipf_bank/synth/ipf_bank.v
 CHECK_ipf_bank_PLACED ?= build/ipf_bank/place/ipf_bank.def
 CHECK_ipf_bank_SCAN_DEF ?= $(CHECK_ipf_bank_PLACED)
+CHECK_ipf_bank_FINAL ?= build/ipf_bank/route/ipf_bank.def
 CHECK_basalt_ipf_CONFIG := flow/basalt_ipf/config.mk
+CHECK_basalt_ipf_FINAL ?= build/basalt_ipf/route/basalt_ipf.def
 CHECK_basalt_ipf_SYNTH ?= build/basalt_ipf/synth/basalt_ipf.v
 CHECK_basalt_ipf_PLACED ?= build/basalt_ipf/place/basalt_ipf.def
 CHECK_basalt_ipf_SCAN_DEF ?= $(CHECK_basalt_ipf_PLACED)
@@ -34,7 +36,7 @@ endef
 .PHONY: check-floorplan-ipf_bank check-floorplan-basalt_ipf check-vt-ipf_bank check-vt-basalt_ipf
 
 checks: check-floorplan-ipf_bank check-floorplan-basalt_ipf check-pins check-vt-ipf_bank check-vt-basalt_ipf \
-  check-xprop check-scan-ipf_bank check-scan-basalt_ipf
+  check-xprop check-scan-ipf_bank check-scan-basalt_ipf check-flat-timing
 
 ci-checks: check-floorplan-ipf_bank check-floorplan-basalt_ipf check-pins check-vt-ipf_bank check-vt-basalt_ipf
 
@@ -88,11 +90,42 @@ $(CHECKS)/scan/ipf_bank.v: $(CHECK_ipf_bank_SCAN_DEF) scripts/def_to_verilog.tcl
 $(CHECKS)/scan/basalt_ipf.v: $(CHECK_basalt_ipf_SCAN_DEF) scripts/def_to_verilog.tcl
 	$(call check_netlist,basalt_ipf)
 
+# final netlists and extracted parasitics of both levels, for flat timing
+# $(call check_spef,LEVEL)
+define check_spef
+	@mkdir -p $(dir $@)
+	CHECK_LEFS="$$($(CHECK_PYTHON) scripts/flow_value.py --config $(CHECK_$(1)_CONFIG) --lefs)" \
+	  CHECK_RCX_RULES="$$($(CHECK_PYTHON) scripts/flow_value.py --config $(CHECK_$(1)_CONFIG) RCX_RULES)" \
+	  CHECK_DEF=$< CHECK_SPEF=$@ $(CHECK_TCL) scripts/extract_spef.tcl > $@.log 2>&1 \
+	  || { tail -5 $@.log; exit 1; }
+endef
+
+$(CHECKS)/flat/ipf_bank.v: $(CHECK_ipf_bank_FINAL) scripts/def_to_verilog.tcl
+	$(call check_netlist,ipf_bank)
+
+$(CHECKS)/flat/basalt_ipf.v: $(CHECK_basalt_ipf_FINAL) scripts/def_to_verilog.tcl
+	$(call check_netlist,basalt_ipf)
+
+$(CHECKS)/flat/ipf_bank.spef: $(CHECK_ipf_bank_FINAL) scripts/extract_spef.tcl
+	$(call check_spef,ipf_bank)
+
+$(CHECKS)/flat/basalt_ipf.spef: $(CHECK_basalt_ipf_FINAL) scripts/extract_spef.tcl
+	$(call check_spef,basalt_ipf)
+
+CHECK_FLAT_INPUTS := $(addprefix $(CHECKS)/flat/,ipf_bank.v basalt_ipf.v ipf_bank.spef basalt_ipf.spef)
+
+# the environment of one flat timing session; $(call check_flat_environment,CORNER)
+check_flat_environment = FLAT_CORNER=$(1) FLAT_BANK_SDC=constraints/ipf_bank.sdc FLAT_TOP_SDC=constraints/basalt_ipf.sdc \
+  FLAT_BANK_NETLIST=$(CHECKS)/flat/ipf_bank.v FLAT_TOP_NETLIST=$(CHECKS)/flat/basalt_ipf.v \
+  FLAT_BANK_SPEF=$(CHECKS)/flat/ipf_bank.spef FLAT_TOP_SPEF=$(CHECKS)/flat/basalt_ipf.spef \
+  FLAT_LIBS="$$($(CHECK_PYTHON) scripts/flow_value.py --config $(CHECK_ipf_bank_CONFIG) $(2)) \
+  $$($(CHECK_PYTHON) scripts/flow_value.py --config $(CHECK_basalt_ipf_CONFIG) $(2))"
+
 # each check on a bad input made from a good one; every run must miss the named item
 CHECK_BAD_DEF = $(CHECK_ODB) scripts/make_bad_def.py --config $(CHECK_$(1)_CONFIG) --input $(CHECK_$(1)_PLACED)
 
 check-selftest: selftest-floorplan-ipf_bank selftest-floorplan-basalt_ipf selftest-pins selftest-vt-ipf_bank \
-  selftest-vt-basalt_ipf selftest-xprop selftest-scan-ipf_bank selftest-scan-basalt_ipf
+  selftest-vt-basalt_ipf selftest-xprop selftest-scan-ipf_bank selftest-scan-basalt_ipf selftest-flat-timing
 
 .PHONY: selftest-floorplan-ipf_bank selftest-floorplan-basalt_ipf selftest-pins selftest-vt-ipf_bank selftest-vt-basalt_ipf
 

@@ -1,0 +1,230 @@
+# flat timing of the top with every bank copy and each level's parasitics, one corner a session
+# times are in ps, as the asap7 libraries give them
+
+proc need {name} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    puts "ERROR  cannot run: $name is not set"
+    exit 2
+  }
+  foreach path $::env($name) {
+    if {[string match FLAT_*_NETLIST $name] || [string match FLAT_*_SPEF $name] || [string match FLAT_*SDC $name] || $name eq "FLAT_LIBS"} {
+      if {![file isfile $path] || [file size $path] == 0} {
+        puts "ERROR  cannot run: $name file $path is missing or empty"
+        exit 2
+      }
+    }
+  }
+  return $::env($name)
+}
+
+# bank budgets: the bank's own constraints are read in a child interpreter in
+# which only the port delays are recorded and every other command does nothing
+proc read_budgets {sdc} {
+  set reader [interp create]
+  $reader eval {
+    set ::budgets {}
+    proc get_ports {patterns} {
+      return [list ports {*}$patterns]
+    }
+    proc all_inputs {args} {
+      return [list ports *]
+    }
+    proc all_outputs {args} {
+      return [list ports *]
+    }
+    proc at_mean_arrival {clock} {
+      return [list -clock $clock]
+    }
+    proc source {args} {
+    }
+    proc record {direction arguments} {
+      set bound max
+      set positional {}
+      for {set index 0} {$index < [llength $arguments]} {incr index} {
+        set word [lindex $arguments $index]
+        switch -- $word {
+          -max { set bound max }
+          -min { set bound min }
+          -clock - -reference_pin { incr index }
+          -add_delay - -clock_fall - -network_latency_included - -source_latency_included {}
+          default { lappend positional $word }
+        }
+      }
+      lassign $positional delay ports
+      if {[lindex $ports 0] ne "ports"} {
+        error "unread port list in set_${direction}_delay $arguments"
+      }
+      foreach pattern [lrange $ports 1 end] {
+        dict set ::budgets $pattern $direction $bound $delay
+      }
+    }
+    proc set_input_delay {args} {
+      record input $args
+    }
+    proc set_output_delay {args} {
+      record output $args
+    }
+    proc unknown {args} {
+      return ""
+    }
+  }
+  set ::env(IPF_MODE) func
+  set file [open $sdc]
+  set text [read $file]
+  close $file
+  $reader eval $text
+  set budgets [$reader eval {set ::budgets}]
+  interp delete $reader
+  if {[dict size $budgets] == 0} {
+    puts "ERROR  cannot run: no port delay read from $sdc"
+    exit 2
+  }
+  return $budgets
+}
+
+proc budget_of {budgets port} {
+  dict for {pattern entry} $budgets {
+    if {[string match $pattern $port] || [string match $pattern "$port\[0\]"]} {
+      return $entry
+    }
+  }
+  return {}
+}
+
+# the worst path through a group of pins, with its arrival at the bank edge
+proc worst {pins delay bank direction} {
+  set ends [find_timing_paths -through $pins -path_delay $delay -group_path_count 1]
+  if {[llength $ends] == 0} {
+    return {}
+  }
+  set end [lindex $ends 0]
+  set edge ""
+  set inside 0
+  foreach point [get_property $end points] {
+    set name [get_full_name [get_property $point pin]]
+    set here [string match "u_bank$bank/*" $name]
+    if {$direction eq "input" && $here && !$inside} {
+      set edge [get_property $point arrival]
+    }
+    if {$direction eq "output" && $inside && !$here && $edge eq ""} {
+      set edge [get_property $point arrival]
+    }
+    set inside $here
+  }
+  return [list [get_property $end slack] $edge]
+}
+
+# a Tcl error anywhere is a check that could not run, exit 2, not a miss
+if {[catch {
+  set corner [need FLAT_CORNER]
+  set budgets [read_budgets [need FLAT_BANK_SDC]]
+
+  # cell and macro libraries of both levels; the bank's own timing views would hide its insides
+  foreach lib [lsort -unique [need FLAT_LIBS]] {
+    if {![string match *ipf_bank* [file tail $lib]]} {
+      read_liberty $lib
+    }
+  }
+  read_verilog [need FLAT_BANK_NETLIST]
+  read_verilog [need FLAT_TOP_NETLIST]
+  link_design basalt_ipf
+  read_spef [need FLAT_TOP_SPEF]
+  foreach bank {0 1 2 3} {
+    read_spef -path u_bank$bank [need FLAT_BANK_SPEF]
+  }
+  set ::env(SIGNOFF_MODE) func
+  read_sdc [need FLAT_TOP_SDC]
+  set_propagated_clock [all_clocks]
+  set period [get_property [get_clocks clk] period]
+
+  # mean clock arrival at each bank's registers, from which the budgets count
+  foreach bank {0 1 2 3} {
+    set count($bank) 0
+    set total($bank) 0.0
+  }
+  foreach pin [all_registers -clock_pins] {
+    if {[regexp {^u_bank([0-3])/} [get_full_name $pin] -> bank]} {
+      incr count($bank)
+      set total($bank) [expr {$total($bank) + [get_property $pin arrival_max_rise]}]
+    }
+  }
+
+  # ports of a bank, by bus
+  set groups {}
+  foreach pin [get_pins u_bank0/*] {
+    set name [regsub {^u_bank0/} [get_full_name $pin] ""]
+    set bus [regsub {\[[0-9]+\]$} $name ""]
+    if {$bus ni $groups} {
+      lappend groups $bus
+    }
+  }
+  if {[llength $groups] == 0} {
+    puts "ERROR  cannot run: u_bank0 has no pins"
+    exit 2
+  }
+
+  set misses 0
+  set items 0
+  puts [format "corner %s, mean clock arrival at the bank registers: %s" $corner \
+    [join [lmap bank {0 1 2 3} {format "u_bank%d %.1f ps (%d)" $bank [expr {$count($bank) ? $total($bank) / $count($bank) : 0}] $count($bank)}] ", "]]
+  foreach bank {0 1 2 3} {
+    if {$count($bank) == 0} {
+      puts "ERROR  cannot run: no register found in u_bank$bank"
+      exit 2
+    }
+    set mean [expr {$total($bank) / $count($bank)}]
+    foreach group $groups {
+      set pins [get_pins -quiet "u_bank$bank/$group u_bank$bank/$group\\\[*\\\]"]
+      set direction [expr {[get_property [lindex $pins 0] direction] eq "output" ? "output" : "input"}]
+      # an input's budget is its latest arrival at the bank edge, an output's the period less its output delay
+      set budget [budget_of $budgets $group]
+      if {[dict exists $budget $direction max]} {
+        set bound [dict get $budget $direction max]
+        if {$direction eq "output"} {
+          set bound [expr {$period - $bound}]
+        }
+        set shown [format "%.0f" $bound]
+      } else {
+        set shown "none"
+      }
+      if {$group in {clk scan_en}} {
+        puts [format "info  u_bank%d %-22s  %s, not a data path in func" $bank $group $direction]
+        continue
+      }
+      set setup [worst $pins max $bank $direction]
+      set hold [worst $pins min $bank $direction]
+      incr items
+      if {$setup eq {} || $hold eq {}} {
+        puts [format "MISS  u_bank%d %-22s  %32s  limit a timed path" $bank $group "no path"]
+        incr misses
+        continue
+      }
+      lassign $setup setup_slack edge
+      set hold_slack [lindex $hold 0]
+      set ok [expr {$setup_slack >= 0 && $hold_slack >= 0}]
+      if {!$ok} {
+        incr misses
+      }
+      set seen [expr {$edge eq "" ? "-" : [format "%.0f" [expr {$edge - $mean}]]}]
+      puts [format "%-4s  u_bank%d %-6s %-22s  setup %7.1f, hold %7.1f ps  edge at %5s of %5s ps  limit >= 0 ps" \
+        [expr {$ok ? "ok" : "MISS"}] $bank $direction $group $setup_slack $hold_slack $seen $shown]
+    }
+  }
+
+  # the whole design, for the flat closure
+  set setup_wns [worst_slack -max]
+  set hold_wns [worst_slack -min]
+  foreach {name value} [list "setup, whole design" $setup_wns "hold, whole design" $hold_wns] {
+    incr items
+    set ok [expr {$value >= 0}]
+    if {!$ok} {
+      incr misses
+    }
+    puts [format "%-4s  %-31s  %20.1f ps  limit >= 0 ps" [expr {$ok ? "ok" : "MISS"}] $name $value]
+  }
+  puts "flat timing $corner: $items items, $misses missed"
+  exit [expr {$misses ? 1 : 0}]
+} message]} {
+  puts "ERROR  cannot run: $message"
+  exit 2
+}
