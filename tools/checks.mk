@@ -62,3 +62,33 @@ selftest-scan-basalt_ipf: $(CHECKS)/models/cells.v $(CHECKS)/scan/ipf_bank.v $(C
 	scripts/expect_miss.sh $(CHECKS)/bad/basalt_ipf_scan.log 'chain ' $(POPPY) sim $(POPPY_THREADS) -nospecify -D SCAN_TOP \
 	  $(CHECKS)/models/cells.v $(wildcard sim/*.sv) $(CHECKS)/scan/ipf_bank.v $(CHECKS)/bad/basalt_ipf_cut.v \
 	  tests/checks/scan_tb.sv --top scan_tb +flops=$$(cat $(CHECKS)/scan/basalt_ipf.flops) +polarity=$(CHECK_SCAN_POLARITY)
+
+# flat timing across the hierarchy in the layout tool's timer, one corner a session
+LAYPNR ?= laypnr
+.PHONY: check-flat-timing check-flat-timing-slow check-flat-timing-fast
+check-flat-timing: check-flat-timing-slow check-flat-timing-fast
+
+# $(call flat_timing,CORNER,LIBRARY VARIABLE)
+define flat_timing
+	@mkdir -p $(CHECKS)/flat
+	@$(call check_flat_environment,$(1),$(2)) $(LAYPNR) -exit -no_init -threads 2 scripts/flat_timing.tcl \
+	  > $(CHECKS)/flat/$(1).log 2>&1; status=$$?; \
+	  grep -E '^(ok|MISS|info|ERROR|corner|flat timing)' $(CHECKS)/flat/$(1).log; \
+	  if ! grep -q '^flat timing $(1):' $(CHECKS)/flat/$(1).log; then status=2; fi; \
+	  echo "$(1).log: exit $$status"; exit $$status
+endef
+
+check-flat-timing-slow: $(CHECK_FLAT_INPUTS)
+	$(call flat_timing,slow,SLOW_LIB_FILES)
+
+check-flat-timing-fast: $(CHECK_FLAT_INPUTS)
+	$(call flat_timing,fast,FAST_LIB_FILES)
+
+.PHONY: selftest-flat-timing
+selftest-flat-timing: $(CHECK_FLAT_INPUTS)
+	@mkdir -p $(CHECKS)/bad
+	$(CHECK_PYTHON) scripts/make_bad_spef.py --input $(CHECKS)/flat/ipf_bank.spef --output $(CHECKS)/bad/ipf_bank_heavy.spef \
+	  --scale 50
+	$(call check_flat_environment,slow,SLOW_LIB_FILES) FLAT_BANK_SPEF=$(CHECKS)/bad/ipf_bank_heavy.spef \
+	  scripts/expect_miss.sh $(CHECKS)/bad/flat_heavy.log 'setup, whole design' \
+	  $(LAYPNR) -exit -no_init -threads 2 scripts/flat_timing.tcl
