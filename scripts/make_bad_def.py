@@ -103,6 +103,31 @@ def disconnect(block, name):
     print(f"disconnected {name}")
 
 
+def raise_wire(block, layer_name):
+    # the first routed signal net loses its wire and gets one straight segment on the given layer
+    layer = block.getTech().findLayer(layer_name)
+    if layer is None:
+        raise CannotRun(f"no layer {layer_name}")
+    for net in block.getNets():
+        if net.getSigType() in ("POWER", "GROUND", "CLOCK") or net.getWire() is None:
+            continue
+        iterms = list(net.getITerms())
+        if not iterms:
+            continue
+        box = iterms[0].getBBox()
+        odb.dbWire_destroy(net.getWire())
+        wire = odb.dbWire_create(net)
+        encoder = odb.dbWireEncoder()
+        encoder.begin(wire)
+        encoder.newPath(layer, "ROUTED")
+        encoder.addPoint(box.xMin(), box.yMin())
+        encoder.addPoint(box.xMin() + 2 * layer.getPitch(), box.yMin())
+        encoder.end()
+        print(f"rerouted {net.getName()} on {layer_name}")
+        return
+    raise CannotRun("no routed signal net")
+
+
 def main():
     parser = argparse.ArgumentParser(prog="make_bad_def")
     parser.add_argument("--config", required=True)
@@ -115,6 +140,7 @@ def main():
     parser.add_argument("--move-inst", nargs=3, metavar=("INST", "DX_UM", "DY_UM"))
     parser.add_argument("--cut-chain", nargs=2, metavar=("FROM", "TO"))
     parser.add_argument("--disconnect", metavar="INST/PIN")
+    parser.add_argument("--raise-wire", metavar="LAYER")
     arguments = parser.parse_args(sys.argv[1:])
 
     settings = checklib.flow_settings(arguments.config, ["TECH_LEF", "SC_LEF", "ADDITIONAL_LEFS"])
@@ -131,6 +157,8 @@ def main():
         cut_chain(block, *arguments.cut_chain)
     if arguments.disconnect:
         disconnect(block, arguments.disconnect)
+    if arguments.raise_wire:
+        raise_wire(block, arguments.raise_wire)
     if odb.write_def(block, arguments.output) != 1:
         raise CannotRun(f"could not write {arguments.output}")
     return 0
