@@ -89,8 +89,9 @@ def main():
     listed_placed = [name for name in placed if name in order]
     wanted = [name for name in order if name in listed_placed]
     wrong = [index for index, (got, want) in enumerate(zip(listed_placed, wanted)) if got != want]
-    report.item("north-edge order, bit for bit", not wrong and listed_placed == wanted,
-                f"{len(wrong)} of {len(wanted)} positions differ", "0")
+    whole = not wrong and listed_placed == wanted and len(wanted) == len(order)
+    report.item("north-edge order, bit for bit", whole,
+                f"{len(wrong)} of {len(wanted)} positions differ, {len(order) - len(wanted)} absent", "0 and 0")
     scale = units
     where = {name: x for x, name in north}
     for index in wrong[:10]:
