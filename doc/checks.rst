@@ -1,0 +1,381 @@
+Project Checks
+==============
+
+Sign-off judges timing, layout, power and function, but several targets of
+the specification are outside it: the floorplan and scan targets of each
+placed level, the north-edge pin order, the share of SLVT cells, unknown
+control outputs after reset, the scan chains themselves, and flat timing
+across the hierarchy. The project holds each of these with a short check of
+its own. The checks read the flow's outputs under ``build/`` and the flow's
+settings, and they never change the design.
+
+Every check prints one line for each item it measures, with the verdict
+(``ok`` or ``MISS``), the measured figure and the limit. Lines marked
+``info`` give a figure that has no limit. A check exits with 0 when every
+item is met, 1 when an item is missed, and 2 when it cannot run. A missing
+or empty input file, a line that cannot be parsed, a design that holds none
+of the objects to be measured, an unknown cell and a crash all end as 2, so
+a check that did not run never reads as a pass.
+
+Running the checks
+------------------
+
+The targets are in ``scripts/checks.mk``, and the ones that run the
+simulator are in ``tools/checks.mk``, which it includes. Logs go to
+``build/checks/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Reads
+     - Holds
+   * - ``check-floorplan-ipf_bank``
+     - placed bank DEF, synthesized bank netlist, ``flow/ipf_bank/config.mk``
+     - utilization, keep-outs, pin edges, macro arrangement, routing layers,
+       scan chains
+   * - ``check-floorplan-basalt_ipf``
+     - placed top DEF, ``flow/basalt_ipf/config.mk``
+     - outline, bank row, channels, pin edges, routing layers, scan chains
+   * - ``check-pins``
+     - placed top DEF, ``flow/basalt_ipf/pin_order.txt``
+     - the north-edge pins in the written order, bit for bit
+   * - ``check-vt-ipf_bank``, ``check-vt-basalt_ipf``
+     - synthesized netlist and placed DEF of the level
+     - SLVT share of cells
+   * - ``check-xprop``
+     - RTL
+     - no control output unknown after reset
+   * - ``check-scan-ipf_bank``, ``check-scan-basalt_ipf``
+     - netlist written from the placed DEF of each level
+     - a pattern shifted through every chain
+   * - ``check-flat-timing``
+     - final DEFs of both levels, both levels' constraints
+     - setup and hold slack through every port of every bank copy, at the
+       slow and the fast corner
+   * - ``check-selftest``
+     - bad inputs made from the good ones
+     - every check misses its bad input
+   * - ``ci-checks``
+     - as above
+     - the placed-design checks that CI runs
+
+The input paths are make variables (``CHECK_ipf_bank_PLACED``,
+``CHECK_basalt_ipf_SYNTH``, ``CHECK_PINS_DEF`` and so on), so a check can be
+pointed at a later stage of the flow, such as the routed DEF, from the
+command line. The floorplan checks read the DEF with OpenROAD's database in
+Python, and the flow's settings through the flow's own ``print-`` targets, so
+the values are the ones the flow sees. The other checks are plain Python on
+the DEF or the netlist.
+
+Floorplan and scan targets
+--------------------------
+
+The floorplan check holds a placed level to the targets of the specification
+(Targets, Floorplan, Test). It runs on the placed DEF, after the scan chains
+are stitched, and fails when the chains are not yet stitched.
+
+.. list-table:: Bank items
+   :header-rows: 1
+
+   * - Item
+     - Limit
+   * - starting utilization
+     - 63% within one point
+   * - keep-out of each macro
+     - wider than 0 on every side that faces the core
+   * - signal pins
+     - all on the north edge
+   * - scan pins (``scan_en``, ``scan_in``, ``scan_out``)
+     - all on the south edge
+   * - data SRAMs (fakeram_256x128)
+     - four, lower edges within 10 um of the core's lower edge, in one row,
+       side by side
+   * - each pair of data SRAMs, from the west
+     - pins facing each other, one mirrored about the vertical axis
+   * - tag SRAMs (fakeram7_64x28)
+     - four, lower edge at or above the middle of the core
+   * - ``MAX_ROUTING_LAYER``
+     - M6
+   * - signal pins and routed signal wires above M6
+     - none
+   * - chains 0 to 3
+     - ``scan_in[c]`` reaches ``scan_out[c]`` through scan flops, clocked from
+       ``clk``
+   * - flops without scan, scan flops on no chain
+     - none
+   * - scan enables of scan flops and clock gates
+     - all driven from ``scan_en``
+
+The starting utilization is the area of the synthesized netlist over the
+core area of the placed DEF. Every flop is counted at the size of the scan
+twin that replaces it after the floorplan, and the macros are counted, as the
+floorplan counts them (Specification, Bank outline). Taps, fill and decap
+cells are left out. The core area does not change after the floorplan, so
+the placed DEF gives the floorplan's core.
+
+A keep-out is the widest of the instance halo, a hard placement blockage
+along the macro's edge, and the gap between the macro's edge and the nearest
+row, since the tap script cuts rows back around each macro. A side with no
+row beyond it, such as a side on the core boundary, needs no keep-out.
+
+A macro's pins face the edge on which the mean position of its signal pins
+lies, taken from the placed pin shapes. A pair faces when the west macro's
+pins are on its east side and the east macro's on its west side.
+
+.. list-table:: Top items
+   :header-rows: 1
+
+   * - Item
+     - Limit
+   * - outline width over height
+     - 1.8 to 2.2
+   * - bank instances
+     - four, ``u_bank0`` to ``u_bank3`` from west to east
+   * - banks in one row
+     - one north edge
+   * - bank orientation
+     - one orientation for all four, R0 or MY (north edge up)
+   * - channel between neighbouring banks
+     - 0 to 12 um
+   * - strip above the banks
+     - taller than 0
+   * - wide interfaces (``fetch*``, ``l2_*``)
+     - all on the north edge
+   * - ``launch_*``, ``cfg_*``, ``rst_n``
+     - all on the west edge
+   * - ``clk``, ``scan_*``
+     - all on the south edge
+   * - any other signal pin
+     - none
+   * - ``MAX_ROUTING_LAYER``
+     - M7
+   * - signal pins and routed signal wires above M7
+     - none
+   * - chains 0 to 3 on ``clk``, chain 4 on ``cfg_clk``
+     - ``scan_in[c]`` reaches ``scan_out[c]`` through scan flops of its clock
+   * - bank chains, ``scan_in[5 + 4b + c]`` and ``scan_out[5 + 4b + c]``
+     - reach ``u_bank<b>/scan_in[c]`` and leave ``u_bank<b>/scan_out[c]``
+   * - flops without scan, scan flops on no chain
+     - none
+   * - scan enables of scan flops, clock gates and banks
+     - all driven from ``scan_en``
+
+A chain is traced from its input port. At each net the trace passes through
+buffers, inverters and lockup latches and must reach exactly one scan input
+(the ``SI`` pin of a scan flop or a bank's ``scan_in`` pin) or the output
+port that ends the chain. No end is a broken chain, and more than one is a
+fork. The trace counts the flops and the inversions on the way, so the
+chain's length and polarity are printed. A clock is traced back from each
+flop's clock pin through clock buffers and clock gates to a port.
+
+Wires above the routing limit can only be seen once the level is routed.
+Sign-off's routing check judges them on the final database, and this check
+judges whatever wires the given DEF holds, so on a placed DEF it counts
+none.
+
+North-edge pin order
+--------------------
+
+``check_pin_order.py`` reads the pin shapes of the top's DEF and sorts the
+pins whose shapes touch the die's upper edge by their x position. It reads
+the north lines of ``flow/basalt_ipf/pin_order.txt``, in which a bus
+``name[a:b]`` stands for bits a to b in that order, and compares the two
+lists position by position. It misses on a listed pin that is not in the
+design or not on the north edge, a north-edge pin that is not listed, two
+pins at one x position, and any position at which the placed pin differs
+from the written one. It prints the first differing positions and the x
+range of each group. The west edge is not held to its written order, since
+the specification fixes only the north edge.
+
+Threshold flavours
+------------------
+
+``check_vt.py`` counts the standard cells of a netlist, through its
+hierarchy, or of a DEF. A cell is SLVT, LVT, RVT or SRAM by the suffix of its
+name (``_SL``, ``_L``, ``_R``, ``_SRAM``). Macros (LEF class BLOCK, such as
+the SRAMs and, at the top, the banks) and physical-only cells (LEF classes
+CORE SPACER, CORE WELLTAP, CORE ANTENNACELL and ENDCAP: taps, fill and
+decap) are left out and counted apart. The share of SLVT cells must be at
+most 35% of the standard cells that remain. A cell whose master has no LEF
+or no flavour suffix stops the check. Each level is counted on its own, so
+the top's figure leaves out the cells inside the banks.
+
+Four-state simulation
+---------------------
+
+``tests/checks/xprop_tb.sv`` runs ``basalt_ipf`` in the simulator in four
+states, with the kit's clock-gate model and the project's SRAM models, from
+unknown register contents. It holds both resets low for 20 core cycles and
+then releases them. The core clock runs at 851 ps and the configuration
+clock at 5 ns, offset so that their edges do not line up. Every input is
+driven to a known value throughout.
+
+From the third rising edge of each clock on, the bench samples at every
+falling edge every ready, valid and acknowledge output: ``fetchP_req_ready``
+and ``fetchP_rsp_valid`` of each port, ``l2_req_valid`` and ``launch_ready``
+on the core clock, and ``cfg_ack`` on the configuration clock. While a valid
+or acknowledge is high it also holds its payload (``fetchP_rsp_wave``,
+``fetchP_rsp_line``, ``l2_req_data``, and ``cfg_rdata`` for a read) to known
+values. ``scan_out`` must not float. It may be unknown in functional mode,
+because the last flop of a chain need not be reset, so its unknown
+bit-cycles are only reported.
+
+The traffic is about 1,300 core cycles: the tag walk and idle cycles, four
+register accesses, a launch, a miss on each fetch port, the fills that the
+bench returns as the L2 side with a credit for each request, hits on the same
+lines, and a counter read. A transfer that is not taken within 600 cycles is
+a miss of the check, because the control outputs would not have been seen
+in use. The item list ends with the number of responses, which must be more
+than none.
+
+``make check-xprop-xidle`` runs the same bench with every payload input
+unknown while its valid is low, a harder case than the specification asks
+for. It is a probe, not a target. ``make check-xprop-netlist`` runs the bench
+on the synthesized netlists of both levels.
+
+Scan shift simulation
+---------------------
+
+``tests/checks/scan_tb.sv`` shifts through every chain of a level at the
+same time, on a netlist written from the level's placed DEF, with the kit's
+cell models and the project's SRAM models. For the top, the bank's netlist is
+read as well, so the bank chains are shifted from the top's scan pins through
+the banks. Both clocks run at the 10 ns shift period from one source, with
+``scan_en`` high.
+
+Every flop starts unknown and zeros are shifted in, so a chain's output turns
+known exactly when the zeros have passed its length. That cycle gives the
+chain's length and the value gives its polarity. A pseudo-random pattern of
+128 bits then follows, and every bit must come out the chain's length later
+with that polarity. The check misses a chain whose output stays unknown,
+turns known at once, or gives a wrong bit, and a polarity other than the
+expected one. The lengths of all chains must add up to the number of scan
+flops in the netlist, so no flop is skipped or counted twice.
+
+The stitching joins each scan flop's ``QN`` to the next flop's ``SI`` with
+no inverter, and SDFH has only ``QN``, so a chain inverts when its length is
+odd. The bench expects that polarity (``CHECK_SCAN_POLARITY = parity``).
+
+The run-time copy of the kit's cell models gives each flop's output 10 ps of
+delay. With zero delays everywhere, a flop behind a shallower branch of the
+clock tree updates before a neighbour behind a deeper branch samples it, and
+the simulation loses bits that the silicon would keep.
+
+Flat timing
+-----------
+
+``scripts/flat_timing.tcl`` times the top with all four bank copies in one
+flat session, one session for each corner. The netlists of both levels are
+written from their final DEFs, and each level's parasitics are extracted from
+its own final DEF with the platform's extraction rules. The bank's
+parasitics are read once for each copy (``read_spef -path u_bank<b>``). The
+libraries are the cell and SRAM libraries of both levels' flow settings for
+the corner, without the bank's own timing views. The top's constraints are
+read in functional mode with propagated clocks.
+
+For every port group of each bank copy (``slot_line`` stands for all its
+bits), the session finds the worst setup path and the worst hold path through
+those pins and prints both slacks. Beside them stand the arrival at the bank
+edge, taken at the first point of the worst setup path inside the bank for an
+input and the first point outside it for an output, counted from the mean
+clock arrival at that bank's registers, and the budget for it. An input's
+budget is its maximum input delay in ``constraints/ipf_bank.sdc``, and an
+output's is the clock period less its maximum output delay. The budgets are
+read from the bank's constraints by recording their ``set_input_delay`` and
+``set_output_delay`` commands, with every other command ignored, and the
+check cannot run when none is found. ``clk`` and ``scan_en`` carry no
+functional data path and are only listed. A port group misses on a negative
+setup or hold slack, or when no path passes through it. The design's worst
+setup and hold slack close the list.
+
+The session runs in the layout tool's timer, which takes OpenSTA's
+commands, and the script runs unchanged in OpenSTA. ``tools/README.rst``
+names the tool.
+
+Bad inputs
+----------
+
+``make check-selftest`` runs each check on a bad input made from its good
+input and passes only when the check exits with 1 and misses the named item.
+``scripts/make_bad_def.py`` changes a DEF through the database and
+``scripts/make_bad_netlist.py`` changes a netlist as text.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Item that must miss
+   * - floorplan, bank
+     - ``slot_valid`` moved to the east edge
+     - pins on the north edge
+   * - floorplan, bank
+     - the second data SRAM from the west mirrored
+     - pair mirrored
+   * - floorplan, bank
+     - chain 1 cut at the ``SI`` of its middle flop
+     - chain 1
+   * - floorplan, bank
+     - a config that sets ``MAX_ROUTING_LAYER`` to M7
+     - ``MAX_ROUTING_LAYER``
+   * - floorplan, bank
+     - the routed DEF with one signal net rerouted on M7
+     - signal nets routed above M6
+   * - floorplan, top
+     - ``u_bank3`` moved 10 um east
+     - channel ``u_bank2 u_bank3``
+   * - floorplan, top
+     - ``launch_valid`` moved to the north edge
+     - pins on the west edge
+   * - floorplan, top
+     - ``u_bank2`` mirrored
+     - banks in one orientation
+   * - floorplan, top
+     - chain 4 cut at the ``SI`` of its middle flop
+     - chain 4
+   * - floorplan, top
+     - ``u_bank1/scan_in[0]`` disconnected
+     - chain 9 in
+   * - floorplan, top
+     - the routed DEF with one signal net rerouted on M8
+     - signal nets routed above M7
+   * - pin order
+     - ``fetch1_rsp_line[7]`` and ``[8]`` swapped
+     - north-edge order
+   * - threshold flavours
+     - every second RVT and LVT cell renamed to SLVT
+     - SLVT share
+   * - four-state
+     - ``launch_ready`` forced unknown for one cycle (``XPROP_INJECT``)
+     - ``launch_ready``
+   * - scan, each level
+     - the ``SI`` of the middle scan flop of the netlist tied low
+     - a chain
+   * - flat timing
+     - the bank's parasitics with every capacitance 50 times larger
+     - setup, whole design
+
+Limits and weaknesses
+---------------------
+
+The floorplan check reads the placed DEF, not the floorplan database, which
+the flow writes in a form that OpenROAD's reader does not take. The
+utilization is therefore rebuilt from the synthesized netlist and the placed
+core, and not read from the floorplan itself. The band of one point, the
+10 um of the south-edge row and the quarter-width rule of a pin edge are
+this check's readings of the specification's words, not limits of the
+specification.
+
+The chain trace knows buffers, inverters, lockup latches and clock gates by
+their master names (BUF, HB, INV, CKINV, DLL, DHL, ICG). A repeater of
+another name on a chain would read as a broken chain, a false miss rather
+than a false pass.
+
+The scan simulation runs without timing, so it shows the chains' order and
+connection, not that they shift at 100 MHz. Timing of the shift mode is
+sign-off's.
+
+The four-state bench sees the block from its ports only. An unknown inside
+the block that never reaches a control output is not found, and the traffic
+is short, so states that only a long run reaches are not covered.
