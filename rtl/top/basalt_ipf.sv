@@ -167,6 +167,9 @@ module basalt_ipf
 
   // register port
   logic                                            cfg_request;
+  logic                                            cfg_request_write;
+  logic [11:0]                                     cfg_request_addr;
+  logic [31:0]                                     cfg_request_wdata;
   logic                                            core_ack;
   logic [31:0]                                     core_rdata;
   logic [1:0]                                      counter_bank;
@@ -208,7 +211,8 @@ module basalt_ipf
     end
   end
 
-  assign take = open & ~inval_active;
+  // readies fall at the edge at which an invalidate starts
+  assign take = open & ~inval_active & ~inval_start;
 
   // port input stages
   for (genvar port = 0; port < PORTS; port++) begin : g_port
@@ -260,25 +264,6 @@ module basalt_ipf
     .slot_line    (slot_line)
   );
 
-  ipf_retry_file u_retry_file (
-    .clk         (clk),
-    .rst_n       (rst_q),
-    .scan_en     (scan_en),
-    .snoop_valid (snoop_valid),
-    .snoop_addr  (snoop_addr),
-    .snoop_wave  (snoop_wave),
-    .rsp_valid   (rsp_valid),
-    .rsp_retry   (rsp_retry),
-    .rsp_wave    (rsp_wave),
-    .entry_freed (entry_freed),
-    .held_valid  (held_valid),
-    .held_port   (held_port),
-    .held_bank   (held_bank),
-    .held_wave   (held_wave),
-    .held_line   (held_line),
-    .held_taken  (held_taken)
-  );
-
   ipf_return_path u_return_path (
     .clk        (clk),
     .rst_n      (rst_q),
@@ -314,7 +299,17 @@ module basalt_ipf
     .read_taken      (read_taken),
     .hint_data       (hint_data),
     .prefetch_valid  (prefetch_valid),
-    .prefetch_line   (prefetch_line)
+    .prefetch_line   (prefetch_line),
+    .rsp_valid       (rsp_valid),
+    .rsp_retry       (rsp_retry),
+    .rsp_wave        (rsp_wave),
+    .entry_freed     (entry_freed),
+    .held_valid      (held_valid),
+    .held_port       (held_port),
+    .held_bank       (held_bank),
+    .held_wave       (held_wave),
+    .held_line       (held_line),
+    .held_taken      (held_taken)
   );
 
   ipf_hint_walker u_hint_walker (
@@ -388,9 +383,9 @@ module basalt_ipf
     .rst_n           (rst_q),
     .open            (open),
     .request         (cfg_request),
-    .cfg_write       (cfg_write),
-    .cfg_addr        (cfg_addr),
-    .cfg_wdata       (cfg_wdata),
+    .request_write   (cfg_request_write),
+    .request_addr    (cfg_request_addr),
+    .request_wdata   (cfg_request_wdata),
     .core_ack        (core_ack),
     .core_rdata      (core_rdata),
     .prefetch_enable (prefetch_enable),
@@ -413,9 +408,15 @@ module basalt_ipf
     .cfg_rst_n     (cfg_rst_q),
     .cfg_rst_pin_n (cfg_rst_n),
     .cfg_req       (cfg_req),
+    .cfg_write     (cfg_write),
+    .cfg_addr      (cfg_addr),
+    .cfg_wdata     (cfg_wdata),
     .cfg_ack       (cfg_ack),
     .cfg_rdata     (cfg_rdata),
     .request       (cfg_request),
+    .request_write (cfg_request_write),
+    .request_addr  (cfg_request_addr),
+    .request_wdata (cfg_request_wdata),
     .core_ack      (core_ack),
     .core_rdata    (core_rdata)
   );

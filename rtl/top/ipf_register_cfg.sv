@@ -5,11 +5,17 @@ module ipf_register_cfg (
 
   // register port pins
   input  logic        cfg_req,
+  input  logic        cfg_write,
+  input  logic [11:0] cfg_addr,
+  input  logic [31:0] cfg_wdata,
   output logic        cfg_ack,
   output logic [31:0] cfg_rdata,
 
-  // handshake with the core side
+  // handshake with the core side; the request word is held while request is high
   output logic        request,
+  output logic        request_write,
+  output logic [11:0] request_addr,
+  output logic [31:0] request_wdata,
   input  logic        core_ack,
   input  logic [31:0] core_rdata
 );
@@ -33,6 +39,14 @@ module ipf_register_cfg (
     end else begin
       request <= request ? cfg_req : (cfg_req & ~ack_sync);
       cfg_ack <= cfg_rst_pin_n & request & ack_sync;
+    end
+  end
+
+  always_ff @(posedge cfg_clk) begin
+    if (!request && cfg_req && !ack_sync) begin
+      request_write <= cfg_write;
+      request_addr <= cfg_addr;
+      request_wdata <= cfg_wdata;
     end
   end
 

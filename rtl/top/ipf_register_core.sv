@@ -5,11 +5,11 @@ module ipf_register_core
   input  logic                       rst_n,
   input  logic                       open,
 
-  // request from the cfg side and the pins it holds steady
+  // request from the cfg side, with the word that it holds steady
   input  logic                       request,
-  input  logic                       cfg_write,
-  input  logic [11:0]                cfg_addr,
-  input  logic [31:0]                cfg_wdata,
+  input  logic                       request_write,
+  input  logic [11:0]                request_addr,
+  input  logic [31:0]                request_wdata,
   output logic                       core_ack,
   output logic [31:0]                core_rdata,
 
@@ -117,9 +117,9 @@ module ipf_register_core
 
   always_ff @(posedge clk) begin
     if ((state == IDLE) && request_seen) begin
-      write <= cfg_write;
-      address <= cfg_addr;
-      wdata <= cfg_wdata;
+      write <= request_write;
+      address <= request_addr;
+      wdata <= request_wdata;
     end
   end
 

@@ -13,14 +13,21 @@ module ipf_rotating_arbiter #(
   logic [WIDTH-1:0] masked_lower;
   logic [WIDTH-1:0] request_lower;
 
-  // bit i of the result is set when any bit below i is set, in log depth
+  // bit i of the result is set when any bit below i is set (Brent-Kung prefix)
   function automatic logic [WIDTH-1:0] lower_any(input logic [WIDTH-1:0] value);
-    logic [WIDTH-1:0] result;
-    result = value << 1;
+    logic [WIDTH-1:0] prefix;
+    prefix = value;
     for (int span = 1; span < WIDTH; span = span * 2) begin
-      result = result | (result << span);
+      for (int bit_index = 2 * span - 1; bit_index < WIDTH; bit_index += 2 * span) begin
+        prefix[bit_index] = prefix[bit_index] | prefix[bit_index - span];
+      end
     end
-    return result;
+    for (int span = WIDTH / 4; span >= 1; span = span / 2) begin
+      for (int bit_index = 3 * span - 1; bit_index < WIDTH; bit_index += 2 * span) begin
+        prefix[bit_index] = prefix[bit_index] | prefix[bit_index - span];
+      end
+    end
+    return prefix << 1;
   endfunction
 
   // requests above the last grant go first

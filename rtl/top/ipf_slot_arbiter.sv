@@ -12,7 +12,8 @@ module ipf_slot_arbiter
   input  logic [PORTS-1:0][WAVE_BITS-1:0]       head_wave,
   output logic [PORTS-1:0]                      pop,
 
-  // held demand ready to be issued again
+  // held demand ready to be issued again; taken is a register, since the
+  // held demand comes from the far end of the strip
   input  logic                                  held_valid,
   input  logic [1:0]                            held_port,
   input  logic [BANKS-1:0]                      held_bank,
@@ -34,6 +35,7 @@ module ipf_slot_arbiter
 
   logic [PORTS-1:0]                      replay_offered;
   logic [PORTS-1:0]                      held_here;
+  logic                                  held_granted;
   logic [PORTS-1:0]                      demand_valid;
   logic [PORTS-1:0][BANKS-1:0]           demand_bank;
   logic [PORTS-1:0][WAVE_BITS-1:0]       demand_wave;
@@ -60,11 +62,14 @@ module ipf_slot_arbiter
   endfunction
 
   // a held demand waits while its port had a replay offered in the last cycle,
-  // so that replays, which free entries, go first
+  // so that replays, which free entries, go first. once granted it sits out
+  // the next cycle, in which the stream file still offers it
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       replay_offered <= '0;
+      held_taken <= 1'b0;
     end else begin
+      held_taken <= held_granted;
       for (int port = 0; port < PORTS; port++) begin
         replay_offered[port] <= offer_replay[0][port] | offer_replay[1][port] | offer_replay[2][port] | offer_replay[3][port];
       end
@@ -75,7 +80,7 @@ module ipf_slot_arbiter
   // all of it comes from registers, so the request data is ready early
   always_comb begin
     for (int port = 0; port < PORTS; port++) begin
-      held_here[port] = held_valid & (held_port == 2'(port)) & ~head_valid[port] & ~replay_offered[port];
+      held_here[port] = held_valid & ~held_taken & (held_port == 2'(port)) & ~head_valid[port] & ~replay_offered[port];
       demand_valid[port] = ~hold_demands & (head_valid[port] | held_here[port]);
       demand_bank[port] = head_valid[port] ? head_bank[port] : held_bank;
       demand_wave[port] = head_valid[port] ? head_wave[port] : held_wave;
@@ -155,7 +160,7 @@ module ipf_slot_arbiter
 
   // a port's demand goes when its bank granted it
   always_comb begin
-    held_taken = 1'b0;
+    held_granted = 1'b0;
     for (int port = 0; port < PORTS; port++) begin
       port_taken[port] = 1'b0;
       for (int bank = 0; bank < BANKS; bank++) begin
@@ -163,7 +168,7 @@ module ipf_slot_arbiter
         port_use[port][bank] = (demand_granted[bank] & demand_pick[bank][port]) | port_grant[port][bank];
       end
       pop[port] = port_taken[port] & head_valid[port];
-      held_taken = held_taken | (port_taken[port] & held_here[port]);
+      held_granted = held_granted | (port_taken[port] & held_here[port]);
     end
   end
 

@@ -10,7 +10,7 @@ module ipf_stream_file
   input  logic                                  prefetch_enable,
   input  logic [2:0]                            prefetch_depth,
 
-  // requests taken at the port input registers
+  // requests taken at the port input registers, lane P from port P
   input  logic [PORTS-1:0]                      snoop_valid,
   input  logic [PORTS-1:0][LINE_ADDR_BITS-1:0]  snoop_addr,
   input  logic [PORTS-1:0][WAVE_BITS-1:0]       snoop_wave,
@@ -28,18 +28,36 @@ module ipf_stream_file
 
   // prefetches to the banks
   output logic [BANKS-1:0]                      prefetch_valid,
-  output logic [BANK_LINE_BITS-1:0]             prefetch_line
+  output logic [BANK_LINE_BITS-1:0]             prefetch_line,
+
+  // bank results
+  input  logic [BANKS-1:0]                      rsp_valid,
+  input  logic [BANKS-1:0]                      rsp_retry,
+  input  logic [BANKS-1:0][WAVE_BITS-1:0]       rsp_wave,
+  input  logic [BANKS-1:0]                      entry_freed,
+
+  // held demand ready to be issued again; taken comes from a register of the arbiter
+  output logic                                  held_valid,
+  output logic [1:0]                            held_port,
+  output logic [BANKS-1:0]                      held_bank,
+  output logic [WAVE_BITS-1:0]                  held_wave,
+  output logic [BANK_LINE_BITS-1:0]             held_line,
+  input  logic                                  held_taken
 );
 
   localparam int COUNT_BITS = 3;
   localparam int RUN_BITS = 6;
 
-  // stream state: expect is the line that the wave's next in-stream fetch
-  // names (the oldest line of the window, or the next line while the window
-  // is empty), next is the line after the window, and the tail of each wave
-  // holds window lines 1 to 3
-  logic [WAVES-1:0][LINE_ADDR_BITS-1:0]  expect_line;
-  logic [WAVES-1:0][LINE_ADDR_BITS-1:0]  next_line;
+  // A stream is the sequence of lines that its wave is expected to fetch:
+  // line k of it is last + 1 + k, or jump + (k - jump_at) from the one taken
+  // target that the sequence holds. The window is lines 0 to count - 1, and
+  // line count is the next to prefetch.
+  logic [WAVES-1:0][LINE_ADDR_BITS-1:0]  last;
+  logic [WAVES-1:0][1:0]                 last_port;
+  logic [WAVES-1:0][LINE_ADDR_BITS-1:0]  jump;
+  logic [WAVES-1:0]                      jump_valid;
+  logic [WAVES-1:0][COUNT_BITS-1:0]      jump_at;
+  logic [WAVES-1:0]                      compare_jump;
   logic [WAVES-1:0][COUNT_BITS-1:0]      count;
   logic [WAVES-1:0]                      next_valid;
   logic [WAVES-1:0]                      endless;
@@ -48,31 +66,39 @@ module ipf_stream_file
   logic [WAVES-1:0][HINT_INDEX_BITS-1:0] chain_index;
   logic [WAVES-1:0]                      read_pending;
   logic [WAVES-1:0]                      hint_wait;
+  logic [WAVES-1:0]                      held;
+  logic [WAVES-1:0]                      woken;
 
-  logic [PORTS-1:0]                      lane_valid;
+  logic [PORTS-1:0]                      arrival_valid;
+  logic [PORTS-1:0][LINE_ADDR_BITS-1:0]  arrival_addr;
+  logic [PORTS-1:0][WAVE_BITS-1:0]       arrival_wave;
+  logic [PORTS-1:0][WAVES-1:0]           lane_hit;
   logic [PORTS-1:0][LINE_ADDR_BITS-1:0]  lane_addr;
-  logic [PORTS-1:0][WAVE_BITS-1:0]       lane_wave;
-  logic [PORTS-1:0][LINE_ADDR_BITS-1:0]  lane_plus;
-  logic [PORTS-1:0]                      lane_match;
-  logic [PORTS-1:0]                      lane_remove;
-  logic [PORTS-1:0]                      lane_move;
+  logic [PORTS-1:0][LINE_ADDR_BITS-1:0]  lane_before;
+
+  logic [BANKS-1:0]                      retry;
+  logic [BANKS-1:0][WAVE_BITS-1:0]       retry_wave;
+  logic [BANKS-1:0]                      freed;
 
   logic [COUNT_BITS-1:0]                 depth_limit;
   logic                                  issue_allowed;
   logic [WAVES-1:0]                      can_issue;
   logic [WAVES-1:0]                      issue_request;
   logic [WAVES-1:0]                      issue_pick;
-  logic                                  issue_any;
   logic                                  issue_valid;
   logic [WAVES-1:0]                      issue_onehot;
   logic [WAVE_BITS-1:0]                  issue_wave;
   logic                                  issue_fire;
+  logic [WAVES-1:0]                      fire_wave;
+  logic [LINE_ADDR_BITS-1:0]             issue_base;
+  logic [COUNT_BITS-1:0]                 issue_offset;
+  logic                                  launch_fire;
+  logic [LINE_ADDR_BITS-1:0]             launch_base;
+  logic [COUNT_BITS-1:0]                 launch_offset;
   logic [LINE_ADDR_BITS-1:0]             issue_line;
-  logic [LINE_ADDR_BITS-1:0]             issue_plus;
 
   logic [WAVES-1:0]                      read_request;
   logic [WAVES-1:0]                      read_pick;
-  logic                                  read_any;
   logic                                  read_selected;
   logic [WAVES-1:0]                      read_onehot;
   logic [WAVE_BITS-1:0]                  read_wave;
@@ -82,6 +108,14 @@ module ipf_stream_file
   logic [RUN_BITS-1:0]                   hint_run;
   logic [HINT_INDEX_BITS-1:0]            hint_chain_index;
   logic                                  hint_chain_valid;
+
+  logic [WAVES-1:0]                      held_request;
+  logic [WAVES-1:0]                      held_pick;
+  logic                                  held_load;
+  logic [WAVES-1:0]                      held_onehot;
+  logic [LINE_ADDR_BITS-1:0]             held_addr;
+  logic [LINE_ADDR_BITS-1:0]             pick_addr;
+  logic [1:0]                            pick_port;
 
   logic [WAVES-1:0]                      snooped;
   logic [WAVES-1:0]                      launched;
@@ -100,28 +134,44 @@ module ipf_stream_file
   assign hint_chain_index = hint_data[48:40];
   assign hint_chain_valid = hint_data[49];
 
-  // snoop lanes, registered on arrival at the west end
+  // snoop, registered on arrival at the west end and once more with the wave
+  // decoded and the line before the fetched one, which each stream compares
+  // with its last fetch
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      lane_valid <= '0;
+      arrival_valid <= '0;
+      lane_hit <= '0;
     end else begin
-      lane_valid <= snoop_valid;
+      arrival_valid <= snoop_valid;
+      for (int lane = 0; lane < PORTS; lane++) begin
+        lane_hit[lane] <= {WAVES{arrival_valid[lane]}} & (WAVES'(1) << arrival_wave[lane]);
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    lane_addr <= snoop_addr;
-    lane_wave <= snoop_wave;
+    arrival_addr <= snoop_addr;
+    arrival_wave <= snoop_wave;
+    for (int lane = 0; lane < PORTS; lane++) begin
+      lane_addr[lane] <= arrival_addr[lane];
+      lane_before[lane] <= arrival_addr[lane] - 1'b1;
+    end
   end
 
-  // each lane reads its wave's stream and classifies the fetch
-  always_comb begin
-    for (int lane = 0; lane < PORTS; lane++) begin
-      lane_plus[lane] = lane_addr[lane] + 1'b1;
-      lane_match[lane] = lane_addr[lane] == expect_line[lane_wave[lane]];
-      lane_remove[lane] = lane_match[lane] & (count[lane_wave[lane]] != '0);
-      lane_move[lane] = lane_match[lane] & (count[lane_wave[lane]] == '0) & next_valid[lane_wave[lane]];
+  // retries and freed entries, registered together on arrival so that a
+  // freed entry never shows ahead of a retry of the same bank
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      retry <= '0;
+      freed <= '0;
+    end else begin
+      retry <= rsp_valid & rsp_retry;
+      freed <= entry_freed;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    retry_wave <= rsp_wave;
   end
 
   // issue, stage 1: pick a stream round-robin. the stream in stage 2 sits
@@ -145,13 +195,11 @@ module ipf_stream_file
     .grant   (issue_pick)
   );
 
-  assign issue_any = issue_request != '0;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       issue_valid <= 1'b0;
     end else begin
-      issue_valid <= issue_allowed & issue_any;
+      issue_valid <= issue_allowed & (issue_request != '0);
     end
   end
 
@@ -160,18 +208,33 @@ module ipf_stream_file
     issue_wave <= wave_index(issue_pick);
   end
 
-  // issue, stage 2: the picked stream issues its next line unless a fetch or
-  // a launch of its wave changes it in this cycle
-  assign issue_fire = issue_valid & issue_allowed & next_valid[issue_wave] & (count[issue_wave] < depth_limit)
-                    & ~snooped[issue_wave] & ~launched[issue_wave];
-  assign issue_line = (count[issue_wave] == '0) ? expect_line[issue_wave] : next_line[issue_wave];
-  assign issue_plus = issue_line + 1'b1;
+  // issue, stage 2: the picked stream issues line count of its sequence,
+  // unless a fetch or a launch of its wave changes the stream in this cycle
+  assign issue_fire = fire_wave != '0;
+  assign issue_base = jump_valid[issue_wave] ? jump[issue_wave] : last[issue_wave];
+  assign issue_offset = jump_valid[issue_wave] ? (count[issue_wave] - jump_at[issue_wave]) : (count[issue_wave] + 1'b1);
+
+  // issue, stage 3: the line is formed and sent
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      launch_fire <= 1'b0;
+    end else begin
+      launch_fire <= issue_fire;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    launch_base <= issue_base;
+    launch_offset <= issue_offset;
+  end
+
+  assign issue_line = launch_base + LINE_ADDR_BITS'(launch_offset);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       prefetch_valid <= '0;
     end else begin
-      prefetch_valid <= {BANKS{issue_fire}} & (BANKS'(1) << issue_line[1:0]);
+      prefetch_valid <= {BANKS{launch_fire}} & (BANKS'(1) << issue_line[1:0]);
     end
   end
 
@@ -179,8 +242,9 @@ module ipf_stream_file
     prefetch_line <= issue_line[LINE_ADDR_BITS-1:2];
   end
 
-  // hint reads: pick a stream that needs one, then ask the walker
-  assign read_request = read_pending & ~({WAVES{read_selected}} & read_onehot);
+  // hint reads: a stream asks for one only while its sequence holds no taken
+  // target, since it keeps one
+  assign read_request = read_pending & ~jump_valid & ~({WAVES{read_selected}} & read_onehot);
 
   ipf_rotating_arbiter #(.WIDTH(WAVES)) u_read_pick (
     .clk     (clk),
@@ -190,14 +254,12 @@ module ipf_stream_file
     .grant   (read_pick)
   );
 
-  assign read_any = read_request != '0;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_selected <= 1'b0;
       hint_valid <= 1'b0;
     end else begin
-      read_selected <= read_any;
+      read_selected <= read_request != '0;
       hint_valid <= read_taken;
     end
   end
@@ -211,57 +273,108 @@ module ipf_stream_file
   assign read_valid = read_selected & read_pending[read_wave];
   assign read_index = chain_index[read_wave];
 
+  // held demands: one at a time is offered to the arbiter. it is replaced
+  // when taken or when a new fetch of its wave arrives
+  assign held_request = held & woken & ~snooped & ~({WAVES{held_valid}} & held_onehot);
+  assign held_load = ~held_valid | held_taken | ((snooped & held_onehot) != '0);
+
+  ipf_rotating_arbiter #(.WIDTH(WAVES)) u_held_pick (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .request (held_request),
+    .advance (held_load),
+    .grant   (held_pick)
+  );
+
+  always_comb begin
+    pick_addr = '0;
+    pick_port = '0;
+    for (int wave = 0; wave < WAVES; wave++) begin
+      pick_addr = pick_addr | ({LINE_ADDR_BITS{held_pick[wave]}} & last[wave]);
+      pick_port = pick_port | ({2{held_pick[wave]}} & last_port[wave]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_valid <= 1'b0;
+      held_onehot <= '0;
+    end else if (held_load) begin
+      held_valid <= held_request != '0;
+      held_onehot <= held_pick;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (held_load) begin
+      held_addr <= pick_addr;
+      held_port <= pick_port;
+      held_wave <= wave_index(held_pick);
+    end
+  end
+
+  assign held_line = held_addr[LINE_ADDR_BITS-1:2];
+  assign held_bank = BANKS'(1) << held_addr[1:0];
+
   // per-wave state
   for (genvar wave = 0; wave < WAVES; wave++) begin : g_wave
-    logic [PORTS-1:0]           hit;
-    logic                       remove;
-    logic                       move;
-    logic                       restart;
-    logic                       fire;
-    logic                       hint;
-    logic                       continues;
-    logic                       run_chain;
-    logic [LINE_ADDR_BITS-1:0]  plus;
-    logic [COUNT_BITS-1:0]      count_after;
-    logic                       expect_write;
-    logic                       next_write;
-    logic                       tail1_write;
-    logic                       tail2_write;
-    logic                       tail3_write;
-    logic [LINE_ADDR_BITS-1:0]  expect_value;
-    logic                       expect_clk;
-    logic                       next_clk;
-    logic                       tail1_clk;
-    logic                       tail2_clk;
-    logic                       tail3_clk;
-    logic [LINE_ADDR_BITS-1:0]  expect_q;
-    logic [LINE_ADDR_BITS-1:0]  next_q;
-    logic [LINE_ADDR_BITS-1:0]  tail1_q;
-    logic [LINE_ADDR_BITS-1:0]  tail2_q;
-    logic [LINE_ADDR_BITS-1:0]  tail3_q;
+    logic [PORTS-1:0]          hit;
+    logic                      remove;
+    logic                      move;
+    logic                      restart;
+    logic                      fire;
+    logic                      hint;
+    logic                      continues;
+    logic                      run_chain;
+    logic                      retry_hit;
+    logic                      bank_freed;
+    logic                      held_next;
+    logic [COUNT_BITS-1:0]     count_after;
+    logic [LINE_ADDR_BITS-1:0] record_addr;
+    logic [LINE_ADDR_BITS-1:0] record_before;
+    logic                      match;
+    logic [1:0]                record_port;
+    logic                      record_clk;
+    logic                      jump_clk;
+    logic [LINE_ADDR_BITS-1:0] last_q;
+    logic [1:0]                port_q;
+    logic [LINE_ADDR_BITS-1:0] jump_q;
 
-    // events of this wave; a launch overrides a fetch in the same cycle, and
+    // events of this wave; a launch overrides a fetch for the stream, and
     // the lowest lane wins if two ports fetch for one wave
     always_comb begin
       for (int lane = 0; lane < PORTS; lane++) begin
-        hit[lane] = lane_valid[lane] & (lane_wave[lane] == wave);
+        hit[lane] = lane_hit[lane][wave];
         for (int lower = 0; lower < lane; lower++) begin
-          hit[lane] = hit[lane] & ~(lane_valid[lower] & (lane_wave[lower] == wave));
+          hit[lane] = hit[lane] & ~lane_hit[lower][wave];
         end
       end
-      plus = '0;
+      record_addr = '0;
+      record_before = '0;
+      record_port = '0;
       for (int lane = 0; lane < PORTS; lane++) begin
-        plus = plus | ({LINE_ADDR_BITS{hit[lane]}} & lane_plus[lane]);
+        record_addr = record_addr | ({LINE_ADDR_BITS{hit[lane]}} & lane_addr[lane]);
+        record_before = record_before | ({LINE_ADDR_BITS{hit[lane]}} & lane_before[lane]);
+        record_port = record_port | ({2{hit[lane]}} & 2'(lane));
+      end
+      retry_hit = 1'b0;
+      for (int bank = 0; bank < BANKS; bank++) begin
+        retry_hit = retry_hit | (retry[bank] & (retry_wave[bank] == WAVE_BITS'(wave)));
       end
     end
 
-    assign snooped[wave] = |hit;
-    assign launched[wave] = launch_valid & (launch_wave == wave);
-    assign remove = ~launched[wave] & |(hit & lane_remove);
-    assign move = ~launched[wave] & |(hit & lane_move);
-    assign restart = ~launched[wave] & snooped[wave] & ~(|(hit & (lane_remove | lane_move)));
-    assign fire = issue_fire & issue_onehot[wave];
-    assign hint = hint_valid & (hint_wave == wave) & hint_wait[wave] & ~read_pending[wave] & ~launched[wave] & ~restart;
+    // a fetch matches line 0 of the stream: the taken target, or the line after the last fetch
+    assign match = compare_jump[wave] ? (record_addr == jump_q) : (record_before == last_q);
+
+    assign snooped[wave] = hit != '0;
+    assign launched[wave] = launch_valid & (launch_wave == WAVE_BITS'(wave));
+    assign remove = ~launched[wave] & snooped[wave] & match & (count[wave] != '0);
+    assign move = ~launched[wave] & snooped[wave] & match & (count[wave] == '0) & next_valid[wave];
+    assign restart = ~launched[wave] & snooped[wave] & ~remove & ~move;
+    assign fire = issue_valid & issue_allowed & issue_onehot[wave] & can_issue[wave] & ~snooped[wave] & ~launched[wave];
+    assign fire_wave[wave] = fire;
+    assign hint = hint_valid & (hint_wave == WAVE_BITS'(wave)) & hint_wait[wave] & ~read_pending[wave]
+                & ~launched[wave] & ~restart;
     assign continues = endless[wave] | (remaining[wave] != '0);
     assign run_chain = (move | fire) & ~continues & chain_valid[wave];
 
@@ -277,99 +390,56 @@ module ipf_stream_file
       end
     end
 
-    // line registers, each behind its own clock gate
-    assign expect_write = restart | move | remove | (hint & (count_after == '0));
-    assign next_write = (fire & continues) | (hint & (count_after != '0));
-    assign tail1_write = remove | (fire & (count[wave] == 3'd1));
-    assign tail2_write = remove | (fire & (count[wave] == 3'd2));
-    assign tail3_write = fire & (count[wave] == 3'd3);
-
-    always_comb begin
-      if (restart | move) begin
-        expect_value = plus;
-      end else if (hint & (count_after == '0)) begin
-        expect_value = hint_line;
-      end else if (count[wave] == 3'd1) begin
-        expect_value = next_q;
-      end else begin
-        expect_value = tail1_q;
-      end
-    end
-
-    ipf_clock_gate u_expect_gate (
+    // last fetch of the wave, which is also the record that a retry issues again
+    ipf_clock_gate u_record_gate (
       .clk       (clk),
-      .enable    (expect_write),
+      .enable    (snooped[wave]),
       .rst_n     (rst_n),
       .scan_en   (scan_en),
-      .gated_clk (expect_clk)
+      .gated_clk (record_clk)
     );
 
-    ipf_clock_gate u_next_gate (
+    always_ff @(posedge record_clk) begin
+      last_q <= record_addr;
+      port_q <= record_port;
+    end
+
+    // taken target, loaded by every hint read for the wave; it is in use only
+    // once the hint is taken, and no read is made while it is in use
+    ipf_clock_gate u_jump_gate (
       .clk       (clk),
-      .enable    (next_write),
+      .enable    (hint_valid & (hint_wave == WAVE_BITS'(wave))),
       .rst_n     (rst_n),
       .scan_en   (scan_en),
-      .gated_clk (next_clk)
+      .gated_clk (jump_clk)
     );
 
-    ipf_clock_gate u_tail1_gate (
-      .clk       (clk),
-      .enable    (tail1_write),
-      .rst_n     (rst_n),
-      .scan_en   (scan_en),
-      .gated_clk (tail1_clk)
-    );
-
-    ipf_clock_gate u_tail2_gate (
-      .clk       (clk),
-      .enable    (tail2_write),
-      .rst_n     (rst_n),
-      .scan_en   (scan_en),
-      .gated_clk (tail2_clk)
-    );
-
-    ipf_clock_gate u_tail3_gate (
-      .clk       (clk),
-      .enable    (tail3_write),
-      .rst_n     (rst_n),
-      .scan_en   (scan_en),
-      .gated_clk (tail3_clk)
-    );
-
-    always_ff @(posedge expect_clk) begin
-      expect_q <= expect_value;
+    always_ff @(posedge jump_clk) begin
+      jump_q <= hint_line;
     end
 
-    // a stream in stage 2 never takes a hint, so the stage select is safe here
-    always_ff @(posedge next_clk) begin
-      next_q <= issue_onehot[wave] ? issue_plus : hint_line;
-    end
-
-    // a fetch of the wave and its issue never meet, so a fetch means a shift
-    always_ff @(posedge tail1_clk) begin
-      tail1_q <= snooped[wave] ? tail2_q : issue_line;
-    end
-
-    always_ff @(posedge tail2_clk) begin
-      tail2_q <= snooped[wave] ? tail3_q : issue_line;
-    end
-
-    always_ff @(posedge tail3_clk) begin
-      tail3_q <= issue_line;
-    end
-
-    assign expect_line[wave] = expect_q;
-    assign next_line[wave] = next_q;
+    assign last[wave] = last_q;
+    assign last_port[wave] = port_q;
+    assign jump[wave] = jump_q;
+    assign compare_jump[wave] = jump_valid[wave] & (jump_at[wave] == '0);
 
     // stream control
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         count[wave] <= '0;
+        jump_valid[wave] <= 1'b0;
         next_valid[wave] <= 1'b0;
         read_pending[wave] <= 1'b0;
         hint_wait[wave] <= 1'b0;
       end else begin
         count[wave] <= count_after;
+        if (launched[wave] | restart) begin
+          jump_valid[wave] <= 1'b0;
+        end else if (hint) begin
+          jump_valid[wave] <= 1'b1;
+        end else if ((remove | move) & compare_jump[wave]) begin
+          jump_valid[wave] <= 1'b0;
+        end
         if (launched[wave]) begin
           next_valid[wave] <= 1'b0;
           read_pending[wave] <= 1'b1;
@@ -389,10 +459,18 @@ module ipf_stream_file
             next_valid[wave] <= 1'b1;
             hint_wait[wave] <= 1'b0;
           end
-          if (read_taken & (read_wave == wave)) begin
+          if (read_taken & (read_wave == WAVE_BITS'(wave))) begin
             read_pending[wave] <= 1'b0;
           end
         end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (hint) begin
+        jump_at[wave] <= count_after;
+      end else if (remove) begin
+        jump_at[wave] <= jump_at[wave] - 1'b1;
       end
     end
 
@@ -413,13 +491,33 @@ module ipf_stream_file
       end
     end
 
+    // a retry holds the wave; an entry freed by its bank in the retry's cycle
+    // or later wakes it. a new fetch of the wave drops the held one
+    assign bank_freed = freed[last_q[1:0]];
+    assign held_next = ~snooped[wave] & (retry_hit | (held[wave] & ~(held_taken & held_onehot[wave])));
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        held[wave] <= 1'b0;
+        woken[wave] <= 1'b0;
+      end else begin
+        held[wave] <= held_next;
+        woken[wave] <= held_next & (bank_freed | (woken[wave] & ~retry_hit));
+      end
+    end
+
     // checks
     assert property (@(posedge clk) disable iff (!rst_n) count[wave] <= 3'd4)
       else $error("stream window over four lines");
-    assert property (@(posedge clk) disable iff (!rst_n) !(hint && issue_onehot[wave]))
-      else $error("hint and issue meet on one stream");
+    assert property (@(posedge clk) disable iff (!rst_n) jump_valid[wave] |-> jump_at[wave] <= count[wave])
+      else $error("taken target beyond the next line");
+    assert property (@(posedge clk) disable iff (!rst_n) (hint_valid && hint_wave == WAVE_BITS'(wave)) |-> !jump_valid[wave])
+      else $error("hint read for a stream whose taken target is in use");
     assert property (@(posedge clk) disable iff (!rst_n) hint_wait[wave] |-> !next_valid[wave])
       else $error("stream waits for a hint and has a next line");
   end
+
+  assert property (@(posedge clk) disable iff (!rst_n) held_valid |-> (held_onehot & held) == held_onehot)
+    else $error("offered held demand is not held");
 
 endmodule
