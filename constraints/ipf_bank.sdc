@@ -1,0 +1,96 @@
+# times in ps, capacitance in fF (asap7 libraries)
+
+# mode: flow (layout, scan_en free), func or shift
+set ipf_mode flow
+if {[info exists ::env(IPF_MODE)]} {
+  set ipf_mode $::env(IPF_MODE)
+}
+if {$ipf_mode ni {flow func shift}} {
+  error "IPF_MODE must be flow, func or shift, not $ipf_mode"
+}
+
+# the bank's timing views are written without drivers, since the arcs would count them
+set ipf_drivers 1
+if {[info exists ::env(IPF_NO_DRIVERS)] && $::env(IPF_NO_DRIVERS)} {
+  set ipf_drivers 0
+}
+
+# core clock
+if {$ipf_mode eq "shift"} {
+  create_clock -name clk -period 10000 [get_ports clk]
+} else {
+  create_clock -name clk -period 851 [get_ports clk]
+}
+set_clock_uncertainty -setup 25 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# the fakeram views are typical only, so they get twice the derate
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_64x28}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_64x28}]
+
+# test mode
+if {$ipf_mode eq "func"} {
+  # functional mode holds scan shift off, so scan multiplexers and clock gate test enables are static
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# interface groups
+set slot_inputs [get_ports {slot_valid slot_kind* slot_port* slot_wave* slot_line*}]
+set offer_outputs [get_ports {offer_fill offer_replay*}]
+set response_outputs [get_ports {rsp_valid rsp_retry rsp_port* rsp_wave* rsp_line*}]
+set registered_inputs [get_ports {prefetch_valid prefetch_line* inval_req miss_credit fill_valid fill_beat fill_entry* fill_data*}]
+set registered_outputs [get_ports {entry_freed walking inval_done miss_valid miss_line* miss_entry* miss_prefetch event_*}]
+set reset_input [get_ports rst_n]
+set scan_outputs [get_ports scan_out*]
+
+# drivers and loads
+# every input comes from a repeater of the top's strip wiring, and every output drives one
+if {$ipf_drivers} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
+# a repeater input (about 0.6 fF) and the 20 um stub to it on M4 or M5
+set_load 4.5 [all_outputs]
+
+# port budgets count from the mean clock arrival at the bank registers
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# slot grant, combinational from the strip's slot arbiter straight into the input register
+# the earliest grant comes after a skid register and at least 60 um of strip wiring, hence the 40 ps floor
+set_input_delay {*}$outside -max 700 $slot_inputs
+set_input_delay {*}$outside -min 40 $slot_inputs
+
+# offers, from registers at the north pins to the slot arbiter, which closes the loop back to slot_*
+set_output_delay {*}$outside -max 700 $offer_outputs
+set_output_delay {*}$outside -min 0 $offer_outputs
+
+# responses, from the output register to the top's return crossbar
+set_output_delay {*}$outside -max 600 $response_outputs
+set_output_delay {*}$outside -min 0 $response_outputs
+
+# prefetch, fill, credit and invalidate, registered at both ends across the strip
+set_input_delay {*}$outside -max 500 $registered_inputs
+set_input_delay {*}$outside -min 0 $registered_inputs
+set_output_delay {*}$outside -max 600 $registered_outputs
+set_output_delay {*}$outside -min 0 $registered_outputs
+
+# reset, from the top's reset register near its west pins
+set_input_delay {*}$outside -max 450 $reset_input
+set_input_delay {*}$outside -min 0 $reset_input
+
+# scan
+# scan_in and scan_out keep their delays in functional mode, where the stitched chain is still a timed path
+set_input_delay {*}$outside -max 200 [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$outside -max 200 $scan_outputs
+set_output_delay {*}$outside -min 0 $scan_outputs
+if {$ipf_mode ne "func"} {
+  set_input_delay {*}$outside -max 200 [get_ports scan_en]
+  set_input_delay {*}$outside -min 0 [get_ports scan_en]
+}
