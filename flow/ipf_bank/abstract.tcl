@@ -1,0 +1,31 @@
+# bank abstract for the top: one timing view a session, the LEF with the slow one
+# with several corners loaded, every view would take the slow corner's clock-to-output
+set corner $::env(ABSTRACT_CORNER)
+set out $::env(ABSTRACT_OUT)
+set lists [dict create slow SLOW_LIB_FILES typical TC_NLDM_LIB_FILES fast FAST_LIB_FILES]
+foreach lib $::env([dict get $lists $corner]) {
+  read_liberty $lib
+}
+if {$corner eq "typical"} {
+  foreach lib $::env(ADDITIONAL_LIBS) {
+    read_liberty $lib
+  }
+}
+read_db $::env(ABSTRACT_ODB)
+
+# the driving cells stay out, since the model would count the clock port's driver into every arc
+set ::env(IPF_NO_DRIVERS) 1
+set ::clock_tree_built 1
+read_sdc $::env(ABSTRACT_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $out/ipf_bank_$corner.spef
+read_spef $out/ipf_bank_$corner.spef
+set_propagated_clock [all_clocks]
+
+# the top's tree supplies the source latency
+set_clock_latency -source 0 [all_clocks]
+write_timing_model $out/ipf_bank_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $out/ipf_bank.lef
+}
