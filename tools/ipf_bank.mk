@@ -51,7 +51,7 @@ bank-trial:
 bank-floorplan: $(BANK)/floorplan/done
 
 $(BANK)/stamps/floorplan: $(BANK)/stamps/synth tools-force
-	$(call content_stamp,$@,$< $(BANK_SDC) $(BANK_CONFIG) $(wildcard flow/ipf_bank/*.tcl) flow/common/scan_swap.tcl flow/common/tapcell.tcl,"$$($(LAYPNR) -version)" threads=$(BANK_THREADS))
+	$(call content_stamp,$@,$< $(BANK_SDC) $(BANK_CONFIG) $(addprefix flow/ipf_bank/,outline.tcl macros.tcl pdn.tcl pins.tcl) flow/common/scan_swap.tcl flow/common/tapcell.tcl,"$$($(LAYPNR) -version)" threads=$(BANK_THREADS))
 
 $(BANK)/floorplan/done: $(BANK)/stamps/floorplan $(BANK)/synth/ipf_bank.v
 	rm -rf $(BANK)/orfs $(BANK)/floorplan && mkdir -p $(BANK)/floorplan
@@ -94,7 +94,7 @@ $(BANK)/stamps/route: $(BANK)/stamps/cts tools-force
 
 $(BANK)/route/done: $(BANK)/stamps/route $(BANK)/cts/done
 	rm -rf $(BANK)/route && mkdir -p $(BANK)/route
-	$(BANK_ORFS) do-route do-finish
+	$(BANK_ORFS) do-route do-finish do-gds
 	$(call bank_laypnr,flow/common/report_stage.tcl,STAGE_ODB=$(BANK_RESULTS)/6_final.odb STAGE_SDC=$(BANK_RESULTS)/6_final.sdc STAGE_OUT=$(BANK_DIR)/route STAGE_NAME=ipf_bank STAGE_CLOCKS=propagated STAGE_PARASITICS=extracted) \
 	  > $(BANK)/route/report.log 2>&1 || { tail -20 $(BANK)/route/report.log; exit 1; }
 	@cat $(BANK)/route/summary.txt
@@ -109,7 +109,7 @@ $(BANK)/stamps/abstract: $(BANK)/stamps/route tools-force
 $(BANK)/abstract/done: $(BANK)/stamps/abstract $(BANK)/route/done
 	rm -rf $(BANK)/abstract && mkdir -p $(BANK)/abstract
 	@for corner in slow typical fast; do \
-	  $(call bank_laypnr,flow/ipf_bank/abstract.tcl,ABSTRACT_ODB=$(BANK_RESULTS)/6_final.odb ABSTRACT_SDC=$(abspath $(BANK_SDC)) ABSTRACT_CORNER=$$corner ABSTRACT_OUT=$(BANK_DIR)/abstract) \
+	  $(call bank_laypnr,flow/ipf_bank/abstract.tcl,ABSTRACT_ODB=$(BANK_RESULTS)/6_final.odb ABSTRACT_SPEF=$(BANK_DIR)/route/ipf_bank.spef ABSTRACT_SDC=$(abspath $(BANK_SDC)) ABSTRACT_CORNER=$$corner ABSTRACT_OUT=$(BANK_DIR)/abstract) \
 	    > $(BANK)/abstract/$$corner.log 2>&1 || { tail -20 $(BANK)/abstract/$$corner.log; exit 1; }; \
 	done
 	touch $@
