@@ -3,13 +3,12 @@
 set corner $::env(ABSTRACT_CORNER)
 set out $::env(ABSTRACT_OUT)
 set lists [dict create slow SLOW_LIB_FILES typical TC_NLDM_LIB_FILES fast FAST_LIB_FILES]
-foreach lib $::env([dict get $lists $corner]) {
-  read_liberty $lib
-}
+set libs $::env([dict get $lists $corner])
 if {$corner eq "typical"} {
-  foreach lib $::env(ADDITIONAL_LIBS) {
-    read_liberty $lib
-  }
+  lappend libs {*}$::env(ADDITIONAL_LIBS)
+}
+foreach lib [lsort -unique $libs] {
+  read_liberty $lib
 }
 read_db $::env(ABSTRACT_ODB)
 
@@ -18,9 +17,7 @@ set ::env(IPF_NO_DRIVERS) 1
 set ::clock_tree_built 1
 read_sdc $::env(ABSTRACT_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $out/ipf_bank_$corner.spef
-read_spef $out/ipf_bank_$corner.spef
+read_spef $::env(ABSTRACT_SPEF)
 set_propagated_clock [all_clocks]
 
 # the top's tree supplies the source latency
