@@ -1,0 +1,205 @@
+Port Budgets
+============
+
+Every port of ``ipf_bank`` is timed against a budget, so that the bank can be
+closed alone and the top closed against its abstract. A budget is an external
+delay in the bank's constraints, counted from the mean clock arrival at the
+bank's registers, as the top's own budgets are. For an input it is the latest
+time at which the signal reaches the bank pin. For an output it is the time
+that the outside needs from the bank pin up to and including the setup of its
+capturing register. The part left inside the bank is the period less the
+setup uncertainty and the budget, 826 ps less the budget.
+
+One set of budgets holds for all four copies. Every bank stands under the
+strip with its north edge up and the same orientation, so a copy differs from
+another only in its distance to the units of the strip. Each budget is set
+for the farthest copy of its interface.
+
+Distances and delays
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - From the bank pins to
+     - Farthest copy
+     - Distance
+   * - slot arbiter, middle of the strip
+     - ``u_bank0``, ``u_bank3``
+     - about 280 um (216 um along the strip, 60 um up)
+   * - return register of the farthest port
+     - ``u_bank0`` for port 3
+     - about 250 um, half of the 490 um return path
+   * - stream file and register port, west end
+     - ``u_bank3``
+     - about 500 um
+   * - L2 interface and miss queues, east end
+     - ``u_bank0``
+     - about 500 um
+   * - core reset register, west pins
+     - ``u_bank3``
+     - about 450 um
+
+Repeated wiring across the strip is taken at 0.7 ps per um at the slow
+corner. This is an estimate from the layout tool's repair of a single wire
+between two flops 290 um apart (three repeaters, 265 ps with the clock to
+output), and the top's flat timing replaces it. A register clock-to-output
+at the slow corner is about 60 ps, and the scan flops have only an inverted
+output, so every registered bank output passes an inverter and the port
+buffer, about 100 to 150 ps in all.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Ports
+     - Dir
+     - Budget (max)
+     - Budget (min)
+     - Left in the bank
+   * - slot grant
+     - ``slot_valid``, ``slot_kind``, ``slot_port``, ``slot_wave``,
+       ``slot_line``
+     - in
+     - 700 ps
+     - 40 ps
+     - 126 ps
+   * - offers
+     - ``offer_fill``, ``offer_replay``
+     - out
+     - 700 ps
+     - 0
+     - 126 ps
+   * - responses
+     - ``rsp_valid``, ``rsp_retry``, ``rsp_port``, ``rsp_wave``,
+       ``rsp_line``
+     - out
+     - 600 ps
+     - 0
+     - 226 ps
+   * - prefetch, fill, credit, invalidate
+     - ``prefetch_*``, ``fill_*``, ``miss_credit``, ``inval_req``
+     - in
+     - 500 ps
+     - 0
+     - 326 ps
+   * - misses, events, status
+     - ``miss_*``, ``event_*``, ``entry_freed``, ``walking``,
+       ``inval_done``
+     - out
+     - 600 ps
+     - 0
+     - 226 ps
+   * - reset
+     - ``rst_n``
+     - in
+     - 450 ps
+     - 0
+     - 376 ps
+   * - scan
+     - ``scan_in``, ``scan_out``; ``scan_en`` in shift mode
+     - in, out
+     - 200 ps
+     - 0
+     - 626 ps at 851 ps
+
+Every input is driven by a BUFx4_ASAP7_75t_L, the repeater that the strip
+wiring ends in, and every output is loaded by 4.5 fF, a repeater input and
+20 um of M4 or M5 to it. The same budgets apply in the shift mode, where the
+period of 10 ns leaves them ample room.
+
+Slot arbiter loop
+~~~~~~~~~~~~~~~~~
+
+An offer leaves a register at the bank's north pins, crosses to the slot
+arbiter in the middle of the strip, and the grant comes back combinationally
+into the bank's input register and offer registers in the same cycle. The two
+bank budgets of 700 ps leave 126 ps at each end, enough for the offer
+register, its inverter and port buffer on one side, and the port buffer,
+two or three levels of grant decode and the setup on the other. The strip
+then has 700 + 700 - 826 = 574 ps for about 560 um of wire and the
+arbitration. At 0.7 ps per um the wire takes about 390 ps, which leaves
+about 180 ps for the arbitration and the request crossbar. This is the
+tightest budget of the block and has no margin by these estimates, so the
+bank's slot-to-offer logic must stay within three levels, and the top's flat
+timing decides it.
+
+The minimum of 40 ps on the slot inputs holds the top to at least its skid
+register's clock-to-output and 60 um of strip wire on the earliest grant,
+which every copy has. Without it the bank would pad every slot input for
+hold inside its 126 ps.
+
+Responses and registered interfaces
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The responses leave the bank's output register, which sits behind a clock
+gate and so arrives late against the mean. The 226 ps left in the bank
+cover that offset. The top has 600 ps for about 250 um of wire (175 ps), the
+select decode and the fan-out to 519 bits into the return register.
+
+Prefetch, fill, credit and invalidate are registered at both ends. The
+farthest copy sees about 500 um of wire and a clock-to-output, about 410 ps,
+within the 500 ps budget. The bank's 326 ps cover the fan-out of the fill
+beat to the three staging lines. The outgoing misses, events and status bits
+have the same distance the other way, about 370 ps with the top's setup,
+within 600 ps.
+
+The reset comes from the top's reset register by its west pins. The farthest
+copy sees about 375 ps, and the bank keeps 376 ps for its reset tree.
+
+North-edge pin order
+--------------------
+
+All signal pins and ``clk`` are on the north edge on M5, and the scan pins
+on the south edge, also on M5. The groups run from west to east in the order
+below, bits ascending within each port. The slot group stands at the middle
+of the edge over the request entry. The groups west of it share the west
+half of the edge evenly, and those east of it the east half, on M5 tracks
+that keep clear of the power straps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Order
+     - Ports
+     - Faces
+   * - 1
+     - ``prefetch_valid``, ``prefetch_line[31:0]``
+     - stream file, west end
+   * - 2
+     - ``inval_req``, ``inval_done``, ``walking``, ``event_hit``,
+       ``event_miss``, ``event_merge``, ``event_prefetch_taken``,
+       ``event_prefetch_dropped``, ``event_fill_dropped``
+     - register port and counters, west end
+   * - 3
+     - ``rsp_valid``, ``rsp_retry``, ``rsp_port[1:0]``, ``rsp_wave[5:0]``,
+       ``rsp_line[255:0]``
+     - return crossbar
+   * - 4
+     - ``slot_valid``, ``slot_kind[1:0]``, ``slot_port[1:0]``,
+       ``slot_wave[5:0]``, ``slot_line[31:0]``, ``clk``, ``rst_n``,
+       ``offer_fill``, ``offer_replay[3:0]``, ``entry_freed``
+     - slot arbiter, middle of the strip
+   * - 5
+     - ``rsp_line[511:256]``
+     - return crossbar
+   * - 6
+     - ``fill_valid``, ``fill_beat``, ``fill_entry[5:0]``,
+       ``fill_data[255:0]``
+     - fill registers, east end
+   * - 7
+     - ``miss_credit``, ``miss_valid``, ``miss_line[31:0]``,
+       ``miss_entry[5:0]``, ``miss_prefetch``
+     - miss queues, east end
+
+On the south edge, ``scan_in[0]`` and ``scan_out[0]`` stand in the channel
+between the first two data SRAMs, ``scan_in[1]``, ``scan_out[1]``,
+``scan_en``, ``scan_in[2]`` and ``scan_out[2]`` in the gap between the pairs,
+and ``scan_in[3]`` and ``scan_out[3]`` in the channel between the last two.
+Chain c holds the flops of the c-th quarter of the bank from the west.
+
+Each partition port's flat slack beside its budget is reported by the flat
+timing check (Project Checks, Flat timing).

@@ -1,0 +1,228 @@
+Physical Flow
+=============
+
+Both levels are built by the stages of OpenROAD-flow-scripts with the
+project's own scripts at their hooks. Synthesis runs apart from the flow, and
+its netlist enters the flow as ``SYNTH_NETLIST_FILES``. The tool that runs
+each stage and its version are given in the Tools notes (Steps). The bank is
+built first, because the top places four copies of its abstract.
+
+Every stage saves its database under ``build/LEVEL/orfs/results``, and each
+make target redoes its stage only when the content of its inputs has
+changed. A stage's inputs are summed into a stamp file under
+``build/LEVEL/stamps``, which is rewritten only when the sum differs, and
+every stamp includes the stamp of the stage before it.
+
+Bank stages
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Stage
+     - Database
+     - Project scripts
+   * - ``bank-synth``
+     - synthesis at the slow corner
+     - ``build/ipf_bank/synth/ipf_bank.v``
+     - synthesis script in ``tools/``
+   * - ``bank-floorplan``
+     - outline, scan swap, macros, taps, power grid, pins
+     - ``2_floorplan.odb``
+     - ``flow/ipf_bank/outline.tcl``, ``macros.tcl``, ``pdn.tcl``,
+       ``pins.tcl``, ``flow/common/scan_swap.tcl``, ``tapcell.tcl``
+   * - ``bank-place``
+     - global placement, scan stitching, repair of slew and load, detailed
+       placement
+     - ``3_place.odb``, ``build/ipf_bank/place/ipf_bank.def``
+     - ``flow/common/scan_stitch.tcl``
+   * - ``bank-cts``
+     - clock tree, SRAM clocks on the register tree, setup and hold repair
+     - ``4_cts.odb``
+     - ``flow/common/cts_prepare.tcl``, ``cts_repair.tcl``
+   * - ``bank-route``
+     - global routing with repair, detailed routing, repair on extracted
+       parasitics, fill cells, final report, GDS
+     - ``6_final.odb``, ``build/ipf_bank/route/ipf_bank.def``
+     - the post-route hook in ``tools/``
+   * - ``bank-abstract``
+     - LEF and one Liberty view a corner
+     - ``build/ipf_bank/abstract/``
+     - ``flow/ipf_bank/abstract.tcl``
+   * - ``bank-ci``
+     - placement and the early sign-off
+     - as ``bank-place``
+     -
+
+After placement, the clock tree and routing, ``flow/common/report_stage.tcl``
+writes the stage's DEF, its setup and hold slack at both corners, the worst
+paths, electrical limits, clock skew, utilization and the SLVT share into
+``build/ipf_bank/STAGE``. Placement and clock tree are timed on estimated
+wires, routing on extracted ones. The flow uses 6 threads unless
+``BANK_THREADS`` says otherwise, and its results repeat exactly at a fixed
+thread count.
+
+Synthesis
+---------
+
+The bank is synthesized at the slow corner with the LVT and SLVT libraries,
+the LVT ones first, and the fakeram views last. Registers keep their names
+and never store their complement, because the equivalence checks pair
+registers by name and every flop must later take its scan twin. For the same
+reason every flop without a scan twin (DFFHQx4, DFFLQx4, the flops with
+asynchronous set or reset, and the latches) is barred. The clock gates of the
+``ipf_clock_gate`` wrapper are kept as instantiated. The synthesis writes
+the stages that guide the equivalence checker next to the netlist.
+
+``MISS_ENTRIES`` is set for synthesis only, through ``BANK_MISS_ENTRIES``
+(64). ``bank-trial`` synthesizes at 48 and 64 entries and prints the cell
+count and SLVT share of each.
+
+Floorplan
+---------
+
+The height of the bank is fixed at 155.52 um, the top's outline height less
+the strip. The core keeps a margin of 1.08 um on every side. The width
+follows from the starting utilization of 63%, counted as cells and macros
+over the core, with every flop at the size of the scan flop that replaces it
+after the floorplan. It is rounded up to a step of 0.432 um, common to the
+placement site and the M5 pitch. The floorplan stage prints the outline that
+it chose.
+
+The fakeram pins lie on M4 along one edge, at a pitch of 0.048 um. Every
+macro is placed with its corner on a 0.432 um step in x and a 0.048 um step
+in y, so that its pins fall on the M3, M4 and M5 tracks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - Place
+     - Orientation
+   * - data SRAMs 0 to 3 (fakeram_256x128)
+     - along the south edge, 0 and 3 flush with the west and east core edges
+     - MY, R0, MY, R0
+   * - tag SRAMs 0 to 3 (fakeram7_64x28)
+     - one row 20 um below the north core edge, centred
+     - MY, R0, MY, R0
+
+The macros are taken in the dictionary order of their instance names, which
+follows the data quarter and the way. In each pair the mirrored one stands
+to the west, so the two pin edges face a channel between them. A channel
+is 16.416 um wide, so that 14 um of rows stay between the halos, because
+shorter row pieces get no taps. The two middle tag SRAMs stand back to back
+0.5 um apart, more than the M4 spacing of their wide obstructions.
+
+Rows are cut 1.08 um round every macro (``MACRO_ROWS_HALO_X`` and
+``MACRO_ROWS_HALO_Y``), in place of the platform's 10 um halo, which does
+not fit the bank. Tap cells stand every 25 um in each row and at both ends
+of every row piece, which keeps every cell well within 30 um of a tap.
+
+The power grid has M1 rails with M2 over them, M5 straps of 0.12 um and M6
+straps of 0.288 um at a pitch of 5.4 um, and supply pins on the M6 straps.
+Nothing is routed above M6. The SRAMs' M4 supply bars are joined to the M5
+straps that pass over them.
+
+The pins are placed after the grid, on M5 tracks at least one pitch clear of
+the M5 straps, in the order of the Port Budgets document (North-edge pin
+order).
+
+Scan
+----
+
+After the floorplan every DFFHQN flop is replaced by the SDFH flop of the
+same drive and threshold, with its scan enable on ``scan_en``. After global
+placement the flops are split by their clock domain and then by position
+into the chains that ``SCAN_CHAINS`` gives, four chains on ``clk`` for the
+bank. Each chain takes a quarter of the flops from the west and runs up the
+western half of its quarter and down the eastern half, in bands of ten rows
+that alternate in direction, so that both of its ends lie near the south
+edge. The SDFH flop has only an inverted output, so a chain inverts at every
+flop. The tie cell that drove ``scan_out`` is replaced by a buffer from the
+chain's last flop. The repair of slew and load that follows builds the
+buffer tree of ``scan_en``. The chains are listed in ``scan_chains.txt``
+among the flow's reports.
+
+In the layout mode of the constraints ``scan_en`` has an input delay, so
+the shift paths are repaired for hold together with the functional ones.
+
+Placement
+---------
+
+Global placement is timing and routability driven at a target density of
+0.62, with buffers on the ports. The placed database is timed at both
+corners with the scan flops, the clock gates, the derates and the
+uncertainty in, and with ideal clocks.
+
+Clock tree
+----------
+
+The clock enters at the bank's north ``clk`` pin. The SRAM clock pins are
+taken off the clock net before the tree is built and joined afterwards to the
+nearest leaf of the register tree of the same clock, because the tree
+builder would give them a tree of their own that it balances apart. Clock
+wires are estimated on M5, where the tree is routed. After the tree the
+constraints are read again with the tree in place, so that the port delays
+count from the mean clock arrival, and setup and hold are repaired with a
+hold margin of 10 ps.
+
+Routing
+-------
+
+Signals use M2 to M6, and the clock M4 to M6. Global routing repairs timing
+on its own estimate and must end without overflow before detailed routing.
+After detailed routing the post-route hook repairs setup and hold on
+extracted parasitics with a hold margin of 5 ps and routes the cells that it
+changed. Fill cells then close the rows, and the final stage writes the
+database, the DEF, the netlist, the parasitics and the GDS.
+
+Abstract
+--------
+
+``bank-abstract`` writes ``build/ipf_bank/abstract/ipf_bank.lef`` and
+``ipf_bank_slow.lib``, ``ipf_bank_typical.lib`` and ``ipf_bank_fast.lib``
+from the routed database and its extracted parasitics. Each view is written
+in a session that holds only its own corner, because with several corners
+loaded every view takes the slow corner's clock-to-output. The constraints
+are read without their driving cells (``IPF_NO_DRIVERS``), since the model
+would otherwise count the clock port's driver into every arc, and with the
+clock's source latency at 0, which the top's tree supplies. The LEF covers
+the layers up to M6 as obstructions where they are used and carries the M6
+supply pins. The top reads these four files from that folder.
+
+Sign-off
+--------
+
+``bank-early`` runs the early sign-off on the placed DEF in the functional
+and shift modes. The full sign-off reads the final DEF, the GDS and the
+synthesized netlist that its configuration names. The constraints have
+three modes, chosen by ``IPF_MODE``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Used by
+     - Clock
+     - ``scan_en``
+   * - ``flow`` (the default)
+     - synthesis and layout
+     - 851 ps
+     - input delay
+   * - ``func``
+     - sign-off
+     - 851 ps
+     - held at 0
+   * - ``shift``
+     - sign-off
+     - 10 ns
+     - input delay
+
+Top level
+---------
+
+The top uses the same synthesis script, the scan, clock tree, report and
+post-route hooks of ``flow/common`` and the stamp rules of the tool layer.
+Its floorplan, macro and pin placement and power grid are its own, in
+``flow/basalt_ipf``, and its targets are in its own make include.
