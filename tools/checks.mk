@@ -9,7 +9,7 @@ POPPY_THREADS ?= --threads 2 --build-threads 2
 define poppy_check
 	@mkdir -p $(dir $(1))
 	@$(POPPY) sim $(POPPY_THREADS) $(3) > $(1) 2>&1; status=$$?; \
-	  grep -E '^(ok|MISS|info|unknown|stall|chain [0-9]+:|xprop|scan|FATAL)|error' $(1) | head -80; \
+	  grep -E '^(ok|MISS|info|unknown|stall|chain [0-9]+:|xprop|scan|FATAL|ERROR)|error' $(1) | head -80; \
 	  if [ $$status -eq 0 ] && ! grep -q '^$(2)' $(1); then echo "$(notdir $(1)): no '$(2)' line"; status=2; fi; \
 	  if [ $$status -ne 0 ] && ! grep -Eq '^(ok|MISS) ' $(1); then echo "$(notdir $(1)): the bench did not run"; status=2; fi; \
 	  echo "$(notdir $(1)): exit $$status"; exit $$status
