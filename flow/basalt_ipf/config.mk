@@ -1,0 +1,68 @@
+TOP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+TOP_FLOW := $(TOP_ROOT)/flow/basalt_ipf
+TOP_BUILD ?= $(TOP_ROOT)/build/basalt_ipf
+
+export DESIGN_NAME = basalt_ipf
+export DESIGN_NICKNAME = basalt_ipf
+export PLATFORM = asap7
+
+# netlist and constraints
+export SYNTH_NETLIST_FILES = $(TOP_BUILD)/synth/basalt_ipf.v
+export SDC_FILE = $(TOP_ROOT)/constraints/basalt_ipf.sdc
+export LAYOUT_SDC = $(SDC_FILE)
+
+# bank abstract and layout, from the bank's own flow
+BANK_VIEWS ?= $(TOP_ROOT)/build/ipf_bank/abstract
+BANK_GDS ?= $(TOP_ROOT)/build/ipf_bank/orfs/results/asap7/ipf_bank/base/6_final.gds
+
+# libraries: LVT and SLVT at the slow and fast corners, the bank's view of each corner,
+# and the hint SRAM's single view at both
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+HINT_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export ADDITIONAL_LEFS = $(BANK_VIEWS)/ipf_bank.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(BANK_VIEWS)/ipf_bank_slow.lib $(HINT_LIB)
+export ADDITIONAL_GDS = $(BANK_GDS)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(BANK_VIEWS)/ipf_bank_slow.lib $(HINT_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(BANK_VIEWS)/ipf_bank_fast.lib $(HINT_LIB)
+
+# the fakeram ships no layout
+export GDS_ALLOW_EMPTY = fakeram.*
+
+# the platform sets this list after the design does, hence the override
+# flops without a scan twin are barred so that every flop can take one
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DHLx* DLLx*
+
+# floorplan: outline from the bank abstract, banks under the strip, hint SRAMs at its west end
+export PRE_FLOORPLAN_TCL = $(TOP_FLOW)/outline.tcl
+export CHANNEL_WIDTH = 10.0
+export STRIP_HEIGHT = 125.0
+export SOUTH_BAND = 5.4
+export EDGE_MARGIN = 3.0
+export POST_FLOORPLAN_TCL = $(TOP_ROOT)/flow/common/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/macro_place.tcl
+export MACRO_ROWS_HALO_X = 2.16
+export MACRO_ROWS_HALO_Y = 2.16
+export TAPCELL_TCL = $(TOP_ROOT)/flow/common/tapcell.tcl
+export PDN_TCL = $(TOP_FLOW)/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# pins, in the written order, after the first placement without them
+export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW)/pins.tcl
+export PIN_ORDER_FILE = $(TOP_FLOW)/pin_order.txt
+
+# placement
+export PLACE_DENSITY = 0.62
+export SCAN_CHAINS = clk:0-3 cfg_clk:4
+export POST_GLOBAL_PLACE_TCL = $(TOP_ROOT)/flow/common/scan_stitch.tcl
+
+# clock tree, then repair against the budgets that follow the tree
+export PRE_CTS_TCL = $(TOP_FLOW)/clock_prepare.tcl
+export POST_CTS_TCL = $(TOP_ROOT)/flow/common/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 10
+
+# reports
+export SKIP_REPORT_METRICS = 1
