@@ -63,6 +63,37 @@ proc chain_order {flops band} {
   lmap flop [concat $west $east] {lindex $flop 0}
 }
 
+# a flop that takes D from a flop of another clock within two gates, such as a
+# synchronizer's first stage behind its reset gate
+proc first_stage {inst roots} {
+  set own [dict get $roots [[$inst findITerm CLK] getNet]]
+  set nets [list [[$inst findITerm D] getNet]]
+  for {set depth 0} {$depth < 3} {incr depth} {
+    set next {}
+    foreach net $nets {
+      if {$net eq "NULL"} continue
+      set driver [driver_of $net]
+      if {$driver eq "NULL"} continue
+      set source [$driver getInst]
+      set master [$source getMaster]
+      if {[$master findMTerm SI] ne "NULL"} {
+        if {[dict get $roots [[$source findITerm CLK] getNet]] ne $own} {
+          return 1
+        }
+        continue
+      }
+      if {[$master isBlock]} continue
+      foreach iterm [$source getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend next [$iterm getNet]
+        }
+      }
+    }
+    set nets $next
+  }
+  return 0
+}
+
 # scan flops by clock domain
 set domains {}
 set roots {}
@@ -104,6 +135,17 @@ foreach entry $::env(SCAN_CHAINS) {
     set index [expr {$first + $chain}]
     set stripe [lrange $flops [expr {$chain * $total / $count}] [expr {($chain + 1) * $total / $count - 1}]]
     set order [chain_order $stripe $band]
+
+    # a chain may not end on such a flop, whose output then also drives the scan output,
+    # so it moves to the front of the chain
+    set moves 0
+    while {[first_stage [lindex $order end] $roots] && $moves < [llength $order]} {
+      set order [linsert [lrange $order 0 end-1] 0 [lindex $order end]]
+      incr moves
+    }
+    if {[first_stage [lindex $order end] $roots]} {
+      utl::error FLW 947 "chain $index holds only flops that take data from another clock"
+    }
 
     # shift data enters at scan_in
     set in_port [$block findBTerm "scan_in\[$index\]"]
