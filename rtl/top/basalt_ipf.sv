@@ -223,6 +223,7 @@ module basalt_ipf
       .clk         (clk),
       .rst_n       (rst_q),
       .rst_pin_n   (rst_n),
+      .scan_en     (scan_en),
       .open        (take),
       .hold        (port_hold[port]),
       .req_valid   (req_valid[port]),

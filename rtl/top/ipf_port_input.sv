@@ -4,6 +4,7 @@ module ipf_port_input
   input  logic                      clk,
   input  logic                      rst_n,
   input  logic                      rst_pin_n,
+  input  logic                      scan_en,
   input  logic                      open,
   input  logic                      hold,
 
@@ -37,6 +38,8 @@ module ipf_port_input
   logic                      head_next;
   logic                      tail_next;
   logic                      snoop_tail;
+  logic                      head_clk;
+  logic                      tail_clk;
 
   assign push = req_valid & req_ready;
   assign req_bank = BANKS'(1) << req_addr[1:0];
@@ -47,20 +50,34 @@ module ipf_port_input
   assign head_next = tail_valid | push | (head_valid & ~pop);
   assign tail_next = tail_valid ? ~pop : tail_load;
 
-  always_ff @(posedge clk) begin
-    if (head_load) begin
-      head_addr <= tail_valid ? tail_addr : req_addr;
-      head_bank <= tail_valid ? tail_bank : req_bank;
-      head_wave <= tail_valid ? tail_wave : req_wave;
-    end
+  // both entries load behind clock gates, so the late pop drives two gate
+  // enables and not the select of every entry bit
+  ipf_clock_gate u_head_gate (
+    .clk       (clk),
+    .enable    (head_load),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (head_clk)
+  );
+
+  ipf_clock_gate u_tail_gate (
+    .clk       (clk),
+    .enable    (tail_load),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (tail_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head_addr <= tail_valid ? tail_addr : req_addr;
+    head_bank <= tail_valid ? tail_bank : req_bank;
+    head_wave <= tail_valid ? tail_wave : req_wave;
   end
 
-  always_ff @(posedge clk) begin
-    if (tail_load) begin
-      tail_addr <= req_addr;
-      tail_bank <= req_bank;
-      tail_wave <= req_wave;
-    end
+  always_ff @(posedge tail_clk) begin
+    tail_addr <= req_addr;
+    tail_bank <= req_bank;
+    tail_wave <= req_wave;
   end
 
   // ready is a register, so it counts the pop of this cycle; the raw reset pin

@@ -36,11 +36,12 @@ module ipf_rotating_arbiter #(
   assign request_lower = lower_any(request);
   assign grant = (|masked) ? (masked & ~masked_lower) : (request & ~request_lower);
 
+  // the bits above a grant are the bits above the first request it came from
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       above <= '0;
     end else if (advance && (request != '0)) begin
-      above <= lower_any(grant);
+      above <= (|masked) ? masked_lower : request_lower;
     end
   end
 

@@ -12,8 +12,7 @@ module ipf_slot_arbiter
   input  logic [PORTS-1:0][WAVE_BITS-1:0]       head_wave,
   output logic [PORTS-1:0]                      pop,
 
-  // held demand ready to be issued again; taken is a register, since the
-  // held demand comes from the far end of the strip
+  // held demand ready to be issued again, from the far end of the strip
   input  logic                                  held_valid,
   input  logic [1:0]                            held_port,
   input  logic [BANKS-1:0]                      held_bank,
@@ -33,9 +32,15 @@ module ipf_slot_arbiter
   output logic [BANKS-1:0][BANK_LINE_BITS-1:0]  slot_line
 );
 
+  logic                                  copy_valid;
+  logic [1:0]                            copy_port;
+  logic [BANKS-1:0]                      copy_bank;
+  logic [WAVE_BITS-1:0]                  copy_wave;
+  logic [BANK_LINE_BITS-1:0]             copy_line;
+  logic                                  taken_before;
+  logic                                  held_granted;
   logic [PORTS-1:0]                      replay_offered;
   logic [PORTS-1:0]                      held_here;
-  logic                                  held_granted;
   logic [PORTS-1:0]                      demand_valid;
   logic [PORTS-1:0][BANKS-1:0]           demand_bank;
   logic [PORTS-1:0][WAVE_BITS-1:0]       demand_wave;
@@ -44,11 +49,18 @@ module ipf_slot_arbiter
   logic [BANKS-1:0][PORTS-1:0]           demand_pick;
   logic [BANKS-1:0]                      demand_any;
   logic [BANKS-1:0]                      demand_granted;
+  logic [PORTS-1:0][BANKS-1:0]           port_offers;
+  logic [PORTS-1:0][BANKS-1:0]           token;
+  logic [PORTS-1:0][BANKS-1:0]           token_pick;
+  logic [PORTS-1:0]                      token_move;
+  logic [PORTS-1:0]                      token_offering;
+  logic [PORTS-1:0][BANKS-1:0]           first_offer;
+  logic [PORTS-1:0]                      lower_offer;
+  logic [PORTS-1:0][BANKS-1:0]           eligible;
   logic [BANKS-1:0][PORTS-1:0]           replay_request;
   logic [BANKS-1:0][PORTS-1:0]           replay_pick;
-  logic [PORTS-1:0][BANKS-1:0]           port_request;
-  logic [PORTS-1:0][BANKS-1:0]           port_grant;
   logic [BANKS-1:0]                      replay_granted;
+  logic [PORTS-1:0]                      replay_to_port;
   logic [PORTS-1:0]                      port_taken;
   logic [PORTS-1:0][BANKS-1:0]           port_use;
 
@@ -61,15 +73,33 @@ module ipf_slot_arbiter
     return index;
   endfunction
 
-  // a held demand waits while its port had a replay offered in the last cycle,
-  // so that replays, which free entries, go first. once granted it sits out
-  // the next cycle, in which the stream file still offers it
+  // local copy of the held demand. once granted it sits out the two cycles
+  // in which the stream file and this copy still show it
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      copy_valid <= 1'b0;
+      held_taken <= 1'b0;
+      taken_before <= 1'b0;
+    end else begin
+      copy_valid <= held_valid;
+      held_taken <= held_granted;
+      taken_before <= held_taken;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    copy_port <= held_port;
+    copy_bank <= held_bank;
+    copy_wave <= held_wave;
+    copy_line <= held_line;
+  end
+
+  // a held demand also waits while its port had a replay offered in the last
+  // cycle, so that replays, which free entries, go first
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       replay_offered <= '0;
-      held_taken <= 1'b0;
     end else begin
-      held_taken <= held_granted;
       for (int port = 0; port < PORTS; port++) begin
         replay_offered[port] <= offer_replay[0][port] | offer_replay[1][port] | offer_replay[2][port] | offer_replay[3][port];
       end
@@ -80,11 +110,12 @@ module ipf_slot_arbiter
   // all of it comes from registers, so the request data is ready early
   always_comb begin
     for (int port = 0; port < PORTS; port++) begin
-      held_here[port] = held_valid & ~held_taken & (held_port == 2'(port)) & ~head_valid[port] & ~replay_offered[port];
+      held_here[port] = copy_valid & ~held_taken & ~taken_before & (copy_port == 2'(port))
+                      & ~head_valid[port] & ~replay_offered[port];
       demand_valid[port] = ~hold_demands & (head_valid[port] | held_here[port]);
-      demand_bank[port] = head_valid[port] ? head_bank[port] : held_bank;
-      demand_wave[port] = head_valid[port] ? head_wave[port] : held_wave;
-      demand_line[port] = head_valid[port] ? head_addr[port][LINE_ADDR_BITS-1:2] : held_line;
+      demand_bank[port] = head_valid[port] ? head_bank[port] : copy_bank;
+      demand_wave[port] = head_valid[port] ? head_wave[port] : copy_wave;
+      demand_line[port] = head_valid[port] ? head_addr[port][LINE_ADDR_BITS-1:2] : copy_line;
     end
   end
 
@@ -105,10 +136,52 @@ module ipf_slot_arbiter
     assign demand_any[bank] = demand_request[bank] != '0;
   end
 
-  // replays: each bank picks a port, then each port accepts one bank. a port
-  // with a demand takes no replay, and a bank with a fill write offers none
-  for (genvar bank = 0; bank < BANKS; bank++) begin : g_replay_bank
-    assign replay_request[bank] = offer_replay[bank] & ~demand_valid & {PORTS{~offer_fill[bank]}};
+  // each port takes a replay from one bank a cycle: the bank that holds its
+  // token while that bank offers, else the lowest offering bank. the token
+  // moves round-robin over the offering banks after a grant or when its bank
+  // stops offering, so no two banks are granted one port and the bank side
+  // needs one stage only
+  for (genvar port = 0; port < PORTS; port++) begin : g_token
+    for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
+      assign port_offers[port][bank] = offer_replay[bank][port];
+    end
+
+    assign token_offering[port] = (token[port] & port_offers[port]) != '0;
+    always_comb begin
+      lower_offer[port] = 1'b0;
+      for (int bank = 0; bank < BANKS; bank++) begin
+        first_offer[port][bank] = port_offers[port][bank] & ~lower_offer[port];
+        lower_offer[port] = lower_offer[port] | port_offers[port][bank];
+      end
+    end
+
+    assign eligible[port] = token_offering[port] ? token[port] : first_offer[port];
+    assign token_move[port] = replay_to_port[port] | ~token_offering[port];
+
+    ipf_rotating_arbiter #(.WIDTH(BANKS)) u_arbiter (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .request (port_offers[port]),
+      .advance (token_move[port]),
+      .grant   (token_pick[port])
+    );
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        token[port] <= '0;
+      end else if (token_move[port]) begin
+        token[port] <= token_pick[port];
+      end
+    end
+  end
+
+  // replays: each bank picks one port that holds its token and has no demand
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_replay
+    always_comb begin
+      for (int port = 0; port < PORTS; port++) begin
+        replay_request[bank][port] = offer_replay[bank][port] & eligible[port][bank] & ~demand_valid[port] & ~offer_fill[bank];
+      end
+    end
 
     ipf_rotating_arbiter #(.WIDTH(PORTS)) u_arbiter (
       .clk     (clk),
@@ -117,20 +190,8 @@ module ipf_slot_arbiter
       .advance (replay_granted[bank]),
       .grant   (replay_pick[bank])
     );
-  end
 
-  for (genvar port = 0; port < PORTS; port++) begin : g_replay_port
-    for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
-      assign port_request[port][bank] = replay_pick[bank][port];
-    end
-
-    ipf_rotating_arbiter #(.WIDTH(BANKS)) u_arbiter (
-      .clk     (clk),
-      .rst_n   (rst_n),
-      .request (port_request[port]),
-      .advance (1'b1),
-      .grant   (port_grant[port])
-    );
+    assign replay_granted[bank] = replay_request[bank] != '0;
   end
 
   // slots: fill write, then a granted replay, then the bank's demand choice.
@@ -138,7 +199,6 @@ module ipf_slot_arbiter
   // since the bank reads them only for a demand
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
-      replay_granted[bank] = port_grant[0][bank] | port_grant[1][bank] | port_grant[2][bank] | port_grant[3][bank];
       demand_granted[bank] = demand_any[bank] & ~offer_fill[bank] & ~replay_granted[bank];
       slot_valid[bank] = offer_fill[bank] | replay_granted[bank] | demand_any[bank];
       if (offer_fill[bank]) begin
@@ -163,9 +223,11 @@ module ipf_slot_arbiter
     held_granted = 1'b0;
     for (int port = 0; port < PORTS; port++) begin
       port_taken[port] = 1'b0;
+      replay_to_port[port] = 1'b0;
       for (int bank = 0; bank < BANKS; bank++) begin
         port_taken[port] = port_taken[port] | (demand_granted[bank] & demand_pick[bank][port]);
-        port_use[port][bank] = (demand_granted[bank] & demand_pick[bank][port]) | port_grant[port][bank];
+        replay_to_port[port] = replay_to_port[port] | replay_pick[bank][port];
+        port_use[port][bank] = (demand_granted[bank] & demand_pick[bank][port]) | replay_pick[bank][port];
       end
       pop[port] = port_taken[port] & head_valid[port];
       held_granted = held_granted | (port_taken[port] & held_here[port]);
@@ -176,6 +238,10 @@ module ipf_slot_arbiter
   for (genvar port = 0; port < PORTS; port++) begin : g_check
     assert property (@(posedge clk) disable iff (!rst_n) $onehot0(port_use[port]))
       else $error("two operations granted to one port");
+    assert property (@(posedge clk) disable iff (!rst_n) $onehot0(token[port]))
+      else $error("replay token is not one-hot");
+    assert property (@(posedge clk) disable iff (!rst_n) $onehot0(eligible[port]))
+      else $error("two banks may replay to one port");
   end
 
 endmodule

@@ -48,16 +48,19 @@ module ipf_stream_file
   localparam int COUNT_BITS = 3;
   localparam int RUN_BITS = 6;
 
-  // A stream is the sequence of lines that its wave is expected to fetch:
-  // line k of it is last + 1 + k, or jump + (k - jump_at) from the one taken
-  // target that the sequence holds. The window is lines 0 to count - 1, and
-  // line count is the next to prefetch.
+  // A stream is the sequence of lines that its wave is expected to fetch.
+  // Line k of it is last + 1 + k up to the first taken target in the
+  // sequence, and target + (k - place) from each target on. Up to four
+  // targets are held in a circular queue, oldest at head. The window is lines
+  // 0 to count - 1, and line count is the next to prefetch.
   logic [WAVES-1:0][LINE_ADDR_BITS-1:0]  last;
   logic [WAVES-1:0][1:0]                 last_port;
-  logic [WAVES-1:0][LINE_ADDR_BITS-1:0]  jump;
-  logic [WAVES-1:0]                      jump_valid;
-  logic [WAVES-1:0][COUNT_BITS-1:0]      jump_at;
+  logic [WAVES-1:0][LINE_ADDR_BITS-1:0]  compare_line;
   logic [WAVES-1:0]                      compare_jump;
+  logic [WAVES-1:0][LINE_ADDR_BITS-1:0]  issue_from;
+  logic [WAVES-1:0][COUNT_BITS-1:0]      issue_step;
+  logic [WAVES-1:0][2:0]                 targets;
+  logic [WAVES-1:0][1:0]                 target_head;
   logic [WAVES-1:0][COUNT_BITS-1:0]      count;
   logic [WAVES-1:0]                      next_valid;
   logic [WAVES-1:0]                      endless;
@@ -72,6 +75,8 @@ module ipf_stream_file
   logic [PORTS-1:0]                      arrival_valid;
   logic [PORTS-1:0][LINE_ADDR_BITS-1:0]  arrival_addr;
   logic [PORTS-1:0][WAVE_BITS-1:0]       arrival_wave;
+  logic [PORTS-1:0][WAVES-1:0]           arrival_hit;
+  logic [PORTS-1:0][WAVES-1:0]           arrival_lower;
   logic [PORTS-1:0][WAVES-1:0]           lane_hit;
   logic [PORTS-1:0][LINE_ADDR_BITS-1:0]  lane_addr;
   logic [PORTS-1:0][LINE_ADDR_BITS-1:0]  lane_before;
@@ -81,6 +86,7 @@ module ipf_stream_file
   logic [BANKS-1:0]                      freed;
 
   logic [COUNT_BITS-1:0]                 depth_limit;
+  logic                                  prefetch_on;
   logic                                  issue_allowed;
   logic [WAVES-1:0]                      can_issue;
   logic [WAVES-1:0]                      issue_request;
@@ -136,7 +142,17 @@ module ipf_stream_file
 
   // snoop, registered on arrival at the west end and once more with the wave
   // decoded and the line before the fetched one, which each stream compares
-  // with its last fetch
+  // with its last fetch. the lowest lane wins if two ports fetch for one wave
+  always_comb begin
+    for (int lane = 0; lane < PORTS; lane++) begin
+      arrival_hit[lane] = {WAVES{arrival_valid[lane]}} & (WAVES'(1) << arrival_wave[lane]);
+      arrival_lower[lane] = '0;
+      for (int lower = 0; lower < lane; lower++) begin
+        arrival_lower[lane] = arrival_lower[lane] | arrival_hit[lower];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       arrival_valid <= '0;
@@ -144,7 +160,7 @@ module ipf_stream_file
     end else begin
       arrival_valid <= snoop_valid;
       for (int lane = 0; lane < PORTS; lane++) begin
-        lane_hit[lane] <= {WAVES{arrival_valid[lane]}} & (WAVES'(1) << arrival_wave[lane]);
+        lane_hit[lane] <= arrival_hit[lane] & ~arrival_lower[lane];
       end
     end
   end
@@ -174,10 +190,20 @@ module ipf_stream_file
     retry_wave <= rsp_wave;
   end
 
+  // control, taken a cycle after a write
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      depth_limit <= '0;
+      prefetch_on <= 1'b0;
+    end else begin
+      depth_limit <= (prefetch_depth > 3'd4) ? 3'd4 : prefetch_depth;
+      prefetch_on <= prefetch_enable & (prefetch_depth != '0);
+    end
+  end
+
   // issue, stage 1: pick a stream round-robin. the stream in stage 2 sits
   // out one pick, since its state changes at the end of stage 2
-  assign depth_limit = (prefetch_depth > 3'd4) ? 3'd4 : prefetch_depth;
-  assign issue_allowed = prefetch_enable & ~hold & (depth_limit != '0);
+  assign issue_allowed = prefetch_on & ~hold;
 
   always_comb begin
     for (int wave = 0; wave < WAVES; wave++) begin
@@ -211,10 +237,12 @@ module ipf_stream_file
   // issue, stage 2: the picked stream issues line count of its sequence,
   // unless a fetch or a launch of its wave changes the stream in this cycle
   assign issue_fire = fire_wave != '0;
-  assign issue_base = jump_valid[issue_wave] ? jump[issue_wave] : last[issue_wave];
-  assign issue_offset = jump_valid[issue_wave] ? (count[issue_wave] - jump_at[issue_wave]) : (count[issue_wave] + 1'b1);
+  assign issue_base = issue_from[issue_wave];
+  assign issue_offset = issue_step[issue_wave];
 
-  // issue, stage 3: the line is formed and sent
+  // issue, stage 3: the line is formed and sent. a prefetch already counted
+  // in its window is dropped when an invalidate starts, so that no bank
+  // receives one after its invalidate request
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       launch_fire <= 1'b0;
@@ -234,7 +262,7 @@ module ipf_stream_file
     if (!rst_n) begin
       prefetch_valid <= '0;
     end else begin
-      prefetch_valid <= {BANKS{launch_fire}} & (BANKS'(1) << issue_line[1:0]);
+      prefetch_valid <= {BANKS{launch_fire & ~hold}} & (BANKS'(1) << issue_line[1:0]);
     end
   end
 
@@ -242,9 +270,12 @@ module ipf_stream_file
     prefetch_line <= issue_line[LINE_ADDR_BITS-1:2];
   end
 
-  // hint reads: a stream asks for one only while its sequence holds no taken
-  // target, since it keeps one
-  assign read_request = read_pending & ~jump_valid & ~({WAVES{read_selected}} & read_onehot);
+  // hint reads: a stream with four taken targets waits for a free place
+  always_comb begin
+    for (int wave = 0; wave < WAVES; wave++) begin
+      read_request[wave] = read_pending[wave] & (targets[wave] != 3'd4) & ~(read_selected & read_onehot[wave]);
+    end
+  end
 
   ipf_rotating_arbiter #(.WIDTH(WAVES)) u_read_pick (
     .clk     (clk),
@@ -318,36 +349,38 @@ module ipf_stream_file
 
   // per-wave state
   for (genvar wave = 0; wave < WAVES; wave++) begin : g_wave
-    logic [PORTS-1:0]          hit;
-    logic                      remove;
-    logic                      move;
-    logic                      restart;
-    logic                      fire;
-    logic                      hint;
-    logic                      continues;
-    logic                      run_chain;
-    logic                      retry_hit;
-    logic                      bank_freed;
-    logic                      held_next;
-    logic [COUNT_BITS-1:0]     count_after;
-    logic [LINE_ADDR_BITS-1:0] record_addr;
-    logic [LINE_ADDR_BITS-1:0] record_before;
-    logic                      match;
-    logic [1:0]                record_port;
-    logic                      record_clk;
-    logic                      jump_clk;
-    logic [LINE_ADDR_BITS-1:0] last_q;
-    logic [1:0]                port_q;
-    logic [LINE_ADDR_BITS-1:0] jump_q;
+    logic [PORTS-1:0]                      hit;
+    logic                                  match;
+    logic                                  remove;
+    logic                                  move;
+    logic                                  restart;
+    logic                                  fire;
+    logic                                  hint;
+    logic                                  hint_here;
+    logic                                  continues;
+    logic                                  run_chain;
+    logic                                  retry_hit;
+    logic                                  bank_freed;
+    logic                                  held_next;
+    logic [COUNT_BITS-1:0]                 count_after;
+    logic [LINE_ADDR_BITS-1:0]             record_addr;
+    logic [LINE_ADDR_BITS-1:0]             record_before;
+    logic [1:0]                            record_port;
+    logic                                  record_clk;
+    logic [LINE_ADDR_BITS-1:0]             last_q;
+    logic [1:0]                            port_q;
+    logic [3:0][LINE_ADDR_BITS-1:0]        target;
+    logic [3:0][COUNT_BITS-1:0]            place;
+    logic [3:0]                            target_clk;
+    logic [1:0]                            head;
+    logic [1:0]                            tail;
+    logic [1:0]                            newest;
+    logic                                  pop;
 
-    // events of this wave; a launch overrides a fetch for the stream, and
-    // the lowest lane wins if two ports fetch for one wave
+    // events of this wave; a launch overrides a fetch for the stream
     always_comb begin
       for (int lane = 0; lane < PORTS; lane++) begin
         hit[lane] = lane_hit[lane][wave];
-        for (int lower = 0; lower < lane; lower++) begin
-          hit[lane] = hit[lane] & ~lane_hit[lower][wave];
-        end
       end
       record_addr = '0;
       record_before = '0;
@@ -363,8 +396,18 @@ module ipf_stream_file
       end
     end
 
-    // a fetch matches line 0 of the stream: the taken target, or the line after the last fetch
-    assign match = compare_jump[wave] ? (record_addr == jump_q) : (record_before == last_q);
+    // line 0 of the stream is the oldest taken target when that stands at
+    // place 0, else the line after the last fetch
+    assign head = target_head[wave];
+    assign tail = head + targets[wave][1:0];
+    assign newest = tail - 1'b1;
+    assign compare_jump[wave] = (targets[wave] != '0) & (place[head] == '0);
+    assign compare_line[wave] = compare_jump[wave] ? target[head] : last_q;
+    assign match = compare_jump[wave] ? (record_addr == compare_line[wave]) : (record_before == compare_line[wave]);
+
+    // line count of the stream, for the issue
+    assign issue_from[wave] = (targets[wave] != '0) ? target[newest] : last_q;
+    assign issue_step[wave] = (targets[wave] != '0) ? (count[wave] - place[newest]) : (count[wave] + 1'b1);
 
     assign snooped[wave] = hit != '0;
     assign launched[wave] = launch_valid & (launch_wave == WAVE_BITS'(wave));
@@ -373,10 +416,11 @@ module ipf_stream_file
     assign restart = ~launched[wave] & snooped[wave] & ~remove & ~move;
     assign fire = issue_valid & issue_allowed & issue_onehot[wave] & can_issue[wave] & ~snooped[wave] & ~launched[wave];
     assign fire_wave[wave] = fire;
-    assign hint = hint_valid & (hint_wave == WAVE_BITS'(wave)) & hint_wait[wave] & ~read_pending[wave]
-                & ~launched[wave] & ~restart;
+    assign hint_here = hint_valid & (hint_wave == WAVE_BITS'(wave));
+    assign hint = hint_here & hint_wait[wave] & ~read_pending[wave] & ~launched[wave] & ~restart;
     assign continues = endless[wave] | (remaining[wave] != '0);
     assign run_chain = (move | fire) & ~continues & chain_valid[wave];
+    assign pop = (remove | move) & compare_jump[wave];
 
     always_comb begin
       if (launched[wave] | restart | move) begin
@@ -404,41 +448,52 @@ module ipf_stream_file
       port_q <= record_port;
     end
 
-    // taken target, loaded by every hint read for the wave; it is in use only
-    // once the hint is taken, and no read is made while it is in use
-    ipf_clock_gate u_jump_gate (
-      .clk       (clk),
-      .enable    (hint_valid & (hint_wave == WAVE_BITS'(wave))),
-      .rst_n     (rst_n),
-      .scan_en   (scan_en),
-      .gated_clk (jump_clk)
-    );
-
-    always_ff @(posedge jump_clk) begin
-      jump_q <= hint_line;
-    end
-
     assign last[wave] = last_q;
     assign last_port[wave] = port_q;
-    assign jump[wave] = jump_q;
-    assign compare_jump[wave] = jump_valid[wave] & (jump_at[wave] == '0);
+
+    // taken targets; the free place at the tail is loaded by every hint read
+    // for the wave, and is in use only once the hint is taken
+    for (genvar index = 0; index < 4; index++) begin : g_target
+      logic [LINE_ADDR_BITS-1:0] target_q;
+
+      ipf_clock_gate u_gate (
+        .clk       (clk),
+        .enable    (hint_here & (tail == 2'(index))),
+        .rst_n     (rst_n),
+        .scan_en   (scan_en),
+        .gated_clk (target_clk[index])
+      );
+
+      always_ff @(posedge target_clk[index]) begin
+        target_q <= hint_line;
+      end
+
+      assign target[index] = target_q;
+
+      // places count from line 0, so they step down with each fetch in the stream
+      always_ff @(posedge clk) begin
+        if (hint & (tail == 2'(index))) begin
+          place[index] <= count_after;
+        end else if (remove | move) begin
+          place[index] <= place[index] - 1'b1;
+        end
+      end
+    end
 
     // stream control
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         count[wave] <= '0;
-        jump_valid[wave] <= 1'b0;
+        targets[wave] <= '0;
         next_valid[wave] <= 1'b0;
         read_pending[wave] <= 1'b0;
         hint_wait[wave] <= 1'b0;
       end else begin
         count[wave] <= count_after;
         if (launched[wave] | restart) begin
-          jump_valid[wave] <= 1'b0;
-        end else if (hint) begin
-          jump_valid[wave] <= 1'b1;
-        end else if ((remove | move) & compare_jump[wave]) begin
-          jump_valid[wave] <= 1'b0;
+          targets[wave] <= '0;
+        end else begin
+          targets[wave] <= targets[wave] - 3'(pop) + 3'(hint);
         end
         if (launched[wave]) begin
           next_valid[wave] <= 1'b0;
@@ -467,10 +522,8 @@ module ipf_stream_file
     end
 
     always_ff @(posedge clk) begin
-      if (hint) begin
-        jump_at[wave] <= count_after;
-      end else if (remove) begin
-        jump_at[wave] <= jump_at[wave] - 1'b1;
+      if (pop) begin
+        target_head[wave] <= head + 1'b1;
       end
     end
 
@@ -509,10 +562,12 @@ module ipf_stream_file
     // checks
     assert property (@(posedge clk) disable iff (!rst_n) count[wave] <= 3'd4)
       else $error("stream window over four lines");
-    assert property (@(posedge clk) disable iff (!rst_n) jump_valid[wave] |-> jump_at[wave] <= count[wave])
+    assert property (@(posedge clk) disable iff (!rst_n) targets[wave] <= 3'd4)
+      else $error("more than four taken targets in a stream");
+    assert property (@(posedge clk) disable iff (!rst_n) (targets[wave] != '0) |-> place[newest] <= count[wave])
       else $error("taken target beyond the next line");
-    assert property (@(posedge clk) disable iff (!rst_n) (hint_valid && hint_wave == WAVE_BITS'(wave)) |-> !jump_valid[wave])
-      else $error("hint read for a stream whose taken target is in use");
+    assert property (@(posedge clk) disable iff (!rst_n) hint_here |-> targets[wave] != 3'd4)
+      else $error("hint read for a stream with no free place");
     assert property (@(posedge clk) disable iff (!rst_n) hint_wait[wave] |-> !next_valid[wave])
       else $error("stream waits for a hint and has a next line");
   end
