@@ -20,6 +20,7 @@ model:
 	$(MAKE) -C protocol
 
 -include tools/tools.mk
+-include scripts/checks.mk
 
 clean:
 	rm -rf $(BUILD)/*
