@@ -114,8 +114,8 @@ $(BANK)/abstract/done: $(BANK)/stamps/abstract $(BANK)/route/done
 	done
 	touch $@
 
-# what CI runs on the bank: the flow through placement, and its early sign-off
-bank-ci: bank-place bank-early
+# what CI runs on the bank: the flow through detailed routing, and the early sign-off on the placed DEF
+bank-ci: bank-route bank-early
 
 bank-early: $(BANK)/place/done
 	signoff run signoff/ipf_bank.toml --early $(BANK_DIR)/place/ipf_bank.def --out $(BANK_SIGNOFF_OUT)/early
