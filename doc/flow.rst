@@ -51,8 +51,9 @@ Bank stages
      - ``build/ipf_bank/abstract/``
      - ``flow/ipf_bank/abstract.tcl``
    * - ``bank-ci``
-     - placement and the early sign-off
-     - as ``bank-place``
+     - the flow through detailed routing and the early sign-off on the
+       placed DEF
+     - as ``bank-route``
      -
 
 After placement, the clock tree and routing, ``flow/common/report_stage.tcl``
