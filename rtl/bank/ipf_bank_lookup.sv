@@ -50,10 +50,8 @@ module ipf_bank_lookup
   output logic                               match_valid,
   output logic [1:0]                         match_kind,
   output logic                               match_hit,
-  output logic [1:0]                         match_way,
   output logic [BANK_LINE_BITS-1:0]          match_line,
   output logic [1:0]                         match_port,
-  output logic [WAVE_BITS-1:0]               match_wave,
   output logic [WAVES-1:0]                   match_wave_hot,
   output logic [5:0]                         match_entry,
   output logic [1:0]                         match_slot,
@@ -207,6 +205,9 @@ module ipf_bank_lookup
   end
 
   // tag compare, edge 3
+  logic [1:0]                match_way;
+  logic [WAVE_BITS-1:0]      match_wave;
+
   logic [WAYS-1:0] way_hit;
   logic            lookup;
   logic [1:0]      hit_way;

@@ -1,0 +1,191 @@
+module ipf_replay_scan
+  import ipf_pkg::*;
+#(
+  parameter int ENTRIES = 64
+) (
+  input  logic                                   clk,
+  input  logic                                   rst_n,
+
+  // grant on the pins, and as registered in the request stage
+  input  logic                                   slot_valid,
+  input  logic [1:0]                             slot_kind,
+  input  logic [1:0]                             slot_port,
+  input  logic                                   replay_taken,
+  input  logic [1:0]                             replay_taken_port,
+  input  logic [WAVE_BITS-1:0]                   replay_taken_wave,
+
+  // written entries with waiters
+  input  logic [ENTRIES-1:0]                     replay_ready,
+  output logic [ENTRIES-1:0]                     replay_start,
+  input  logic [ENTRIES-1:0][WAVES-1:0]          waiters,
+  input  logic [WAVES-1:0][1:0]                  wave_port,
+  input  logic [ENTRIES-1:0][BANK_LINE_BITS-1:0] entry_line,
+  input  logic [ENTRIES-1:0][1:0]                entry_way,
+
+  // offers
+  output logic [PORTS-1:0]                       offer_replay,
+  output logic [PORTS-1:0][WAVE_BITS-1:0]        offer_wave,
+
+  // entry being replayed
+  output logic [BANK_LINE_BITS-1:0]              replay_line,
+  output logic [1:0]                             replay_way,
+  output logic [5:0]                             replay_entry,
+  output logic                                   replay_last
+);
+
+  // waiters of the entry being replayed, by port
+  // a granted replay is cleared one edge after its grant, from the request stage
+  logic [PORTS-1:0][WAVES-1:0] remaining;
+  logic [PORTS-1:0][WAVES-1:0] left;
+  logic                        done;
+
+  for (genvar port = 0; port < PORTS; port++) begin : g_left
+    logic [WAVES-1:0] granted;
+
+    assign granted = (replay_taken && replay_taken_port == 2'(port)) ? WAVES'(1) << replay_taken_wave : '0;
+    assign left[port] = remaining[port] & ~granted;
+  end
+
+  assign done = ~|left;
+  assign replay_last = done;
+
+  // next entry, chosen round-robin and loaded once the current one is done
+  logic               next_valid;
+  logic [ENTRIES-1:0] next_hot;
+  logic               load;
+  logic               choose;
+  logic [ENTRIES-1:0] chosen_hot;
+  logic               chosen_any;
+
+  assign load = next_valid & done;
+  assign choose = ~next_valid | load;
+  assign replay_start = load ? next_hot : '0;
+
+  ipf_round_robin #(.WIDTH(ENTRIES)) u_choose (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .request (replay_ready & ~(next_valid ? next_hot : '0)),
+    .advance (choose),
+    .grant   (chosen_hot),
+    .any     (chosen_any)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      next_valid <= 1'b0;
+    end else if (choose) begin
+      next_valid <= chosen_any;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (choose) begin
+      next_hot <= chosen_hot;
+    end
+  end
+
+  // bitmap, line and way of the next entry
+  logic [WAVES-1:0]          next_waiters;
+  logic [BANK_LINE_BITS-1:0] next_line;
+  logic [1:0]                next_way;
+  logic [5:0]                next_entry;
+
+  always_comb begin
+    next_waiters = '0;
+    next_line = '0;
+    next_way = '0;
+    next_entry = '0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      if (next_hot[entry]) begin
+        next_waiters |= waiters[entry];
+        next_line |= entry_line[entry];
+        next_way |= entry_way[entry];
+        next_entry |= 6'(entry);
+      end
+    end
+  end
+
+  for (genvar port = 0; port < PORTS; port++) begin : g_remaining
+    logic [WAVES-1:0] on_port;
+
+    for (genvar wave = 0; wave < WAVES; wave++) begin : g_wave
+      assign on_port[wave] = (wave_port[wave] == 2'(port));
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        remaining[port] <= '0;
+      end else if (load) begin
+        remaining[port] <= next_waiters & on_port;
+      end else begin
+        remaining[port] <= left[port];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      replay_line <= next_line;
+      replay_way <= next_way;
+      replay_entry <= next_entry;
+    end
+  end
+
+  // offers
+  // the grant arrives late, so the offer that follows it is ready before it and the grant only selects
+  for (genvar port = 0; port < PORTS; port++) begin : g_offer
+    logic [WAVES-1:0]     offered;
+    logic [WAVES-1:0]     first_hot;
+    logic                 first_any;
+    logic [WAVE_BITS-1:0] first_wave;
+    logic                 granted;
+    logic                 move;
+
+    assign offered = offer_replay[port] ? WAVES'(1) << offer_wave[port] : '0;
+
+    ipf_first_one #(.WIDTH(WAVES)) u_first (
+      .request (left[port] & ~offered),
+      .first   (first_hot),
+      .any     (first_any)
+    );
+
+    always_comb begin
+      first_wave = '0;
+      for (int wave = 0; wave < WAVES; wave++) begin
+        if (first_hot[wave]) begin
+          first_wave |= WAVE_BITS'(wave);
+        end
+      end
+    end
+
+    assign granted = slot_valid & (slot_kind == SLOT_REPLAY) & (slot_port == 2'(port)) & offer_replay[port];
+    assign move = granted | ~offer_replay[port];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        offer_replay[port] <= 1'b0;
+      end else if (move) begin
+        offer_replay[port] <= first_any;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (move) begin
+        offer_wave[port] <= first_wave;
+      end
+    end
+  end
+
+  // checks
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      for (int port = 0; port < PORTS; port++) begin
+        assert (!offer_replay[port] || left[port][offer_wave[port]])
+          else $error("replay offered for a wave that no longer waits");
+      end
+      assert (!(replay_taken && !remaining[replay_taken_port][replay_taken_wave]))
+        else $error("replay granted twice");
+    end
+  end
+
+endmodule
