@@ -522,7 +522,9 @@ module ipf_stream_file
     end
 
     always_ff @(posedge clk) begin
-      if (pop) begin
+      if (launched[wave] | restart) begin
+        target_head[wave] <= '0;
+      end else if (pop) begin
         target_head[wave] <= head + 1'b1;
       end
     end
