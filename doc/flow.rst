@@ -139,7 +139,9 @@ into the chains that ``SCAN_CHAINS`` gives, four chains on ``clk`` for the
 bank. Each chain takes a quarter of the flops from the west and runs up the
 western half of its quarter and down the eastern half, in bands of ten rows
 that alternate in direction, so that both of its ends lie near the south
-edge. The SDFH flop has only an inverted output, so a chain inverts at every
+edge. A flop that matches a pattern of ``SCAN_NOT_LAST``, such as the first
+stage of a synchronizer, trades places with the nearest other flop if it
+would end a chain. The SDFH flop has only an inverted output, so a chain inverts at every
 flop. The tie cell that drove ``scan_out`` is replaced by a buffer from the
 chain's last flop. The repair of slew and load that follows builds the
 buffer tree of ``scan_en``. The chains are listed in ``scan_chains.txt``

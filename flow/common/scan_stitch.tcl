@@ -1,5 +1,6 @@
 # scan stitching by location, after global placement
-# SCAN_CHAINS gives each clock domain its chains by port index, such as "clk:0-3 cfg_clk:4"
+# SCAN_CHAINS gives each clock domain its chains by port index, such as "clk:0-3 cfg_clk:4", and
+# SCAN_NOT_LAST the flops (patterns) that may not end a chain
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -135,6 +136,28 @@ foreach entry $::env(SCAN_CHAINS) {
     set index [expr {$first + $chain}]
     set stripe [lrange $flops [expr {$chain * $total / $count}] [expr {($chain + 1) * $total / $count - 1}]]
     set order [chain_order $stripe $band]
+
+    # a chain must not end on a synchronizer's first stage, so such a flop trades places with the nearest other
+    if {[info exists ::env(SCAN_NOT_LAST)]} {
+      for {set at [expr {[llength $order] - 1}]} {$at >= 0} {incr at -1} {
+        set name [[lindex $order $at] getName]
+        set matched 0
+        foreach pattern $::env(SCAN_NOT_LAST) {
+          if {[string match $pattern $name]} {
+            set matched 1
+          }
+        }
+        if {!$matched} {
+          break
+        }
+      }
+      if {$at < 0} {
+        utl::error FLW 947 "every flop of chain $index matches SCAN_NOT_LAST"
+      }
+      set last [lindex $order end]
+      lset order end [lindex $order $at]
+      lset order $at $last
+    }
 
     # a chain may not end on such a flop, whose output then also drives the scan output,
     # so it moves to the front of the chain
