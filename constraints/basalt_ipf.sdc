@@ -128,6 +128,12 @@ if {$mode ne "func"} {
   set_input_delay {*}$core_outside -max $scan_delay [get_ports scan_en]
   set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
 }
+if {$mode eq "flow"} {
+  # scan_en switches only between shift and capture, on the shift clock, and
+  # the shift mode times it at 10 ns. In the flow it keeps that bound, not the
+  # core period, and its hold check.
+  set_max_delay 10000 -from [get_ports scan_en]
+}
 set_input_delay {*}$core_outside -max $scan_delay $scan_core_inputs
 set_input_delay {*}$core_outside -min 0 $scan_core_inputs
 set_output_delay {*}$core_outside -max $scan_delay $scan_core_outputs
@@ -142,7 +148,8 @@ set_output_delay {*}$cfg_outside -min 0 $scan_cfg_output
 # synchronizer's first stage, or on a register that takes a word held steady
 # by the four-phase handshake for at least two cycles of its own clock. One
 # core period bounds them all, so the word always lands inside that window.
-set crossing_bound 851
+# scan_en, timed on clk, reaches the cfg_clk flops under the same bound.
+set crossing_bound $core_period
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
 # hold between unrelated clocks has no meaning, and the handshake keeps the words steady
