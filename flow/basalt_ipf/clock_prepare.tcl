@@ -1,10 +1,12 @@
 # clock wires are estimated on M5, where the tree is routed
 set_wire_rc -clock -layer M5
 
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
 # hint SRAM clock pins leave the tree builder's sinks and join the register tree afterwards
 # The banks stay sinks, so that the tree allows for the insertion delay that
 # their timing views give.
-set block [ord::get_db_block]
 set ::macro_clock_pins {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeram_256x64"} continue
@@ -15,3 +17,46 @@ foreach inst [$block getInsts] {
   $iterm disconnect
 }
 utl::info FLW 960 "[llength $::macro_clock_pins] hint SRAM clock pins held out of the tree"
+
+# core clock trunk: from the south pin up the channel between banks 1 and 2 to the middle of the strip
+set banks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "ipf_bank"} {
+    lappend banks [list [$inst getName] $inst]
+  }
+}
+set banks [lmap entry [lsort -dictionary -index 0 $banks] { lindex $entry 1 }]
+set west_box [[lindex $banks 1] getBBox]
+set east_box [[lindex $banks 2] getBBox]
+set core [$block getCoreArea]
+set trunk_x [expr {([$west_box xMax] + [$east_box xMin]) / 2.0 / $dbu}]
+set south_y [expr {([$core yMin] + [$west_box yMin]) / 2.0 / $dbu}]
+set strip_y [expr {([$west_box yMax] + [$core yMax]) / 2.0 / $dbu}]
+
+set clock_net [[$block findBTerm clk] getNet]
+set south [insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -net [$clock_net getName] \
+  -location [list $trunk_x $south_y] -buffer_name clk_trunk_south -net_name clk_trunk]
+set trunk [[$south findITerm Y] getNet]
+set strip [insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -net [$trunk getName] \
+  -location [list $trunk_x $strip_y] -buffer_name clk_trunk_strip -net_name clk_strip]
+set strip_net [[$strip findITerm Y] getNet]
+set_dont_touch [list [$south getName] [$strip getName]]
+
+# the trunk climbs the channel on M7 at twice the width and spacing, for less resistance
+create_ndr -name clock_trunk -width {M5:M7 *2} -spacing {M5:M7 *2}
+assign_ndr -ndr clock_trunk -net [$trunk getName]
+set_net_routing -layers M5-M7 [list [$trunk getName]]
+
+# the tree is built below the trunk, on the configuration clock, and behind every clock gate
+set tree_nets [list [$strip_net getName] [[[$block findBTerm cfg_clk] getNet] getName]]
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated ne "NULL"} {
+      lappend tree_nets [$gated getName]
+    }
+  }
+}
+set ::env(CTS_ARGS) [list -clk_nets $tree_nets -max_skew 30 -repair_clock_nets]
+utl::info FLW 961 [format "clock trunk at x %.2f um, from y %.2f to %.2f um; trees on %d nets" \
+  $trunk_x $south_y $strip_y [llength $tree_nets]]

@@ -57,6 +57,7 @@ export PIN_ORDER_FILE = $(TOP_FLOW)/pin_order.txt
 export PLACE_DENSITY = 0.62
 export SCAN_CHAINS = clk:0-3 cfg_clk:4
 export POST_GLOBAL_PLACE_TCL = $(TOP_ROOT)/flow/common/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/place_repair.tcl
 
 # clock tree, then repair against the budgets that follow the tree
 export PRE_CTS_TCL = $(TOP_FLOW)/clock_prepare.tcl
