@@ -63,7 +63,7 @@ $(TOP)/floorplan/done: $(TOP)/stamps/floorplan $(TOP)/synth/basalt_ipf.v
 top-place: $(TOP)/place/done
 
 $(TOP)/stamps/place: $(TOP)/stamps/floorplan tools-force
-	$(call content_stamp,$@,$< $(addprefix flow/basalt_ipf/,pins.tcl pin_order.tcl pin_order.txt middle_cut.tcl) flow/common/scan_stitch.tcl flow/common/report_stage.tcl,)
+	$(call content_stamp,$@,$< $(addprefix flow/basalt_ipf/,pins.tcl pin_order.tcl pin_order.txt place_repair.tcl middle_cut.tcl) flow/common/scan_stitch.tcl flow/common/report_stage.tcl,)
 
 $(TOP)/place/done: $(TOP)/stamps/place $(TOP)/floorplan/done
 	rm -rf $(TOP)/place && mkdir -p $(TOP)/place
