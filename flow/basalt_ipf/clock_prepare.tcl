@@ -36,27 +36,22 @@ set strip_y [expr {([$west_box yMax] + [$core yMax]) / 2.0 / $dbu}]
 set clock_net [[$block findBTerm clk] getNet]
 set south [insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -net [$clock_net getName] \
   -location [list $trunk_x $south_y] -buffer_name clk_trunk_south -net_name clk_trunk]
-set trunk [[$south findITerm Y] getNet]
-set strip [insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -net [$trunk getName] \
-  -location [list $trunk_x $strip_y] -buffer_name clk_trunk_strip -net_name clk_strip]
-set strip_net [[$strip findITerm Y] getNet]
+set strip [insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -net [[[$south findITerm Y] getNet] getName] \
+  -location [list $trunk_x $strip_y] -buffer_name clk_trunk_strip -net_name clk_trunk]
 set_dont_touch [list [$south getName] [$strip getName]]
 
-# the trunk climbs the channel on M7 at twice the width and spacing, for less resistance
-create_ndr -name clock_trunk -width {M5:M7 *2} -spacing {M5:M7 *2}
-assign_ndr -ndr clock_trunk -net [$trunk getName]
-set_net_routing -layers M5-M7 [list [$trunk getName]]
+# the second buffer goes in where the first one drives, so the nets are named by the pins they join
+set channel_net [[$strip findITerm A] getNet]
+set strip_net [[$strip findITerm Y] getNet]
+$channel_net rename clk_channel
+$strip_net rename clk_strip
 
-# the tree is built below the trunk, on the configuration clock, and behind every clock gate
-set tree_nets [list [$strip_net getName] [[[$block findBTerm cfg_clk] getNet] getName]]
-foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    set gated [[$inst findITerm GCLK] getNet]
-    if {$gated ne "NULL"} {
-      lappend tree_nets [$gated getName]
-    }
-  }
-}
-set ::env(CTS_ARGS) [list -clk_nets $tree_nets -max_skew 30 -repair_clock_nets]
-utl::info FLW 961 [format "clock trunk at x %.2f um, from y %.2f to %.2f um; trees on %d nets" \
-  $trunk_x $south_y $strip_y [llength $tree_nets]]
+# the trunk climbs the channel at twice the width and spacing, for less resistance
+create_ndr -name clock_trunk -width {M5:M7 *2} -spacing {M5:M7 *2}
+assign_ndr -ndr clock_trunk -net clk_channel
+set_net_routing -layers M5-M7 [list clk_channel]
+
+# the tree builder takes the whole clock from the trunk down, gated branches too, and
+# balances the banks by the insertion delay of their views
+set ::env(CTS_ARGS) [list -max_skew 30 -repair_clock_nets]
+utl::info FLW 961 [format "clock trunk at x %.2f um, from y %.2f to %.2f um" $trunk_x $south_y $strip_y]
