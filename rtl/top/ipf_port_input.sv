@@ -21,7 +21,7 @@ module ipf_port_input
   output logic [WAVE_BITS-1:0]      head_wave,
   input  logic                      pop,
 
-  // request taken at the last edge, to the stream and retry files
+  // request taken at the last edge, to the stream file
   output logic                      snoop_valid,
   output logic [LINE_ADDR_BITS-1:0] snoop_addr,
   output logic [WAVE_BITS-1:0]      snoop_wave

@@ -73,6 +73,11 @@ module ipf_return_path
 
   // return register, between the banks and the port pins
   for (genvar port = 0; port < PORTS; port++) begin : g_port
+    logic [WAVE_BITS-1:0] crossbar_wave;
+    logic [LINE_BITS-1:0] crossbar_line;
+    logic [WAVE_BITS-1:0] wave;
+    logic [LINE_BITS-1:0] line;
+
     ipf_clock_gate u_return_gate (
       .clk       (clk),
       .enable    (return_load[port]),
@@ -80,9 +85,6 @@ module ipf_return_path
       .scan_en   (scan_en),
       .gated_clk (return_clk[port])
     );
-
-    logic [WAVE_BITS-1:0] crossbar_wave;
-    logic [LINE_BITS-1:0] crossbar_line;
 
     always_ff @(posedge return_clk[port]) begin
       crossbar_wave <= ({WAVE_BITS{select[port][0]}} & rsp_wave[0])
@@ -106,9 +108,6 @@ module ipf_return_path
       .scan_en   (scan_en),
       .gated_clk (output_clk[port])
     );
-
-    logic [WAVE_BITS-1:0] wave;
-    logic [LINE_BITS-1:0] line;
 
     always_ff @(posedge output_clk[port]) begin
       wave <= return_wave[port];

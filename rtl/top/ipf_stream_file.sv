@@ -48,14 +48,13 @@ module ipf_stream_file
   localparam int COUNT_BITS = 3;
   localparam int RUN_BITS = 6;
 
-  // A stream is the sequence of lines that its wave is expected to fetch.
-  // Line k of it is last + 1 + k up to the first taken target in the
-  // sequence, and target + (k - place) from each target on. Up to four
-  // targets are held in a circular queue, oldest at head. The window is lines
-  // 0 to count - 1, and line count is the next to prefetch.
+  // a stream is the sequence of lines that its wave is expected to fetch.
+  // line k of it is last + 1 + k up to the first taken target, and
+  // target + (k - place) from each target on. up to four targets wait in a
+  // circular queue, oldest at head. the window is lines 0 to count - 1, and
+  // line count is the next to prefetch
   logic [WAVES-1:0][LINE_ADDR_BITS-1:0]  last;
   logic [WAVES-1:0][1:0]                 last_port;
-  logic [WAVES-1:0][LINE_ADDR_BITS-1:0]  compare_line;
   logic [WAVES-1:0]                      compare_jump;
   logic [WAVES-1:0][LINE_ADDR_BITS-1:0]  issue_from;
   logic [WAVES-1:0][COUNT_BITS-1:0]      issue_step;
@@ -98,9 +97,9 @@ module ipf_stream_file
   logic [WAVES-1:0]                      fire_wave;
   logic [LINE_ADDR_BITS-1:0]             issue_base;
   logic [COUNT_BITS-1:0]                 issue_offset;
-  logic                                  launch_fire;
-  logic [LINE_ADDR_BITS-1:0]             launch_base;
-  logic [COUNT_BITS-1:0]                 launch_offset;
+  logic                                  send_valid;
+  logic [LINE_ADDR_BITS-1:0]             send_base;
+  logic [COUNT_BITS-1:0]                 send_offset;
   logic [LINE_ADDR_BITS-1:0]             issue_line;
 
   logic [WAVES-1:0]                      read_request;
@@ -245,24 +244,24 @@ module ipf_stream_file
   // receives one after its invalidate request
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      launch_fire <= 1'b0;
+      send_valid <= 1'b0;
     end else begin
-      launch_fire <= issue_fire;
+      send_valid <= issue_fire;
     end
   end
 
   always_ff @(posedge clk) begin
-    launch_base <= issue_base;
-    launch_offset <= issue_offset;
+    send_base <= issue_base;
+    send_offset <= issue_offset;
   end
 
-  assign issue_line = launch_base + LINE_ADDR_BITS'(launch_offset);
+  assign issue_line = send_base + LINE_ADDR_BITS'(send_offset);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       prefetch_valid <= '0;
     end else begin
-      prefetch_valid <= {BANKS{launch_fire & ~hold}} & (BANKS'(1) << issue_line[1:0]);
+      prefetch_valid <= {BANKS{send_valid & ~hold}} & (BANKS'(1) << issue_line[1:0]);
     end
   end
 
@@ -351,6 +350,8 @@ module ipf_stream_file
   for (genvar wave = 0; wave < WAVES; wave++) begin : g_wave
     logic [PORTS-1:0]                      hit;
     logic                                  match;
+    logic                                  match_target;
+    logic                                  match_last;
     logic                                  remove;
     logic                                  move;
     logic                                  restart;
@@ -397,13 +398,14 @@ module ipf_stream_file
     end
 
     // line 0 of the stream is the oldest taken target when that stands at
-    // place 0, else the line after the last fetch
+    // place 0, else the line after the last fetch; both compares run at once
     assign head = target_head[wave];
     assign tail = head + targets[wave][1:0];
     assign newest = tail - 1'b1;
     assign compare_jump[wave] = (targets[wave] != '0) & (place[head] == '0);
-    assign compare_line[wave] = compare_jump[wave] ? target[head] : last_q;
-    assign match = compare_jump[wave] ? (record_addr == compare_line[wave]) : (record_before == compare_line[wave]);
+    assign match_target = record_addr == target[head];
+    assign match_last = record_before == last_q;
+    assign match = compare_jump[wave] ? match_target : match_last;
 
     // line count of the stream, for the issue
     assign issue_from[wave] = (targets[wave] != '0) ? target[newest] : last_q;
