@@ -30,6 +30,8 @@ module basalt_ipf_tb;
   real core_high_ns = 0.425;
   real core_low_ns = 0.426;
   longint max_cycles = 40000;
+  longint trace_from = -1;
+  longint trace_to = -1;
   bit clocks_on = 1'b0;
   bit test_started = 1'b0;
   bit test_finished = 1'b0;
@@ -176,6 +178,7 @@ module basalt_ipf_tb;
   longint transfers;
   longint port_transfers [PORTS];
   longint launches;
+  longint last_launch;
   longint discards;
   longint responses;
   longint last_response;
@@ -333,6 +336,7 @@ module basalt_ipf_tb;
     line_waiters.delete();
     transfers = 0;
     launches = 0;
+    last_launch = 0;
     discards = 0;
     responses = 0;
     last_response = 0;
@@ -441,6 +445,10 @@ module basalt_ipf_tb;
 
   function automatic void note(string message);
     $display("note: %s", message);
+  endfunction
+
+  function automatic bit tracing();
+    return cycle >= trace_from && cycle <= trace_to;
   endfunction
 
   function automatic void clear_group(int g);
@@ -578,6 +586,10 @@ module basalt_ipf_tb;
     end
     hold = !rst_prev || (reset_high_edge >= 0 && cycle > reset_high_edge
                          && cycle <= reset_high_edge + WALK_CYCLES - 1);
+    if (tracing()) begin
+      $display("trace %0d: ready %b%b%b%b valid %b%b%b%b launch %b/%b", cycle, req_ready[3], req_ready[2], req_ready[1],
+               req_ready[0], req_valid[3], req_valid[2], req_valid[1], req_valid[0], launch_valid, launch_ready);
+    end
     if (cycle == 2) begin
       judging = 1'b1;
     end
@@ -665,6 +677,10 @@ module basalt_ipf_tb;
                      wave_addr[w], line_data(wave_addr[w], data_epoch)[63:0], rsp_line[p][63:0]));
     end
     latency = int'(cycle - 1 - wave_t0[w]);
+    if (tracing()) begin
+      $display("trace %0d: port %0d answers wave %0d line %h after %0d cycles%s", cycle, p, w, wave_addr[w], latency,
+               wave_fast[w] ? ", conflict-free hit" : "");
+    end
     if (wave_fast[w]) begin
       fast_hits++;
       if (latency > max_fast_latency) begin
@@ -769,6 +785,10 @@ module basalt_ipf_tb;
           if (wave_out[w]) begin
             fail($sformatf("testbench: wave %0d taken twice", w));
           end
+          if (tracing()) begin
+            $display("trace %0d: port %0d takes wave %0d line %h (bank %0d)%s", cycle, p, w, item.addr, b,
+                     item.fast && !clean ? ", conflict seen" : "");
+          end
           wave_out[w] = 1'b1;
           wave_port[w] = p;
           wave_addr[w] = item.addr;
@@ -810,6 +830,7 @@ module basalt_ipf_tb;
         discards++;
       end else begin
         launches++;
+        last_launch = cycle;
         if (prefetch_track) begin
           prefetch.launch(int'(launch_item.wave), int'(launch_item.hint));
         end
@@ -919,6 +940,10 @@ module basalt_ipf_tb;
   endtask
 
   function automatic void start_fill();
+    if (tracing()) begin
+      $display("trace %0d: fill of line %h, ID %h%s", cycle, fill_item.line, fill_item.id,
+               fill_is_injected ? ", not requested" : "");
+    end
     l2_fill_valid <= 1'b1;
     l2_fill_beat <= 1'b0;
     l2_fill_id <= fill_item.id;
@@ -981,6 +1006,10 @@ module basalt_ipf_tb;
       l2_line_requests[line] = 1;
     end
     l2_line_id[line] = data[41:34];
+    if (tracing()) begin
+      $display("trace %0d: L2 %s request line %h fill ID %h", cycle, word.prefetch ? "prefetch" : "demand", line,
+               data[41:34]);
+    end
     l2_requests++;
     l2_requests_kind[bank][word.prefetch]++;
     l2_last_request = cycle;
@@ -1188,15 +1217,20 @@ module basalt_ipf_tb;
     end
   end
 
+  // the core makes a write before its acknowledge comes back, so the model
+  // takes a new prefetch depth as the request rises
   task automatic reg_write(logic [11:0] addr, logic [31:0] data);
     logic [31:0] unused;
     bit done;
-    cfg_access(1'b1, addr, data, unused, done);
-    if (done) begin
+    if (addr == REG_CONTROL) begin
       regs.write(addr, data);
-      if (prefetch_track && addr == REG_CONTROL) begin
+      if (prefetch_track) begin
         prefetch.run();
       end
+    end
+    cfg_access(1'b1, addr, data, unused, done);
+    if (done && addr != REG_CONTROL) begin
+      regs.write(addr, data);
     end
   endtask
 
@@ -1272,7 +1306,8 @@ module basalt_ipf_tb;
     waited = 0;
     forever begin
       @(negedge clk);
-      if (bench_idle() && cycle - l2_last_request >= quiet && cycle - last_response >= 2) begin
+      if (bench_idle() && waited >= quiet && cycle - l2_last_request >= quiet && cycle - last_launch >= quiet
+          && cycle - last_response >= 2) begin
         break;
       end
       waited++;
@@ -1760,14 +1795,16 @@ module basalt_ipf_tb;
     repeat (20) @(negedge clk);
     generators_off();
     wait_quiet(10, 500, "hits during replays");
+    // ready is low while a replay waits, so only hits already taken when the
+    // replays start can go ahead of them; at least one must have done so
     probes_during = 0;
     foreach (probe_log[i]) begin
-      if (probe_log[i] >= group_first[GROUP_WAITER] - 8 && probe_log[i] <= group_last[GROUP_WAITER] - 8) begin
+      if (probe_log[i] >= group_first[GROUP_WAITER] - 10 && probe_log[i] <= group_last[GROUP_WAITER] - 7) begin
         probes_during++;
       end
     end
     if (probes_during == 0) begin
-      fail("no port-0 hit was taken while the replays ran");
+      fail("no port-0 hit was in the input register when the replays started");
     end
     $display("eight waiters: replays answered in cycles %0d to %0d, %0d port-0 hits taken meanwhile, the slowest %0d cycles",
              group_first[GROUP_WAITER], group_last[GROUP_WAITER], probes_during, group_max_latency[GROUP_PROBE]);
@@ -1949,11 +1986,14 @@ module basalt_ipf_tb;
     $display("miss burst: port 0 answered in cycles %0d to %0d, %0.2f lines a cycle over all ports",
              group_first[GROUP_BURST], group_last[GROUP_BURST],
              lines_per_cycle(group_first[GROUP_BURST], group_last[GROUP_BURST]));
+    // the rotation is conflict-free only while the four ports are in step,
+    // and the replays have put them out of step, so it restarts from idle
+    generators_off();
+    wait_quiet(4, 200, "hits beside the miss burst");
     @(negedge clk);
-    gen_index[0] = 0;
-    start_generator(0, GEN_ROTATE, 32, 41, 1'b1, GROUP_STEADY);
-    for (int p = 1; p < PORTS; p++) begin
-      gen_group[p] = GROUP_STEADY;
+    for (int p = 0; p < PORTS; p++) begin
+      gen_index[p] = 16 * p;
+      start_generator(p, GEN_ROTATE, 10 * p, 10 * p + 9, 1'b1, GROUP_STEADY);
     end
     start = cycle;
     window = 160;
@@ -2188,7 +2228,7 @@ module basalt_ipf_tb;
         while (!cfg_idle()) begin
           @(posedge cfg_clk);
         end
-        offset = int'((reset_sample - req_sample) / period_ns);
+        offset = $rtoi((reset_sample - req_sample) / period_ns);
         if (offset >= 0 && offset < 64) begin
           offsets_seen[offset] = 1'b1;
         end
@@ -2205,7 +2245,7 @@ module basalt_ipf_tb;
           reg_expect(12'd14, 32'h0000_7777);
         end
         if (x_write) begin
-          reg_read(12'(2 * index + 1), value);
+          cfg_access(1'b0, 12'(2 * index + 1), 32'd0, value, done);
           if (value !== old_high && value !== new_high) begin
             fail($sformatf("hint %0d high word is %h after a write cut by a reset, expected %h or %h", index, value,
                            old_high, new_high));
@@ -2253,6 +2293,8 @@ module basalt_ipf_tb;
   task automatic test_core_reset();
     logic [31:0] value;
     bit done;
+    realtime write_request_time;
+    realtime write_ack_time;
     line_addr_t lines [$];
     longint earlier;
     for (int h = 20; h < 24; h++) begin
@@ -2295,21 +2337,21 @@ module basalt_ipf_tb;
     reg_expect(REG_CONTROL, CONTROL_RESET);
 
     // requests held high across a reset are made after the walk
-    reg_write(REG_CONTROL, 32'h35);
+    reg_write(REG_CONTROL, 32'h31);
     fork
       core_reset(4, 1'b0);
     join_none
     @(negedge clk);
     @(negedge clk);
-    cfg_access(1'b1, REG_CONTROL, 32'h23, value, done);
+    cfg_access(1'b1, REG_CONTROL, 32'h51, value, done);
     if (done) begin
-      regs.write(REG_CONTROL, 32'h23);
+      regs.write(REG_CONTROL, 32'h51);
     end
     if (!done || cfg_ack_time < walk_end_time) begin
       fail("a register write held across a core reset was acknowledged before the tag walk ended");
     end
-    reg_expect(REG_CONTROL, 32'h23);
-    reg_write(REG_CONTROL, 32'h35);
+    reg_expect(REG_CONTROL, 32'h51);
+    reg_write(REG_CONTROL, 32'h31);
     fork
       core_reset(4, 1'b0);
     join_none
@@ -2337,9 +2379,9 @@ module basalt_ipf_tb;
     regs.hint_known[20] = 1'b0;
 
     // a write that the core may already have made when the reset comes
-    reg_write(REG_CONTROL, 32'h35);
+    reg_write(REG_CONTROL, 32'h31);
     fork
-      cfg_access(1'b1, REG_CONTROL, 32'h27, value, done);
+      cfg_access(1'b1, REG_CONTROL, 32'h61, value, done);
     join_none
     @(posedge cfg_clk);
     while (cfg_req !== 1'b1) begin
@@ -2350,9 +2392,12 @@ module basalt_ipf_tb;
     while (!cfg_idle()) begin
       @(posedge cfg_clk);
     end
+    write_request_time = cfg_req_time;
+    write_ack_time = cfg_ack_time;
     cfg_access(1'b0, REG_CONTROL, 32'd0, value, done);
-    if (value !== 32'h27 && !(value === CONTROL_RESET && cfg_ack_time < walk_end_time)) begin
-      fail($sformatf("CONTROL is %h after a write cut by a core reset", value));
+    if (value !== 32'h61 && !(value === CONTROL_RESET && write_ack_time < walk_end_time)) begin
+      fail($sformatf("CONTROL is %h after a write cut by a core reset (request at %0.3f ns, acknowledge at %0.3f ns, walk end at %0.3f ns)",
+                     value, write_request_time, write_ack_time, walk_end_time));
     end
     regs.control = value;
 
@@ -2395,7 +2440,7 @@ module basalt_ipf_tb;
     reg_expect(REG_STATUS, STATUS_RESET);
 
     // a quiet reset clears CONTROL and the counters, and keeps the hints
-    reg_write(REG_CONTROL, 32'h15);
+    reg_write(REG_CONTROL, 32'h11);
     core_reset(3, 1'b0);
     wait_ready(WALK_CYCLES + 100, "quiet reset");
     reg_expect(REG_CONTROL, CONTROL_RESET);
@@ -2447,7 +2492,7 @@ module basalt_ipf_tb;
       end
       seen[prefetch_seen[i]] = 1'b1;
       if (!expected.exists(prefetch_seen[i])) begin
-        fail($sformatf("%s: prefetch of line %h, which the model does not wanted", label, prefetch_seen[i]));
+        fail($sformatf("%s: prefetch of line %h, which the model does not expect", label, prefetch_seen[i]));
       end
     end
     missing = "";
@@ -2823,6 +2868,11 @@ module basalt_ipf_tb;
       default: cfg_phase_ns = 1.37;
     endcase
     if ($value$plusargs("cfg_period_ns=%f", cfg_period_ns)) begin
+    end
+    if ($value$plusargs("trace_from=%d", trace_from)) begin
+      trace_to = trace_from + 200;
+    end
+    if ($value$plusargs("trace_to=%d", trace_to)) begin
     end
     if ($value$plusargs("cfg_phase_ns=%f", cfg_phase_ns)) begin
     end
