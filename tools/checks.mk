@@ -2,7 +2,7 @@
 POPPY ?= poppy
 POPPY_THREADS ?= --threads 2 --build-threads 2
 
-.PHONY: check-xprop check-xprop-xidle check-xprop-netlist check-scan-ipf_bank check-scan-basalt_ipf
+.PHONY: check-xprop check-xprop-xidle check-xprop-netlist check-xprop-bank-netlist check-scan-ipf_bank check-scan-basalt_ipf
 .PHONY: selftest-xprop selftest-scan-ipf_bank selftest-scan-basalt_ipf
 
 # $(call poppy_check,LOG,PASS LINE,ARGUMENTS)
@@ -30,6 +30,11 @@ check-xprop-xidle: $(CHECKS)/xprop/rtl.f
 check-xprop-netlist: $(CHECKS)/models/cells.v $(CHECK_basalt_ipf_SYNTH) $(CHECK_ipf_bank_SYNTH)
 	$(call poppy_check,$(CHECKS)/xprop/netlist.log,xprop: pass,-nospecify rtl/pkg/ipf_pkg.sv $(CHECKS)/models/cells.v \
 	  $(wildcard sim/*.sv) $(CHECK_ipf_bank_SYNTH) $(CHECK_basalt_ipf_SYNTH) tests/checks/xprop_tb.sv --top xprop_tb)
+
+# the synthesized bank in the RTL top, four copies from unknown flops
+check-xprop-bank-netlist: $(CHECKS)/models/cells.v $(CHECK_ipf_bank_SYNTH)
+	$(call poppy_check,$(CHECKS)/xprop/bank-netlist.log,xprop: pass,-nospecify $(CHECKS)/models/cells.v \
+	  $(filter-out rtl/bank/%,$(CHECK_RTL)) $(CHECK_ipf_bank_SYNTH) tests/checks/xprop_tb.sv --top xprop_tb)
 
 selftest-xprop: $(CHECKS)/xprop/rtl.f
 	scripts/expect_miss.sh $(CHECKS)/bad/xprop_inject.log 'launch_ready' $(POPPY) sim $(POPPY_THREADS) -f $< --top xprop_tb -D XPROP_INJECT
