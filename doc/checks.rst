@@ -221,18 +221,21 @@ values. ``scan_out`` must not float. It may be unknown in functional mode,
 because the last flop of a chain need not be reset, so its unknown
 bit-cycles are only reported.
 
-The traffic is about 1,300 core cycles: the tag walk and idle cycles, four
-register accesses, a launch, a miss on each fetch port, the fills that the
-bench returns as the L2 side with a credit for each request, hits on the same
-lines, and a counter read. A transfer that is not taken within 600 cycles is
+The traffic runs for about 860 core cycles after the reset: the tag walk and
+idle cycles, five register accesses, a launch, a miss on each fetch port, the
+fills that the bench returns as the L2 side with a credit for each request,
+hits on the same lines, and a counter read. The check needs at least 500
+checked core cycles and 50 checked configuration cycles. A transfer that is not taken within 600 cycles is
 a miss of the check, because the control outputs would not have been seen
 in use. The item list ends with the number of responses, which must be more
 than none.
 
 ``make check-xprop-xidle`` runs the same bench with every payload input
 unknown while its valid is low, a harder case than the specification asks
-for. It is a probe, not a target. ``make check-xprop-netlist`` runs the bench
-on the synthesized netlists of both levels.
+for. It is a probe, not a target. ``make check-xprop-bank-netlist`` runs the bench
+on the RTL of the top with the synthesized bank netlist in all four places,
+and ``make check-xprop-netlist`` on the synthesized netlists of both levels,
+each with the kit's cell models and every flop starting unknown.
 
 Scan shift simulation
 ---------------------
