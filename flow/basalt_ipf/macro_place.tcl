@@ -33,10 +33,11 @@ set channel [expr {($core_right - $core_left - [llength $banks] * $bank_width) /
 set bank_bottom [expr {$core_bottom + $::env(SOUTH_BAND)}]
 set bank_top [expr {$bank_bottom + $bank_height}]
 
-# bank origins sit on the M5 track pitch, so that the bank's pins are on the top's tracks
+# macro origins sit on a 0.432 um step in x, common to the site and the M3 and M5 pitches,
+# and on a 2.16 um step in y, common to the rows and the M4 pitch, so that their pins are on tracks
 set index 0
 foreach bank $banks {
-  set x [expr {round(($core_left + $index * ($bank_width + $channel)) / 0.048) * 0.048}]
+  set x [expr {round(($core_left + $index * ($bank_width + $channel)) / 0.432) * 0.432}]
   place_macro -macro_name [$bank getName] -location [list $x $bank_bottom] -orientation R0 -exact
   $bank setPlacementStatus FIRM
   incr index
@@ -63,16 +64,15 @@ hard_blockage $block $dbu $core_left $bank_top $core_right $strip_bottom
 # register port wires, which pass beside them on M4.
 set hints [macros_of $block fakeram_256x64]
 set hint_master [[lindex $hints 0] getMaster]
-set hint_width [expr {[$hint_master getWidth] / double($dbu)}]
 set hint_height [expr {[$hint_master getHeight] / double($dbu)}]
-set hint_gap 6.48
-set hint_x [expr {round(($core_left + 12.0) / 0.048) * 0.048}]
-set hint_y [expr {$core_top - 8.1 - [llength $hints] * $hint_height - ([llength $hints] - 1) * $hint_gap}]
-set hint_y [expr {round($hint_y / 0.27) * 0.27}]
+set hint_step [expr {ceil(($hint_height + 6.0) / 2.16) * 2.16}]
+set hint_x [expr {round(($core_left + 12.0) / 0.432) * 0.432}]
+set hint_y [expr {$core_top - 8.1 - $hint_height - ([llength $hints] - 1) * $hint_step}]
+set hint_y [expr {round($hint_y / 2.16) * 2.16}]
 foreach hint $hints {
   place_macro -macro_name [$hint getName] -location [list $hint_x $hint_y] -orientation MY -exact
   $hint setPlacementStatus FIRM
-  set hint_y [expr {$hint_y + $hint_height + $hint_gap}]
+  set hint_y [expr {$hint_y + $hint_step}]
 }
 
 puts [format "macro placement: %d banks, channels %.3f um, strip from %.3f to %.3f um" \
