@@ -53,10 +53,6 @@ module ipf_slot_arbiter
   logic [PORTS-1:0][BANKS-1:0]           token;
   logic [PORTS-1:0][BANKS-1:0]           token_pick;
   logic [PORTS-1:0]                      token_move;
-  logic [PORTS-1:0]                      token_offering;
-  logic [PORTS-1:0][BANKS-1:0]           first_offer;
-  logic [PORTS-1:0]                      lower_offer;
-  logic [PORTS-1:0][BANKS-1:0]           eligible;
   logic [BANKS-1:0][PORTS-1:0]           replay_request;
   logic [BANKS-1:0][PORTS-1:0]           replay_pick;
   logic [BANKS-1:0]                      replay_granted;
@@ -136,27 +132,17 @@ module ipf_slot_arbiter
     assign demand_any[bank] = demand_request[bank] != '0;
   end
 
-  // each port takes a replay from one bank a cycle: the bank that holds its
-  // token while that bank offers, else the lowest offering bank. the token
-  // moves round-robin over the offering banks after a grant or when its bank
-  // stops offering, so no two banks are granted one port and the bank side
-  // needs one stage only
+  // each port takes a replay only from the bank that holds its token, so no
+  // two banks are granted one port and the bank side needs one stage only.
+  // the token moves round-robin over the offering banks after a grant, or
+  // when its bank does not offer; the first replay of a burst therefore waits
+  // one cycle for the token
   for (genvar port = 0; port < PORTS; port++) begin : g_token
     for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
       assign port_offers[port][bank] = offer_replay[bank][port];
     end
 
-    assign token_offering[port] = (token[port] & port_offers[port]) != '0;
-    always_comb begin
-      lower_offer[port] = 1'b0;
-      for (int bank = 0; bank < BANKS; bank++) begin
-        first_offer[port][bank] = port_offers[port][bank] & ~lower_offer[port];
-        lower_offer[port] = lower_offer[port] | port_offers[port][bank];
-      end
-    end
-
-    assign eligible[port] = token_offering[port] ? token[port] : first_offer[port];
-    assign token_move[port] = replay_to_port[port] | ~token_offering[port];
+    assign token_move[port] = replay_to_port[port] | ((token[port] & port_offers[port]) == '0);
 
     ipf_rotating_arbiter #(.WIDTH(BANKS)) u_arbiter (
       .clk     (clk),
@@ -179,7 +165,7 @@ module ipf_slot_arbiter
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_replay
     always_comb begin
       for (int port = 0; port < PORTS; port++) begin
-        replay_request[bank][port] = offer_replay[bank][port] & eligible[port][bank] & ~demand_valid[port] & ~offer_fill[bank];
+        replay_request[bank][port] = offer_replay[bank][port] & token[port][bank] & ~demand_valid[port] & ~offer_fill[bank];
       end
     end
 
@@ -240,8 +226,6 @@ module ipf_slot_arbiter
       else $error("two operations granted to one port");
     assert property (@(posedge clk) disable iff (!rst_n) $onehot0(token[port]))
       else $error("replay token is not one-hot");
-    assert property (@(posedge clk) disable iff (!rst_n) $onehot0(eligible[port]))
-      else $error("two banks may replay to one port");
   end
 
 endmodule
