@@ -17,9 +17,11 @@ clean-summary:
 messages:
 	@$(CHECK) l2_messages.m messages
 
+# at two ways a top that ignores a freed report in the retry's cycle still makes progress
 pipeline:
 	@$(CHECK) bank_pipeline.m pipeline
 	@$(CHECK) bank_pipeline.m pipeline-one-entry ENTRIES=1
+	@$(CHECK) bank_pipeline.m pipeline-freed-ignored-with-retry FREED_WAKES_SAME_CYCLE_RETRY=false
 
 # each variant changes one rule and must stop on the error that the change causes
 variants:
@@ -35,3 +37,4 @@ variants:
 	  --expect "one L2 request per outstanding line"
 	@$(CHECK) bank_pipeline.m pipeline-free-at-fill-grant FREE_WAITS_FOR_DATA_WRITE=false \
 	  --expect "a line waiting for its fill is not in the tags"
+	@$(CHECK) bank_pipeline.m pipeline-drain-limit-24 DRAIN_LIMIT=24 --expect "does not drain"
