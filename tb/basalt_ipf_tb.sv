@@ -261,6 +261,8 @@ module basalt_ipf_tb;
   bit traffic_on;
   int traffic_threads;
   int hints_loaded;
+  bit registers_paused;
+  int random_resets;
 
   // register port
   typedef struct packed {
@@ -395,6 +397,8 @@ module basalt_ipf_tb;
     prefetch_prior.delete();
     pool.delete();
     hints_loaded = 0;
+    registers_paused = 1'b0;
+    random_resets = 0;
     traffic_on = 1'b0;
     traffic_threads = 0;
     for (int i = 0; i < 64; i++) begin
@@ -741,6 +745,13 @@ module basalt_ipf_tb;
     end
     regs.core_reset();
     prefetch.reset();
+    for (int b = 0; b < BANKS; b++) begin
+      l2_requests_kind[b][0] = 0;
+      l2_requests_kind[b][1] = 0;
+      for (int k = 0; k < COUNTERS; k++) begin
+        counter_last[b][k] = 0;
+      end
+    end
   endfunction
 
   task automatic take_transfers(bit rst_now);
@@ -1566,6 +1577,9 @@ module basalt_ipf_tb;
     int b;
     int k;
     while (traffic_on) begin
+      while (registers_paused) begin
+        @(negedge clk);
+      end
       choice = rand_below(6);
       case (choice)
         0: reg_read(REG_CONTROL, value);
@@ -1580,7 +1594,7 @@ module basalt_ipf_tb;
           b = rand_below(BANKS);
           k = rand_below(COUNTERS);
           reg_read(counter_addr(b, k), value);
-          if (int'(value) < counter_last[b][k] && reset_count == 0) begin
+          if (int'(value) < counter_last[b][k]) begin
             fail($sformatf("counter %0d of bank %0d went down from %0d to %0d", k, b, counter_last[b][k], value));
           end
           counter_last[b][k] = int'(value);
@@ -1813,10 +1827,12 @@ module basalt_ipf_tb;
     snapshot_counters(15);
     fill_inject(8'h91, line_at(2, 1, 26'h150));
     fill_inject(8'h3f, line_at(0, 2, 26'h150));
+    fill_inject(8'h40, line_at(1, 3, 26'h150));
+    fill_inject(8'h52, line_at(1, 4, 26'h150));
     wait_quiet(10, 200, "dropped fills");
     wanted = new();
     for (int b = 0; b < BANKS; b++) begin
-      wanted.exact(b, COUNT_FILL_DROPPED, b == 2 || b == 0 ? 1 : 0);
+      wanted.exact(b, COUNT_FILL_DROPPED, b == 3 ? 0 : b == 1 ? 2 : 1);
       wanted.exact(b, COUNT_HIT, 0);
       wanted.exact(b, COUNT_MISS, 0);
     end
@@ -2532,6 +2548,8 @@ module basalt_ipf_tb;
     line_addr_t run_f;
     line_addr_t run_g;
     line_addr_t far;
+    line_addr_t run_h;
+    line_addr_t run_j;
     logic [31:0] value;
     longint before_demand;
     longint taken_base [BANKS];
@@ -2551,7 +2569,11 @@ module basalt_ipf_tb;
     write_hint(5, hint_word(run_e, 10, 0, 1'b0));
     write_hint(6, hint_word(run_f, 8, 0, 1'b0));
     write_hint(7, hint_word(run_g, 4, 0, 1'b0));
-    for (int h = 1; h < 8; h++) begin
+    run_h = line_at(2, 5, 26'had0);
+    run_j = line_at(3, 7, 26'hae0);
+    write_hint(8, hint_word(run_h, 6, 0, 1'b0));
+    write_hint(9, hint_word(run_j, 3, 9, 1'b1));
+    for (int h = 1; h < 10; h++) begin
       reg_read(12'(2 * h), value);
       reg_read(12'(2 * h + 1), value);
     end
@@ -2659,6 +2681,24 @@ module basalt_ipf_tb;
     fetch(3, line_at(0, 62, 26'hac0), 31);
     wait_quiet(40, 1000, "stream of a wave never launched");
     compare_prefetches("restarts");
+
+    // a launch of an active stream starts again at the new hint, and a run
+    // chained to itself loops
+    start_prefetch_case();
+    launch(33, 8);
+    wait_quiet(40, 1000, "launch before a second launch");
+    launch(33, 9);
+    wait_quiet(40, 1000, "second launch of one wave");
+    demand_and_settle(1, run_j, 33, "demand in a loop");
+    demand_and_settle(2, run_j + 1, 33, "second demand in a loop");
+    demand_and_settle(3, run_j + 2, 33, "third demand in a loop");
+    demand_and_settle(0, run_j, 33, "demand after the loop's branch");
+    compare_prefetches("second launch and a loop");
+    for (int i = 0; i < 3; i++) begin
+      if (line_requests(run_j + 34'(i)) != 1) begin
+        fail($sformatf("line %h of a loop requested %0d times", run_j + 34'(i), line_requests(run_j + 34'(i))));
+      end
+    end
 
     // depth 0 and prefetch disabled issue nothing
     start_prefetch_case();
@@ -2815,19 +2855,52 @@ module basalt_ipf_tb;
   endtask
 
   // runs 10 and 11: constrained random traffic against the model
+  task automatic random_reset();
+    registers_paused = 1'b1;
+    while (!cfg_idle()) begin
+      @(negedge clk);
+    end
+    core_reset(2 + rand_below(6), 1'b1, rand_below(2) == 1);
+    @(posedge clk);
+    @(negedge clk);
+    while (cycle < reset_high_edge + WALK_CYCLES - 8) begin
+      @(negedge clk);
+    end
+    stray_on = 1'b0;
+    repeat (12) @(negedge clk);
+    registers_paused = 1'b0;
+  endtask
+
   task automatic test_random();
+    int parts;
     for (int i = 0; i < 6; i++) begin
       pool.push_back(line_at(2, 9, 26'hc00 + i));
     end
-    for (int i = 0; i < 20; i++) begin
-      pool.push_back(line_at(rand_below(BANKS), rand_below(16), 26'hc10 + rand_below(2)));
+    for (int i = 0; i < 5; i++) begin
+      pool.push_back(line_at(0, 40, 26'hc08 + i));
+    end
+    for (int i = 0; i < 40; i++) begin
+      pool.push_back(line_at(rand_below(BANKS), rand_below(24), 26'hc10 + rand_below(3)));
     end
     load_program_hints(12, 26'hc20);
-    for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < 6; i++) begin
       pool.push_back(pool[rand_below(pool.size())]);
     end
     l2_timing(2, 40, 3, 1'b1);
-    random_traffic(2500, 35 + rand_below(30), 1'b1, 1'b1);
+    parts = random_resets + 1;
+    for (int part = 0; part < parts; part++) begin
+      random_traffic(3000 / parts, 35 + rand_below(30), 1'b1, 1'b1);
+      if (part + 1 < parts) begin
+        fork
+          random_traffic(40 + rand_below(200), 90, 1'b1, 1'b1);
+        join_none
+        repeat (20 + rand_below(20)) @(negedge clk);
+        random_reset();
+        while (traffic_on || traffic_threads > 0) begin
+          @(negedge clk);
+        end
+      end
+    end
     random_traffic(1500, 90, 1'b1, 1'b1);
     wait_quiet(40, 4000, "random traffic");
     // every allocation sends one request; bit 42 of a prefetch's request that a
@@ -2868,6 +2941,8 @@ module basalt_ipf_tb;
       default: cfg_phase_ns = 1.37;
     endcase
     if ($value$plusargs("cfg_period_ns=%f", cfg_period_ns)) begin
+    end
+    if ($value$plusargs("resets=%d", random_resets)) begin
     end
     if ($value$plusargs("trace_from=%d", trace_from)) begin
       trace_to = trace_from + 200;
