@@ -63,7 +63,7 @@ module ipf_bank
 
   // lookup pipeline
   logic [PORTS-1:0][WAVE_BITS-1:0] offer_wave;
-  logic [1:0]                      offer_slot;
+  logic [2:0]                      offer_slot;
   logic [BANK_LINE_BITS-1:0]       replay_line;
   logic [1:0]                      replay_way;
   logic [5:0]                      replay_entry;
@@ -77,7 +77,7 @@ module ipf_bank
   logic [1:0]                      replay_taken_port;
   logic [WAVE_BITS-1:0]            replay_taken_wave;
   logic                            fill_taken;
-  logic [1:0]                      fill_taken_slot;
+  logic [2:0]                      fill_taken_slot;
   logic                            prefetch_taken;
   logic                            walk_write;
   logic [5:0]                      walk_set;
@@ -88,7 +88,7 @@ module ipf_bank
   logic [1:0]                      match_port;
   logic [WAVES-1:0]                match_wave_hot;
   logic [5:0]                      match_entry;
-  logic [1:0]                      match_slot;
+  logic [2:0]                      match_slot;
   logic                            match_last;
   logic [2:0]                      match_lru;
   logic [LINE_BITS-1:0]            fill_write_data;
@@ -200,6 +200,7 @@ module ipf_bank
     .entry_way              (entry_way),
     .entry_prefetch         (entry_prefetch),
     .entry_sent             (entry_sent),
+    .arrival_entry          (fill_entry),
     .check_entry            (check_entry),
     .check_waiting          (check_waiting),
     .check_line             (check_line),
@@ -287,6 +288,7 @@ module ipf_bank
 
   // prefetch queue and filter
   logic [BANK_LINE_BITS-1:0] incoming_line;
+  logic [BANK_LINE_BITS-1:0] check_prefetch_line;
   logic                      prefetch_push;
   logic                      filter_hit;
   logic                      filter_clear;
@@ -299,6 +301,7 @@ module ipf_bank
     .prefetch_valid         (prefetch_valid),
     .prefetch_line          (prefetch_line),
     .incoming_line          (incoming_line),
+    .check_line             (check_prefetch_line),
     .push                   (prefetch_push),
     .filter_hit             (filter_hit),
     .blocked                (prefetch_blocked),
@@ -316,6 +319,7 @@ module ipf_bank
     .rst_n       (rst_n),
     .scan_en     (scan_en),
     .lookup_line (incoming_line),
+    .check_line  (check_prefetch_line),
     .push        (prefetch_push),
     .clear       (filter_clear),
     .hit         (filter_hit)

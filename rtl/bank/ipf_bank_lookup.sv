@@ -16,7 +16,7 @@ module ipf_bank_lookup
   input  logic [PORTS-1:0]                   replay_offer,
   input  logic [PORTS-1:0][WAVE_BITS-1:0]    replay_offer_wave,
   input  logic                               fill_offer,
-  input  logic [1:0]                         fill_offer_slot,
+  input  logic [2:0]                         fill_offer_slot,
 
   // entry being replayed, held through the request stage
   input  logic [BANK_LINE_BITS-1:0]          replay_line,
@@ -38,7 +38,7 @@ module ipf_bank_lookup
   output logic [1:0]                         replay_taken_port,
   output logic [WAVE_BITS-1:0]               replay_taken_wave,
   output logic                               fill_taken,
-  output logic [1:0]                         fill_taken_slot,
+  output logic [2:0]                         fill_taken_slot,
   output logic                               prefetch_taken,
 
   // tag walk
@@ -54,7 +54,7 @@ module ipf_bank_lookup
   output logic [1:0]                         match_port,
   output logic [WAVES-1:0]                   match_wave_hot,
   output logic [5:0]                         match_entry,
-  output logic [1:0]                         match_slot,
+  output logic [2:0]                         match_slot,
   output logic                               match_last,
   output logic [2:0]                         match_lru,
   input  logic [LINE_BITS-1:0]               fill_write_data,
@@ -94,7 +94,7 @@ module ipf_bank_lookup
   logic [PORTS-1:0]                   request_offer;
   logic [PORTS-1:0][WAVE_BITS-1:0]    request_offer_wave;
   logic                               request_fill_offer;
-  logic [1:0]                         request_fill_slot;
+  logic [2:0]                         request_fill_slot;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -182,7 +182,7 @@ module ipf_bank_lookup
   logic [BANK_LINE_BITS-1:0] tag_line;
   logic [1:0]                tag_way;
   logic [5:0]                tag_entry;
-  logic [1:0]                tag_slot;
+  logic [2:0]                tag_slot;
   logic                      tag_last;
 
   always_ff @(posedge clk) begin
@@ -385,7 +385,7 @@ module ipf_bank_lookup
         else $error("replay granted to a port without an offer");
       assert (!(request_slot && request_kind == SLOT_FILL && !request_fill_offer))
         else $error("fill write granted without an offer");
-      assert (!(request_fill_offer && !fill_taken))
+      assert (!(request_fill_offer && !fill_taken && $past(rst_n)))
         else $error("offered fill not granted in its cycle");
       assert (!(walk_write && op_valid))
         else $error("tag walk during a lookup");

@@ -33,6 +33,7 @@ module ipf_fill_buffer
   input  logic [ENTRIES-1:0]                     entry_sent,
 
   // fill arrival
+  input  logic [5:0]                             arrival_entry,
   input  logic [5:0]                             check_entry,
   output logic                                   check_waiting,
   output logic [BANK_LINE_BITS-1:0]              check_line,
@@ -195,16 +196,17 @@ module ipf_fill_buffer
     assign entry_way[entry] = way;
     assign entry_prefetch[entry] = prefetched;
 
+    // likewise its bitmap starts afresh on every miss, so neither gate nor data waits for the match
     ipf_clock_gate u_waiter_gate (
       .clk       (clk),
-      .enable    (allocate_hot[entry] | merge_hot[entry]),
+      .enable    ((miss & free_hot[entry]) | merge_hot[entry]),
       .rst_n     (rst_n),
       .scan_en   (scan_en),
       .gated_clk (waiter_clk)
     );
 
     always_ff @(posedge waiter_clk) begin
-      if (allocate_hot[entry]) begin
+      if (free_hot[entry]) begin
         bitmap <= demand ? match_wave_hot : '0;
         waited <= demand;
       end else begin
@@ -249,13 +251,27 @@ module ipf_fill_buffer
     end
   end
 
-  // fill arrival check
-  logic in_range;
+  // fill arrival: beat 0 is looked up as it arrives, its line and way one cycle later
+  logic arrival_waiting;
 
-  assign in_range = (32'(check_entry) < ENTRIES);
-  assign check_waiting = in_range & live[check_entry] & waiting[check_entry];
-  assign check_line = entry_line[check_entry];
-  assign check_way = entry_way[check_entry];
+  always_comb begin
+    arrival_waiting = 1'b0;
+    check_line = '0;
+    check_way = '0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      if (arrival_entry == 6'(entry)) begin
+        arrival_waiting |= live[entry] & waiting[entry];
+      end
+      if (check_entry == 6'(entry)) begin
+        check_line |= entry_line[entry];
+        check_way |= entry_way[entry];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    check_waiting <= arrival_waiting;
+  end
 
   assign replay_ready = live & written & has_waiter & ~started;
   assign empty = ~|live;

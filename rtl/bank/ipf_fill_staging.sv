@@ -12,7 +12,7 @@ module ipf_fill_staging
   input  logic [BEAT_BITS-1:0]      fill_data,
   input  logic                      walking,
 
-  // entry check against the fill buffer
+  // entry check against the fill buffer, registered there from fill_entry
   output logic [5:0]                check_entry,
   input  logic                      check_waiting,
   input  logic [BANK_LINE_BITS-1:0] check_line,
@@ -23,16 +23,16 @@ module ipf_fill_staging
   input  logic                      slot_valid,
   input  logic [1:0]                slot_kind,
   output logic                      offer_fill,
-  output logic [1:0]                offer_slot,
+  output logic [2:0]                offer_slot,
   input  logic                      fill_taken,
-  input  logic [1:0]                fill_taken_slot,
+  input  logic [2:0]                fill_taken_slot,
   output logic [BANK_LINE_BITS-1:0] fill_line,
   output logic [1:0]                fill_way,
   output logic [5:0]                fill_entry_taken,
 
   // data write at edge 4
   input  logic                      release_valid,
-  input  logic [1:0]                release_slot,
+  input  logic [2:0]                release_slot,
   output logic [LINE_BITS-1:0]      write_data,
 
   output logic                      empty,
@@ -51,12 +51,13 @@ module ipf_fill_staging
   logic [5:0]                      entry [SLOTS];
   logic [BEAT_BITS-1:0]            data_low [SLOTS];
   logic [BEAT_BITS-1:0]            data_high [SLOTS];
-  logic [1:0]                      write_slot;
-  logic [1:0]                      write_next;
-  logic [1:0]                      offer_next;
+  // slots are named one-hot and used in turn
+  logic [2:0]                      write_slot;
+  logic [2:0]                      write_next;
+  logic [2:0]                      offer_next;
 
-  assign write_next = (write_slot == 2'd2) ? 2'd0 : write_slot + 2'd1;
-  assign offer_next = (offer_slot == 2'd2) ? 2'd0 : offer_slot + 2'd1;
+  assign write_next = {write_slot[1:0], write_slot[2]};
+  assign offer_next = {offer_slot[1:0], offer_slot[2]};
 
   // beat 0 is checked in the cycle of beat 1, from its registered entry
   logic beat0_seen;
@@ -67,7 +68,7 @@ module ipf_fill_staging
 
   assign beat0_now = fill_valid & ~fill_beat & ~walking;
   assign beat1_now = fill_valid & fill_beat & ~walking;
-  assign write_free = (state[write_slot] == EMPTY);
+  assign write_free = |(write_slot & {state[2] == EMPTY, state[1] == EMPTY, state[0] == EMPTY});
   assign accept = beat0_stored & beat1_now & check_waiting;
 
   always_ff @(posedge clk) begin
@@ -93,7 +94,7 @@ module ipf_fill_staging
 
     ipf_clock_gate u_low_gate (
       .clk       (clk),
-      .enable    (beat0_now & write_free & (write_slot == 2'(slot))),
+      .enable    (beat0_now & write_free & write_slot[slot]),
       .rst_n     (rst_n),
       .scan_en   (scan_en),
       .gated_clk (low_clk)
@@ -101,7 +102,7 @@ module ipf_fill_staging
 
     ipf_clock_gate u_high_gate (
       .clk       (clk),
-      .enable    (beat1_now & beat0_stored & (write_slot == 2'(slot))),
+      .enable    (beat1_now & beat0_stored & write_slot[slot]),
       .rst_n     (rst_n),
       .scan_en   (scan_en),
       .gated_clk (high_clk)
@@ -122,7 +123,7 @@ module ipf_fill_staging
     assign data_high[slot] = high;
 
     always_ff @(posedge clk) begin
-      if (accept && write_slot == 2'(slot)) begin
+      if (accept && write_slot[slot]) begin
         line[slot] <= check_line;
         way[slot] <= check_way;
         entry[slot] <= check_entry;
@@ -137,14 +138,14 @@ module ipf_fill_staging
       for (int slot = 0; slot < SLOTS; slot++) begin
         state[slot] <= EMPTY;
       end
-      write_slot <= '0;
+      write_slot <= 3'b001;
     end else begin
       for (int slot = 0; slot < SLOTS; slot++) begin
-        if (accept && write_slot == 2'(slot)) begin
+        if (accept && write_slot[slot]) begin
           state[slot] <= READY;
-        end else if (fill_taken && fill_taken_slot == 2'(slot)) begin
+        end else if (fill_taken && fill_taken_slot[slot]) begin
           state[slot] <= TAKEN;
-        end else if (release_valid && release_slot == 2'(slot)) begin
+        end else if (release_valid && release_slot[slot]) begin
           state[slot] <= EMPTY;
         end
       end
@@ -160,8 +161,8 @@ module ipf_fill_staging
   logic             granted;
 
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_available
-    assign available[slot] = ((state[slot] == READY) & ~(fill_taken & (fill_taken_slot == 2'(slot))))
-                           | (accept & (write_slot == 2'(slot)));
+    assign available[slot] = ((state[slot] == READY) & ~(fill_taken & fill_taken_slot[slot]))
+                           | (accept & write_slot[slot]);
   end
 
   assign granted = slot_valid & (slot_kind == SLOT_FILL) & offer_fill;
@@ -169,19 +170,31 @@ module ipf_fill_staging
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       offer_fill <= 1'b0;
-      offer_slot <= '0;
+      offer_slot <= 3'b001;
     end else begin
-      offer_fill <= granted ? available[offer_next] : available[offer_slot];
+      offer_fill <= granted ? |(available & offer_next) : |(available & offer_slot);
       if (granted) begin
         offer_slot <= offer_next;
       end
     end
   end
 
-  assign fill_line = line[fill_taken_slot];
-  assign fill_way = way[fill_taken_slot];
-  assign fill_entry_taken = entry[fill_taken_slot];
-  assign write_data = {data_high[release_slot], data_low[release_slot]};
+  always_comb begin
+    fill_line = '0;
+    fill_way = '0;
+    fill_entry_taken = '0;
+    write_data = '0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (fill_taken_slot[slot]) begin
+        fill_line |= line[slot];
+        fill_way |= way[slot];
+        fill_entry_taken |= entry[slot];
+      end
+      if (release_slot[slot]) begin
+        write_data |= {data_high[slot], data_low[slot]};
+      end
+    end
+  end
 
   assign empty = (state[0] == EMPTY) & (state[1] == EMPTY) & (state[2] == EMPTY) & ~beat0_stored;
 
@@ -192,8 +205,8 @@ module ipf_fill_staging
         else $error("fill beat with every staging slot in use");
       assert (!(beat0_stored && beat1_now && fill_entry != check_entry))
         else $error("fill beats of one line name two entries");
-      assert (!(fill_taken && fill_taken_slot == 2'd3) && !(release_valid && release_slot == 2'd3))
-        else $error("staging slot out of range");
+      assert (!(fill_taken && !$onehot(fill_taken_slot)) && !(release_valid && !$onehot(release_slot)))
+        else $error("staging slot not one-hot");
     end
   end
 

@@ -65,7 +65,15 @@ module ipf_miss_queue
   logic [5:0]         head;
   logic [ENTRIES-1:0] head_hot;
 
-  assign head = queue[read_pointer];
+  always_comb begin
+    head = '0;
+    for (int index = 0; index < ENTRIES; index++) begin
+      if (read_pointer == POINTER_BITS'(index)) begin
+        head |= queue[index];
+      end
+    end
+  end
+
   assign head_hot = ENTRIES'(1) << head;
   assign sent = send ? head_hot : '0;
 

@@ -10,8 +10,9 @@ module ipf_prefetch_queue
   input  logic                      prefetch_valid,
   input  logic [BANK_LINE_BITS-1:0] prefetch_line,
 
-  // filter on the registered prefetch
+  // filter, compared one stage ahead of the check
   output logic [BANK_LINE_BITS-1:0] incoming_line,
+  output logic [BANK_LINE_BITS-1:0] check_line,
   output logic                      push,
   input  logic                      filter_hit,
 
@@ -34,6 +35,7 @@ module ipf_prefetch_queue
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
 
   logic                      incoming_valid;
+  logic                      check_valid;
   logic [BANK_LINE_BITS-1:0] line [DEPTH];
   logic [POINTER_BITS-1:0]   write_pointer;
   logic [POINTER_BITS-1:0]   read_pointer;
@@ -44,22 +46,25 @@ module ipf_prefetch_queue
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       incoming_valid <= 1'b0;
+      check_valid <= 1'b0;
     end else begin
       incoming_valid <= prefetch_valid;
+      check_valid <= incoming_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     incoming_line <= prefetch_line;
+    check_line <= incoming_line;
   end
 
   assign full = (count == COUNT_BITS'(DEPTH));
-  assign push = incoming_valid & ~filter_hit & ~full & ~blocked;
-  assign incoming_drop = incoming_valid & ~push;
+  assign push = check_valid & ~filter_hit & ~full & ~blocked;
+  assign incoming_drop = check_valid & ~push;
 
   always_ff @(posedge clk) begin
     if (push) begin
-      line[write_pointer] <= incoming_line;
+      line[write_pointer] <= check_line;
     end
   end
 
