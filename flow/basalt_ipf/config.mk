@@ -66,4 +66,5 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10
 
 # reports
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_report.tcl
 export SKIP_REPORT_METRICS = 1
