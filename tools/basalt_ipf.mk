@@ -90,7 +90,7 @@ $(TOP)/cts/done: $(TOP)/stamps/cts $(TOP)/place/done
 top-route: $(TOP)/route/done
 
 $(TOP)/stamps/route: $(TOP)/stamps/cts tools-force
-	$(call content_stamp,$@,$< tools/route_repair.tcl,)
+	$(call content_stamp,$@,$< tools/route_repair.tcl flow/basalt_ipf/final_report.tcl,)
 
 $(TOP)/route/done: $(TOP)/stamps/route $(TOP)/cts/done
 	rm -rf $(TOP)/route && mkdir -p $(TOP)/route
