@@ -56,6 +56,8 @@ if {$ipf_drivers} {
 }
 # a repeater input (about 0.6 fF) and the 20 um stub to it on M4 or M5
 set_load 4.5 [all_outputs]
+# the top's repeater at each pin needs a sharp edge, so the output buffers stand near their pins
+set_max_transition 80 [all_outputs]
 
 # port budgets count from the mean clock arrival at the bank registers
 source /opt/signoff/sdc.tcl
@@ -63,11 +65,11 @@ set outside [at_mean_arrival clk]
 
 # slot grant, combinational from the strip's slot arbiter straight into the input register
 # the earliest grant comes after a skid register and at least 60 um of strip wiring, hence the 40 ps floor
-set_input_delay {*}$outside -max 700 $slot_inputs
+set_input_delay {*}$outside -max 650 $slot_inputs
 set_input_delay {*}$outside -min 40 $slot_inputs
 
 # offers, from registers at the north pins to the slot arbiter, which closes the loop back to slot_*
-set_output_delay {*}$outside -max 700 $offer_outputs
+set_output_delay {*}$outside -max 640 $offer_outputs
 set_output_delay {*}$outside -min 0 $offer_outputs
 
 # responses, from the output register to the top's return crossbar
