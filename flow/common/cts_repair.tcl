@@ -1,4 +1,6 @@
-# macro clock pins onto the nearest leaf of their own clock's register tree
+# macro clock pins onto the register tree of their own clock
+# each gets a buffer of its own beside the pin, a copy of the nearest leaf buffer on that buffer's input net,
+# so that it arrives with the flops and its 25 fF do not slow a leaf
 set block [ord::get_db_block]
 
 proc leaf_root {net} {
@@ -64,8 +66,26 @@ if {[info exists ::macro_clock_pins] && [llength $::macro_clock_pins]} {
         set best_distance $distance
       }
     }
-    $iterm connect $best
-    utl::info FLW 952 "$inst_name/$pin_name on [$best getName], [expr {$best_distance / [$block getDbUnitsPerMicron]}] um away"
+    set leaf_driver ""
+    foreach candidate [$best getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set leaf_driver [$candidate getInst]
+      }
+    }
+    if {$leaf_driver eq "" || ![regexp {^BUF} [[$leaf_driver getMaster] getName]]} {
+      utl::error FLW 953 "the leaf [$best getName] is not driven by a buffer"
+    }
+    set feed [[$leaf_driver findITerm A] getNet]
+    set buffer_name "macro_clock_buffer_[regsub -all {[^A-Za-z0-9]+} $inst_name _]"
+    set buffer [odb::dbInst_create $block [$leaf_driver getMaster] $buffer_name]
+    set net [odb::dbNet_create $block "${buffer_name}_out"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    utl::info FLW 952 "$inst_name/$pin_name on $buffer_name, fed beside [$best getName], [expr {$best_distance / [$block getDbUnitsPerMicron]}] um away"
   }
 }
 

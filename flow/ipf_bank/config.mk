@@ -27,6 +27,7 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFF
 export PRE_FLOORPLAN_TCL = $(BANK_ROOT)/flow/ipf_bank/outline.tcl
 export POST_FLOORPLAN_TCL = $(BANK_ROOT)/flow/common/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(BANK_ROOT)/flow/ipf_bank/macros.tcl
+export POST_MACRO_PLACE_TCL = $(BANK_ROOT)/flow/ipf_bank/port_registers.tcl
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 export TAPCELL_TCL = $(BANK_ROOT)/flow/common/tapcell.tcl
@@ -39,6 +40,7 @@ export MAX_ROUTING_LAYER = M6
 export PLACE_DENSITY = 0.62
 export SCAN_CHAINS = clk:0-3
 export POST_GLOBAL_PLACE_TCL = $(BANK_ROOT)/flow/common/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(BANK_ROOT)/flow/common/place_repair.tcl
 
 # clock tree, then repair against the budgets that follow the tree
 export PRE_CTS_TCL = $(BANK_ROOT)/flow/common/cts_prepare.tcl
