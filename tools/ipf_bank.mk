@@ -51,7 +51,7 @@ bank-trial:
 bank-floorplan: $(BANK)/floorplan/done
 
 $(BANK)/stamps/floorplan: $(BANK)/stamps/synth tools-force
-	$(call content_stamp,$@,$< $(BANK_SDC) $(BANK_CONFIG) $(addprefix flow/ipf_bank/,outline.tcl macros.tcl pdn.tcl pins.tcl) flow/common/scan_swap.tcl flow/common/tapcell.tcl,"$$($(LAYPNR) -version)" threads=$(BANK_THREADS))
+	$(call content_stamp,$@,$< $(BANK_SDC) $(BANK_CONFIG) $(addprefix flow/ipf_bank/,outline.tcl macros.tcl port_registers.tcl pdn.tcl pins.tcl) flow/common/scan_swap.tcl flow/common/tapcell.tcl,"$$($(LAYPNR) -version)" threads=$(BANK_THREADS))
 
 $(BANK)/floorplan/done: $(BANK)/stamps/floorplan $(BANK)/synth/ipf_bank.v
 	rm -rf $(BANK)/orfs $(BANK)/floorplan && mkdir -p $(BANK)/floorplan
@@ -62,7 +62,7 @@ $(BANK)/floorplan/done: $(BANK)/stamps/floorplan $(BANK)/synth/ipf_bank.v
 bank-place: $(BANK)/place/done
 
 $(BANK)/stamps/place: $(BANK)/stamps/floorplan tools-force
-	$(call content_stamp,$@,$< flow/common/scan_stitch.tcl flow/common/report_stage.tcl,)
+	$(call content_stamp,$@,$< flow/common/scan_stitch.tcl flow/common/place_repair.tcl flow/common/report_stage.tcl,)
 
 $(BANK)/place/done: $(BANK)/stamps/place $(BANK)/floorplan/done
 	rm -rf $(BANK)/place && mkdir -p $(BANK)/place
