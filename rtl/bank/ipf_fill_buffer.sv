@@ -53,7 +53,7 @@ module ipf_fill_buffer
   localparam int COUNT_BITS = $clog2(ENTRIES + 1);
   localparam int DEMAND_RESERVE = 8;
 
-  // entry state; only live is reset, the other flags are set at allocation
+  // entry state; only live is reset, the other flags are set as an entry is allocated
   logic [ENTRIES-1:0]    live;
   logic [ENTRIES-1:0]    waiting;
   logic [ENTRIES-1:0]    written;
@@ -122,6 +122,11 @@ module ipf_fill_buffer
 
   assign prefetch_room = (free_count > COUNT_BITS'(DEMAND_RESERVE));
 
+  // the first free entry takes the fields of every miss, so allocation only sets live
+  logic [ENTRIES-1:0] renew_hot;
+
+  assign renew_hot = miss ? free_hot : '0;
+
   always_comb begin
     allocate_entry = '0;
     for (int entry = 0; entry < ENTRIES; entry++) begin
@@ -177,10 +182,9 @@ module ipf_fill_buffer
     logic [WAVES-1:0]          bitmap;
     logic                      waited;
 
-    // the first free entry takes the line of every miss, so allocation only sets live
     ipf_clock_gate u_line_gate (
       .clk       (clk),
-      .enable    (miss & free_hot[entry]),
+      .enable    (renew_hot[entry]),
       .rst_n     (rst_n),
       .scan_en   (scan_en),
       .gated_clk (line_clk)
@@ -196,10 +200,9 @@ module ipf_fill_buffer
     assign entry_way[entry] = way;
     assign entry_prefetch[entry] = prefetched;
 
-    // likewise its bitmap starts afresh on every miss, so neither gate nor data waits for the match
     ipf_clock_gate u_waiter_gate (
       .clk       (clk),
-      .enable    ((miss & free_hot[entry]) | merge_hot[entry]),
+      .enable    (renew_hot[entry] | merge_hot[entry]),
       .rst_n     (rst_n),
       .scan_en   (scan_en),
       .gated_clk (waiter_clk)
@@ -236,10 +239,11 @@ module ipf_fill_buffer
     end
   end
 
+  // the flags of the first free entry are cleared with its fields on every miss
   always_ff @(posedge clk) begin
-    waiting <= ((waiting & ~accept_hot) | entry_sent) & ~allocate_hot;
-    written <= (written | written_hot) & ~allocate_hot;
-    started <= (started | replay_start) & ~allocate_hot;
+    waiting <= ((waiting & ~accept_hot) | entry_sent) & ~renew_hot;
+    written <= (written | written_hot) & ~renew_hot;
+    started <= (started | replay_start) & ~renew_hot;
   end
 
   // port of each waiting wave

@@ -6,8 +6,7 @@ module ipf_miss_queue
   input  logic                                   clk,
   input  logic                                   rst_n,
 
-  // new entries in allocation order
-  // the tail slot is written in every cycle and kept only on push, so that push stays off the slot enables
+  // new entries, in allocation order
   input  logic                                   push,
   input  logic [5:0]                             push_entry,
   input  logic [ENTRIES-1:0][BANK_LINE_BITS-1:0] entry_line,
@@ -26,16 +25,33 @@ module ipf_miss_queue
   localparam int POINTER_BITS = $clog2(ENTRIES);
   localparam int COUNT_BITS = $clog2(ENTRIES + 1);
 
+  // allocations are registered on arrival, which keeps the count and pointers off the match path
+  logic       pushed;
+  logic [5:0] pushed_entry;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pushed <= 1'b0;
+    end else begin
+      pushed <= push;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pushed_entry <= push_entry;
+  end
+
+  // the read pointer is one-hot, so the head is read without a decoder
   logic [5:0]              queue [ENTRIES];
   logic [POINTER_BITS-1:0] write_pointer;
-  logic [POINTER_BITS-1:0] read_pointer;
+  logic [ENTRIES-1:0]      read_hot;
   logic [COUNT_BITS-1:0]   count;
   logic [1:0]              credits;
   logic                    send;
 
   always_ff @(posedge clk) begin
-    if (count != COUNT_BITS'(ENTRIES)) begin
-      queue[write_pointer] <= push_entry;
+    if (pushed) begin
+      queue[write_pointer] <= pushed_entry;
     end
   end
 
@@ -44,18 +60,18 @@ module ipf_miss_queue
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= '0;
-      read_pointer <= '0;
+      read_hot <= ENTRIES'(1);
       count <= '0;
       credits <= 2'(CREDITS);
       miss_valid <= 1'b0;
     end else begin
-      if (push) begin
+      if (pushed) begin
         write_pointer <= (write_pointer == POINTER_BITS'(ENTRIES - 1)) ? '0 : write_pointer + 1'b1;
       end
       if (send) begin
-        read_pointer <= (read_pointer == POINTER_BITS'(ENTRIES - 1)) ? '0 : read_pointer + 1'b1;
+        read_hot <= {read_hot[ENTRIES-2:0], read_hot[ENTRIES-1]};
       end
-      count <= count + COUNT_BITS'(push) - COUNT_BITS'(send);
+      count <= count + COUNT_BITS'(pushed) - COUNT_BITS'(send);
       credits <= credits - 2'(send) + 2'(miss_credit);
       miss_valid <= send;
     end
@@ -68,7 +84,7 @@ module ipf_miss_queue
   always_comb begin
     head = '0;
     for (int index = 0; index < ENTRIES; index++) begin
-      if (read_pointer == POINTER_BITS'(index)) begin
+      if (read_hot[index]) begin
         head |= queue[index];
       end
     end
@@ -102,7 +118,7 @@ module ipf_miss_queue
   // checks
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(push && count == COUNT_BITS'(ENTRIES)))
+      assert (!(pushed && count == COUNT_BITS'(ENTRIES)))
         else $error("miss queue overflow");
       assert (!(miss_credit && credits == 2'(CREDITS) && !send))
         else $error("miss credit returned beyond the two the bank holds");

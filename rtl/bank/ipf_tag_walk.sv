@@ -27,13 +27,23 @@ module ipf_tag_walk
   logic [1:0] state;
   logic       start;
   logic       walk_end;
+  logic       requested;
+
+  // the request is registered on arrival, since it comes from across the strip
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      requested <= 1'b0;
+    end else begin
+      requested <= inval_req;
+    end
+  end
 
   // the walk starts only after a cycle with no slot, so no lookup reads the tags under it
   assign start = (state == DRAIN) & idle & ~slot_valid & ~walking;
   assign walk_end = walking & (walk_set == 6'd63);
   assign walk_write = walking & rst_n;
   assign filter_clear = walk_end & (state == WALK);
-  assign blocked = inval_req | (state != IDLE);
+  assign blocked = requested | (state != IDLE);
 
   // the reset walk starts as the reset rises
   always_ff @(posedge clk) begin
@@ -57,7 +67,7 @@ module ipf_tag_walk
     end else begin
       unique case (state)
         IDLE: begin
-          if (inval_req) begin
+          if (requested) begin
             state <= DRAIN;
           end
         end
@@ -73,7 +83,7 @@ module ipf_tag_walk
           end
         end
         default: begin
-          if (!inval_req) begin
+          if (!requested) begin
             state <= IDLE;
             inval_done <= 1'b0;
           end
