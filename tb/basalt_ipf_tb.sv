@@ -231,6 +231,9 @@ module basalt_ipf_tb;
   bit fill_done_due;
   l2_item_t fill_done_item;
   bit stray_on;
+  bit l2_return_in_reset;
+  l2_item_t reset_returns [$];
+  int reset_credits;
   bit l2_open_line [line_addr_t];
   bit l2_open_id [256];
   int l2_line_requests [line_addr_t];
@@ -289,6 +292,7 @@ module basalt_ipf_tb;
   int counter_now [BANKS][COUNTERS];
   int counter_last [BANKS][COUNTERS];
   bit offsets_seen [64];
+  longint last_replay_delay;
 
   function automatic void init_state();
     cycle = 0;
@@ -382,6 +386,9 @@ module basalt_ipf_tb;
     fill_done_due = 1'b0;
     fill_done_item = '0;
     stray_on = 1'b0;
+    l2_return_in_reset = 1'b0;
+    reset_returns.delete();
+    reset_credits = 0;
     l2_open_line.delete();
     for (int i = 0; i < 256; i++) begin
       l2_open_id[i] = 1'b0;
@@ -862,6 +869,8 @@ module basalt_ipf_tb;
     l2_item_t item;
     int pick;
     int ready_count;
+    bit in_reset_window;
+    in_reset_window = !rst_now || (hold && reset_high_edge >= 0 && cycle + 8 < reset_high_edge + WALK_CYCLES);
     if (judging && l2_req_valid === 1'b1) begin
       if (reset_low_edge >= 0 && (cycle == reset_low_edge || cycle == reset_low_edge + 1)) begin
         discards++;
@@ -879,6 +888,15 @@ module basalt_ipf_tb;
       complete_fill(fill_done_item);
     end
     if (!rst_now) begin
+      if (l2_return_in_reset && reset_credits == 0 && reset_returns.size() == 0) begin
+        foreach (l2_queue[i]) begin
+          reset_returns.push_back(l2_queue[i]);
+        end
+        foreach (l2_pending[i]) begin
+          reset_returns.push_back(l2_pending[i]);
+        end
+        reset_credits = reset_returns.size();
+      end
       l2_queue.delete();
       l2_pending.delete();
       l2_inject.delete();
@@ -900,6 +918,11 @@ module basalt_ipf_tb;
       l2_req_credit <= 1'b1;
       credits_due--;
       credit_counted = 1'b1;
+    end else if (in_reset_window && reset_credits > 0 && cycle % 4 == 0) begin
+      // a credit for a request made before the reset, which the block ignores
+      l2_req_credit <= 1'b1;
+      reset_credits--;
+      credit_counted = 1'b0;
     end else begin
       l2_req_credit <= stray_on && (cycle % 3 == 0);
       credit_counted = 1'b0;
@@ -915,6 +938,13 @@ module basalt_ipf_tb;
         fill_done_due = 1'b1;
         fill_done_item = fill_item;
       end
+    end else if (in_reset_window && rst_now && reset_returns.size() > 0 && cycle == reset_high_edge + 20) begin
+      // the fill of a request made before the reset, sent during the walk
+      fill_item = reset_returns[0];
+      reset_returns.delete();
+      fill_is_injected = 1'b1;
+      fill_line = line_data(fill_item.line, data_epoch);
+      start_fill();
     end else if (stray_on) begin
       l2_fill_valid <= 1'b1;
       l2_fill_beat <= next_random() % 2 == 1;
@@ -1719,6 +1749,7 @@ module basalt_ipf_tb;
     longint release_cycle;
     logic [7:0] id;
     int probes_during;
+    longint earlier;
 
     reg_expect(REG_CONTROL, CONTROL_RESET);
     reg_expect(REG_STATUS, STATUS_RESET);
@@ -1823,6 +1854,32 @@ module basalt_ipf_tb;
     $display("eight waiters: replays answered in cycles %0d to %0d, %0d port-0 hits taken meanwhile, the slowest %0d cycles",
              group_first[GROUP_WAITER], group_last[GROUP_WAITER], probes_during, group_max_latency[GROUP_PROBE]);
 
+    // two fills of one bank back to back, for one waiter and for three
+    l2_fill_hold = 1'b1;
+    l2_timing(0, 0, 0, 1'b0);
+    snapshot_counters(15);
+    earlier = l2_requests;
+    @(negedge clk);
+    fetch(0, line_at(2, 20, 26'h160), 50);
+    @(negedge clk);
+    fetch(0, line_at(2, 21, 26'h160), 51);
+    fetch(1, line_at(2, 21, 26'h160), 52);
+    @(negedge clk);
+    fetch(0, line_at(2, 21, 26'h160), 53);
+    wait_ports_empty(100, "two fills of one bank");
+    repeat (20) @(negedge clk);
+    if (l2_requests - earlier != 2) begin
+      fail($sformatf("two lines with four waiters sent %0d L2 requests", l2_requests - earlier));
+    end
+    l2_fill_hold = 1'b0;
+    wait_quiet(20, 500, "two fills of one bank");
+    wanted = new();
+    for (int b = 0; b < BANKS; b++) begin
+      wanted.exact(b, COUNT_FILL_DROPPED, 0);
+    end
+    wanted.exact(2, COUNT_MERGE, 2);
+    check_counters(15, wanted, "two fills of one bank");
+
     // fills for entries that are not waiting
     snapshot_counters(15);
     fill_inject(8'h91, line_at(2, 1, 26'h150));
@@ -1896,6 +1953,52 @@ module basalt_ipf_tb;
     end
   endtask
 
+  // calibrate finds the grant of the set's last replay, counted from the
+  // release of the fills; the other calls place the fifth demand against it
+
+  task automatic freed_retry_case(int set, int offset, bit calibrate);
+    line_addr_t lines [$];
+    longint earlier;
+    longint release_cycle;
+    longint target;
+    string label;
+    label = calibrate ? "freed report, calibration" : $sformatf("freed report with a retry, offset %0d", offset);
+    lines.delete();
+    for (int i = 0; i < 5; i++) begin
+      lines.push_back(line_at(1, set, 26'h320 + i));
+    end
+    l2_fill_hold = 1'b1;
+    l2_timing(0, 0, 0, 1'b0);
+    clear_group(GROUP_WAITER);
+    earlier = l2_requests;
+    @(negedge clk);
+    for (int i = 0; i < 4; i++) begin
+      fetch(i, lines[i], 20 + i, 1'b0, GROUP_WAITER);
+    end
+    wait_requests(earlier + 4, 100, label);
+    repeat (10) @(negedge clk);
+    release_cycle = cycle;
+    l2_fill_hold = 1'b0;
+    if (calibrate) begin
+      wait_group(GROUP_WAITER, 200, label);
+      last_replay_delay = group_last[GROUP_WAITER] - 7 - release_cycle;
+      @(negedge clk);
+      fetch(0, lines[4], 30);
+    end else begin
+      target = release_cycle + last_replay_delay + offset;
+      while (cycle < target - 1) begin
+        @(negedge clk);
+      end
+      fetch(0, lines[4], 30);
+    end
+    wait_quiet(20, 1000, label);
+    foreach (lines[i]) begin
+      if (line_requests(lines[i]) != 1) begin
+        fail($sformatf("%s: line %h requested %0d times", label, lines[i], line_requests(lines[i])));
+      end
+    end
+  endtask
+
   task automatic test_set_pressure();
     line_addr_t lines [$];
     line_addr_t held_line;
@@ -1904,6 +2007,10 @@ module basalt_ipf_tb;
     reg_write(REG_CONTROL, 32'h40);
     set_case(1, 7, 26'h200, 5, 3, 1'b0, "five lines in one set");
     set_case(2, 33, 26'h210, 6, 2, 1'b1, "six lines in one set");
+    freed_retry_case(50, 0, 1'b1);
+    for (int offset = -4; offset <= 4; offset++) begin
+      freed_retry_case(51 + offset + 4, offset, 1'b0);
+    end
 
     l2_timing(2, 6, 0, 1'b0);
     warm_region();
@@ -2427,15 +2534,17 @@ module basalt_ipf_tb;
     end
     fetch_lines(lines, 0, 31, 1'b0, GROUP_NONE);
     repeat (60) @(negedge clk);
-    core_reset(5, 1'b1, 1'b1);
-    l2_take_hold = 1'b0;
-    @(posedge clk);
-    @(negedge clk);
-    while (cycle < reset_high_edge + WALK_CYCLES - 8) begin
-      @(negedge clk);
+    if (l2_queue.size() != L2_CREDITS) begin
+      fail($sformatf("%0d requests at the L2 side before the reset, expected %0d", l2_queue.size(), L2_CREDITS));
     end
-    stray_on = 1'b0;
+    l2_return_in_reset = 1'b1;
+    core_reset(5, 1'b1);
+    l2_take_hold = 1'b0;
     wait_ready(200, "reset with L2 requests outstanding");
+    if (reset_credits != 0 || reset_returns.size() != 0) begin
+      fail("testbench: the credits and the fill of the discarded requests were not all sent in the reset and walk");
+    end
+    l2_return_in_reset = 1'b0;
     reg_expect(REG_STATUS, STATUS_RESET);
     reg_write(REG_CONTROL, 32'h40);
     l2_take_hold = 1'b1;
@@ -2536,6 +2645,48 @@ module basalt_ipf_tb;
     @(negedge clk);
     fetch(port, line, wave, 1'b1, GROUP_PROBE);
     wait_quiet(30, 1000, label);
+  endtask
+
+  // a prefetch entry with its fill held, then a demand of its line; the
+  // offset places the demand's transfer against the sample of fill beat 0
+  task automatic prefetch_entry_case(line_addr_t line, int wave, int offset, bit release_first, string label);
+    ipf_counter_expect wanted;
+    longint earlier;
+    int bank;
+    bank = bank_of(line);
+    write_hint(10, hint_word(line, 1, 0, 1'b0));
+    snapshot_counters(1 << bank);
+    l2_fill_hold = 1'b1;
+    l2_timing(0, 0, 0, 1'b0);
+    earlier = l2_requests;
+    launch(wave, 10);
+    wait_requests(earlier + 1, 200, label);
+    repeat (10) @(negedge clk);
+    if (!release_first) begin
+      fetch(1, line, wave, 1'b0, GROUP_NONE);
+      repeat (offset) @(negedge clk);
+      l2_fill_hold = 1'b0;
+    end else begin
+      l2_fill_hold = 1'b0;
+      repeat (offset) @(negedge clk);
+      fetch(1, line, wave, 1'b0, GROUP_NONE);
+    end
+    wait_quiet(20, 500, label);
+    if (line_requests(line) != 1) begin
+      fail($sformatf("%s: %0d L2 requests for line %h", label, line_requests(line), line));
+    end
+    wanted = new();
+    wanted.exact(bank, COUNT_FILL_DROPPED, 0);
+    wanted.exact(bank, COUNT_PREFETCH_TAKEN, 1);
+    if (!release_first) begin
+      wanted.exact(bank, COUNT_MERGE, 1);
+    end
+    check_counters(1 << bank, wanted, label);
+
+    // a later fetch hits; it restarts the wave's stream after the line
+    @(negedge clk);
+    fetch(2, line, wave, 1'b1, GROUP_PROBE);
+    wait_quiet(20, 500, label);
   endtask
 
   task automatic test_prefetch();
@@ -2700,6 +2851,19 @@ module basalt_ipf_tb;
       end
     end
 
+    // a demand that joins a prefetch entry before its fill, and demands beside the fill write
+    prefetch_check = 1'b0;
+    prefetch_entry_case(line_at(1, 20, 26'hb00), 34, 8, 1'b0, "demand before a prefetch's fill");
+    for (int offset = 0; offset < 10; offset++) begin
+      prefetch_entry_case(line_at(1, 20, 26'hb01 + offset), 34, offset, 1'b1,
+                          $sformatf("demand %0d cycles after a prefetch's fill", offset));
+    end
+    for (int offset = 1; offset < 3; offset++) begin
+      prefetch_entry_case(line_at(1, 20, 26'hb10 + offset), 34, offset, 1'b0,
+                          $sformatf("demand %0d cycles before a prefetch's fill", offset));
+    end
+    prefetch_check = 1'b1;
+
     // depth 0 and prefetch disabled issue nothing
     start_prefetch_case();
     reg_write(REG_CONTROL, 32'h01);
@@ -2738,12 +2902,50 @@ module basalt_ipf_tb;
         break;
       end
       polls++;
-      if (polls > 200) begin
+      if (polls > 60) begin
         fail($sformatf("%s: STATUS bit 0 still high after %0d reads", label, polls));
         break;
       end
     end
     accept_epoch = data_epoch;
+  endtask
+
+  task automatic invalidate_replay_case(int offset);
+    line_addr_t held [$];
+    line_addr_t line;
+    longint earlier;
+    longint done_cycle;
+    string label;
+    label = $sformatf("replay during an invalidate, offset %0d", offset);
+    held.delete();
+    for (int i = 0; i < 8; i++) begin
+      held.push_back(line_at(0, 8 + i, 26'hb50 + offset));
+    end
+    fetch_lines(held, 0, 31, 1'b0, GROUP_NONE);
+    wait_quiet(10, 500, label);
+    line = line_at(0, 30, 26'hb60 + offset);
+    l2_fill_hold = 1'b1;
+    clear_group(GROUP_WAITER);
+    earlier = l2_requests;
+    @(negedge clk);
+    fetch(0, line, 63, 1'b0, GROUP_WAITER);
+    wait_requests(earlier + 1, 100, label);
+    gen_list[0] = held;
+    gen_index[0] = 0;
+    @(posedge cfg_clk);
+    repeat (offset) @(negedge clk);
+    start_generator(0, GEN_LIST, 0, 7, 1'b0, GROUP_NONE);
+    invalidate_start();
+    repeat (20) @(negedge clk);
+    l2_fill_hold = 1'b0;
+    invalidate_wait(label);
+    done_cycle = cycle;
+    repeat (20) @(negedge clk);
+    generators_off();
+    wait_quiet(20, 1000, label);
+    if (group_responses[GROUP_WAITER] != 1 || group_last[GROUP_WAITER] > done_cycle) begin
+      fail($sformatf("%s: the waiting wave was not answered before STATUS bit 0 fell", label));
+    end
   endtask
 
   task automatic test_invalidate();
@@ -2832,6 +3034,11 @@ module basalt_ipf_tb;
     wait_quiet(20, 1000, "lines after an idle invalidate");
     if (l2_requests - earlier != lines.size()) begin
       fail($sformatf("%0d of %0d lines missed after an idle invalidate", l2_requests - earlier, lines.size()));
+    end
+
+    // the command at eight cycle offsets against port-0 requests of the waiting line's bank
+    for (int offset = 0; offset < 8; offset++) begin
+      invalidate_replay_case(offset);
     end
 
     // a core reset ends an invalidate that waits for a fill
