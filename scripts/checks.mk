@@ -124,18 +124,16 @@ check_flat_environment = FLAT_CORNER=$(1) FLAT_BANK_SDC=constraints/ipf_bank.sdc
 # each check on a bad input made from a good one; every run must miss the named item
 CHECK_BAD_DEF = $(CHECK_ODB) scripts/make_bad_def.py --config $(CHECK_$(1)_CONFIG) --input $(CHECK_$(1)_PLACED)
 
-check-selftest: selftest-floorplan-ipf_bank selftest-floorplan-basalt_ipf selftest-pins selftest-vt-ipf_bank \
+check-selftest: selftest-floorplan-ipf_bank selftest-floorplan-basalt_ipf selftest-wires-ipf_bank selftest-wires-basalt_ipf selftest-pins selftest-vt-ipf_bank \
   selftest-vt-basalt_ipf selftest-xprop selftest-scan-ipf_bank selftest-scan-basalt_ipf selftest-flat-timing
 
-.PHONY: selftest-floorplan-ipf_bank selftest-floorplan-basalt_ipf selftest-pins selftest-vt-ipf_bank selftest-vt-basalt_ipf
+.PHONY: selftest-floorplan-ipf_bank selftest-floorplan-basalt_ipf selftest-wires-ipf_bank selftest-wires-basalt_ipf selftest-pins selftest-vt-ipf_bank selftest-vt-basalt_ipf
 
 selftest-floorplan-ipf_bank:
 	@mkdir -p $(CHECK_BAD)
 	$(call CHECK_BAD_DEF,ipf_bank) --output $(CHECK_BAD)/bank_pin.def --move-pin slot_valid east > $(CHECK_BAD)/bank_pin.make.log 2>&1
 	$(call CHECK_BAD_DEF,ipf_bank) --output $(CHECK_BAD)/bank_mirror.def --mirror fakeram_256x128 1 > $(CHECK_BAD)/bank_mirror.make.log 2>&1
 	$(call CHECK_BAD_DEF,ipf_bank) --output $(CHECK_BAD)/bank_chain.def --cut-chain 'scan_in[1]' 'scan_out[1]' > $(CHECK_BAD)/bank_chain.make.log 2>&1
-	$(CHECK_ODB) scripts/make_bad_def.py --config $(CHECK_ipf_bank_CONFIG) --input $(CHECK_ipf_bank_FINAL) \
-	  --output $(CHECK_BAD)/bank_wire.def --raise-wire M7 > $(CHECK_BAD)/bank_wire.make.log 2>&1
 	printf 'include %s\nexport MAX_ROUTING_LAYER = M7\n' $(abspath $(CHECK_ipf_bank_CONFIG)) > $(CHECK_BAD)/bank_layer.mk
 	scripts/expect_miss.sh $(CHECK_BAD)/bank_pin.log 'pins on the north edge' $(CHECK_ODB) scripts/check_floorplan.py \
 	  --level ipf_bank --config $(CHECK_ipf_bank_CONFIG) --placed $(CHECK_BAD)/bank_pin.def --synthesized $(CHECK_ipf_bank_SYNTH)
@@ -145,8 +143,6 @@ selftest-floorplan-ipf_bank:
 	  --level ipf_bank --config $(CHECK_ipf_bank_CONFIG) --placed $(CHECK_BAD)/bank_chain.def --synthesized $(CHECK_ipf_bank_SYNTH)
 	scripts/expect_miss.sh $(CHECK_BAD)/bank_layer.log 'MAX_ROUTING_LAYER' $(CHECK_ODB) scripts/check_floorplan.py \
 	  --level ipf_bank --config $(CHECK_BAD)/bank_layer.mk --placed $(CHECK_ipf_bank_PLACED) --synthesized $(CHECK_ipf_bank_SYNTH)
-	scripts/expect_miss.sh $(CHECK_BAD)/bank_wire.log 'signal nets routed above M6' $(CHECK_ODB) scripts/check_floorplan.py \
-	  --level ipf_bank --config $(CHECK_ipf_bank_CONFIG) --placed $(CHECK_BAD)/bank_wire.def --synthesized $(CHECK_ipf_bank_SYNTH)
 
 selftest-floorplan-basalt_ipf:
 	@mkdir -p $(CHECK_BAD)
@@ -155,8 +151,6 @@ selftest-floorplan-basalt_ipf:
 	$(call CHECK_BAD_DEF,basalt_ipf) --output $(CHECK_BAD)/top_orient.def --mirror ipf_bank 2 > $(CHECK_BAD)/top_orient.make.log 2>&1
 	$(call CHECK_BAD_DEF,basalt_ipf) --output $(CHECK_BAD)/top_chain.def --cut-chain 'scan_in[4]' 'scan_out[4]' > $(CHECK_BAD)/top_chain.make.log 2>&1
 	$(call CHECK_BAD_DEF,basalt_ipf) --output $(CHECK_BAD)/top_bank_chain.def --disconnect 'u_bank1/scan_in[0]' > $(CHECK_BAD)/top_bank_chain.make.log 2>&1
-	$(CHECK_ODB) scripts/make_bad_def.py --config $(CHECK_basalt_ipf_CONFIG) --input $(CHECK_basalt_ipf_FINAL) \
-	  --output $(CHECK_BAD)/top_wire.def --raise-wire M8 > $(CHECK_BAD)/top_wire.make.log 2>&1
 	scripts/expect_miss.sh $(CHECK_BAD)/top_channel.log 'channel u_bank2 u_bank3' $(CHECK_ODB) scripts/check_floorplan.py \
 	  --level basalt_ipf --config $(CHECK_basalt_ipf_CONFIG) --placed $(CHECK_BAD)/top_channel.def
 	scripts/expect_miss.sh $(CHECK_BAD)/top_pin.log 'pins on the west edge' $(CHECK_ODB) scripts/check_floorplan.py \
@@ -167,6 +161,19 @@ selftest-floorplan-basalt_ipf:
 	  --level basalt_ipf --config $(CHECK_basalt_ipf_CONFIG) --placed $(CHECK_BAD)/top_chain.def
 	scripts/expect_miss.sh $(CHECK_BAD)/top_bank_chain.log 'chain 9 in' $(CHECK_ODB) scripts/check_floorplan.py \
 	  --level basalt_ipf --config $(CHECK_basalt_ipf_CONFIG) --placed $(CHECK_BAD)/top_bank_chain.def
+
+# wires above the limit show only once a level is routed
+selftest-wires-ipf_bank:
+	@mkdir -p $(CHECK_BAD)
+	$(CHECK_ODB) scripts/make_bad_def.py --config $(CHECK_ipf_bank_CONFIG) --input $(CHECK_ipf_bank_FINAL) \
+	  --output $(CHECK_BAD)/bank_wire.def --raise-wire M7 > $(CHECK_BAD)/bank_wire.make.log 2>&1
+	scripts/expect_miss.sh $(CHECK_BAD)/bank_wire.log 'signal nets routed above M6' $(CHECK_ODB) scripts/check_floorplan.py \
+	  --level ipf_bank --config $(CHECK_ipf_bank_CONFIG) --placed $(CHECK_BAD)/bank_wire.def --synthesized $(CHECK_ipf_bank_SYNTH)
+
+selftest-wires-basalt_ipf:
+	@mkdir -p $(CHECK_BAD)
+	$(CHECK_ODB) scripts/make_bad_def.py --config $(CHECK_basalt_ipf_CONFIG) --input $(CHECK_basalt_ipf_FINAL) \
+	  --output $(CHECK_BAD)/top_wire.def --raise-wire M8 > $(CHECK_BAD)/top_wire.make.log 2>&1
 	scripts/expect_miss.sh $(CHECK_BAD)/top_wire.log 'signal nets routed above M7' $(CHECK_ODB) scripts/check_floorplan.py \
 	  --level basalt_ipf --config $(CHECK_basalt_ipf_CONFIG) --placed $(CHECK_BAD)/top_wire.def
 
