@@ -29,11 +29,22 @@ module ipf_round_robin #(
 
   assign grant = high_any ? high_first : low_first;
 
+  // bits above the grant, as a log-depth prefix or
+  localparam int LEVELS = $clog2(WIDTH);
+
+  logic [WIDTH-1:0] prefix [LEVELS+1];
+
+  assign prefix[0] = grant << 1;
+
+  for (genvar level = 0; level < LEVELS; level++) begin : g_level
+    assign prefix[level+1] = prefix[level] | (prefix[level] << (1 << level));
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       above <= '0;
     end else if (advance && any) begin
-      above <= ~((grant << 1) - 1'b1);
+      above <= prefix[LEVELS];
     end
   end
 
