@@ -67,7 +67,7 @@ module ipf_bank
   logic [BANK_LINE_BITS-1:0]       replay_line;
   logic [1:0]                      replay_way;
   logic [5:0]                      replay_entry;
-  logic                            replay_last;
+  logic                            replay_free;
   logic [BANK_LINE_BITS-1:0]       fill_line;
   logic [1:0]                      fill_way;
   logic [5:0]                      fill_entry_taken;
@@ -89,7 +89,6 @@ module ipf_bank
   logic [WAVES-1:0]                match_wave_hot;
   logic [5:0]                      match_entry;
   logic [2:0]                      match_slot;
-  logic                            match_last;
   logic [2:0]                      match_lru;
   logic [LINE_BITS-1:0]            fill_write_data;
   logic                            outcome_retry;
@@ -115,7 +114,6 @@ module ipf_bank
     .replay_line            (replay_line),
     .replay_way             (replay_way),
     .replay_entry           (replay_entry),
-    .replay_last            (replay_last),
     .fill_line              (fill_line),
     .fill_way               (fill_way),
     .fill_entry             (fill_entry_taken),
@@ -138,7 +136,6 @@ module ipf_bank
     .match_wave_hot         (match_wave_hot),
     .match_entry            (match_entry),
     .match_slot             (match_slot),
-    .match_last             (match_last),
     .match_lru              (match_lru),
     .fill_write_data        (fill_write_data),
     .outcome_retry          (outcome_retry),
@@ -187,7 +184,6 @@ module ipf_bank
     .match_port             (match_port),
     .match_wave_hot         (match_wave_hot),
     .match_entry            (match_entry),
-    .match_last             (match_last),
     .match_lru              (match_lru),
     .outcome_retry          (outcome_retry),
     .outcome_merge          (outcome_merge),
@@ -206,6 +202,8 @@ module ipf_bank
     .check_line             (check_line),
     .check_way              (check_way),
     .fill_accept            (fill_accept),
+    .replay_free            (replay_free),
+    .replay_entry           (replay_entry),
     .replay_ready           (replay_ready),
     .replay_start           (replay_start),
     .waiters                (waiters),
@@ -234,7 +232,7 @@ module ipf_bank
     .replay_line       (replay_line),
     .replay_way        (replay_way),
     .replay_entry      (replay_entry),
-    .replay_last       (replay_last)
+    .replay_free       (replay_free)
   );
 
   // miss queue

@@ -22,7 +22,6 @@ module ipf_bank_lookup
   input  logic [BANK_LINE_BITS-1:0]          replay_line,
   input  logic [1:0]                         replay_way,
   input  logic [5:0]                         replay_entry,
-  input  logic                               replay_last,
 
   // staged fill named by fill_taken_slot
   input  logic [BANK_LINE_BITS-1:0]          fill_line,
@@ -55,7 +54,6 @@ module ipf_bank_lookup
   output logic [WAVES-1:0]                   match_wave_hot,
   output logic [5:0]                         match_entry,
   output logic [2:0]                         match_slot,
-  output logic                               match_last,
   output logic [2:0]                         match_lru,
   input  logic [LINE_BITS-1:0]               fill_write_data,
 
@@ -183,7 +181,6 @@ module ipf_bank_lookup
   logic [1:0]                tag_way;
   logic [5:0]                tag_entry;
   logic [2:0]                tag_slot;
-  logic                      tag_last;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -201,7 +198,6 @@ module ipf_bank_lookup
     tag_way <= op_way;
     tag_entry <= op_entry;
     tag_slot <= request_fill_slot;
-    tag_last <= replay_last;
   end
 
   // tag compare, edge 3
@@ -243,7 +239,6 @@ module ipf_bank_lookup
     match_wave_hot <= WAVES'(1) << tag_wave;
     match_entry <= tag_entry;
     match_slot <= tag_slot;
-    match_last <= tag_last;
     match_lru <= {lru_high[tag_line[5:0]], lru_low[tag_line[5:0]], lru_root[tag_line[5:0]]};
   end
 

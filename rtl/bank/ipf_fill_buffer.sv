@@ -15,7 +15,6 @@ module ipf_fill_buffer
   input  logic [1:0]                             match_port,
   input  logic [WAVES-1:0]                       match_wave_hot,
   input  logic [5:0]                             match_entry,
-  input  logic                                   match_last,
   input  logic [2:0]                             match_lru,
 
   output logic                                   outcome_retry,
@@ -41,6 +40,8 @@ module ipf_fill_buffer
   input  logic                                   fill_accept,
 
   // replay
+  input  logic                                   replay_free,
+  input  logic [5:0]                             replay_entry,
   output logic [ENTRIES-1:0]                     replay_ready,
   input  logic [ENTRIES-1:0]                     replay_start,
   output logic [ENTRIES-1:0][WAVES-1:0]          waiters,
@@ -153,15 +154,15 @@ module ipf_fill_buffer
   assign outcome_prefetch_taken = prefetch & allocate;
   assign outcome_prefetch_drop = prefetch & ~allocate;
 
-  // frees: after the last replay has read its line at edge 4, or once written when nobody waits
+  // frees: as the last waiter is replayed, or once written when nobody waits
+  // the last replay still reads its way up to three cycles later, which a new fill of that way
+  // cannot reach before its l2 round trip
   logic [ENTRIES-1:0] replay_free_hot;
-  logic               replay_free;
   logic [ENTRIES-1:0] direct_free_hot;
   logic               direct_free;
   logic [ENTRIES-1:0] freed_hot;
 
-  assign replay_free = match_valid & (match_kind == SLOT_REPLAY) & match_last;
-  assign replay_free_hot = replay_free ? ENTRIES'(1) << match_entry : '0;
+  assign replay_free_hot = replay_free ? ENTRIES'(1) << replay_entry : '0;
 
   ipf_first_one #(.WIDTH(ENTRIES)) u_direct_free (
     .request (live & written & ~has_waiter),
@@ -297,7 +298,7 @@ module ipf_fill_buffer
         else $error("l2 request sent for an entry that has none queued");
       assert (!(|(replay_start & ~replay_ready)))
         else $error("replay started on an entry not ready");
-      assert (!(replay_free && !(live[match_entry] && written[match_entry] && started[match_entry])))
+      assert (!(replay_free && !(live[replay_entry] && written[replay_entry] && started[replay_entry])))
         else $error("replay freed an entry that was not replaying");
       assert (32'(free_count) == ENTRIES - $countones(live))
         else $error("free count out of step");

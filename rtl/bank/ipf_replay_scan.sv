@@ -30,7 +30,7 @@ module ipf_replay_scan
   output logic [BANK_LINE_BITS-1:0]              replay_line,
   output logic [1:0]                             replay_way,
   output logic [5:0]                             replay_entry,
-  output logic                                   replay_last
+  output logic                                   replay_free
 );
 
   // waiters of the entry being replayed, by port
@@ -46,8 +46,9 @@ module ipf_replay_scan
     assign left[port] = remaining[port] & ~granted;
   end
 
+  // the entry is freed at the edge that clears its last waiter
   assign done = ~|left;
-  assign replay_last = done;
+  assign replay_free = replay_taken & done;
 
   // next entry, chosen round-robin and loaded once the current one is done
   logic               next_valid;
