@@ -117,3 +117,25 @@ name = ["cfg_req", "cfg_write", "cfg_addr", "cfg_wdata", "cfg_ack", "cfg_rdata"]
 modes = ["shift"]
 input_ns = [0.0, 2.25]
 output_ns = [0.0, 2.25]
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_cfg.request"]
+reason = "register port request, held high by the cfg side until it sees the acknowledge, into the core's two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_core.core_ack"]
+reason = "register port acknowledge, held by the core until it sees the request low, into the cfg side's two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_cfg.request_write", "u_register_cfg.request_addr", "u_register_cfg.request_wdata"]
+to = ["u_register_core.write", "u_register_core.address", "u_register_core.wdata"]
+reason = "the request word is held steady by the cfg side while the request is high, and the core copies it when the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_core.core_rdata"]
+to = ["u_register_cfg.cfg_rdata"]
+reason = "read data is held by the core while its acknowledge is high, and the cfg side captures it when the synchronized acknowledge rises"
