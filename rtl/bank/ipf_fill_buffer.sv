@@ -54,7 +54,7 @@ module ipf_fill_buffer
   localparam int COUNT_BITS = $clog2(ENTRIES + 1);
   localparam int DEMAND_RESERVE = 8;
 
-  // entry state; only live is reset, the other flags are set as an entry is allocated
+  // entry state; only live is reset, and the other flags start afresh with the entry's fields
   logic [ENTRIES-1:0]    live;
   logic [ENTRIES-1:0]    waiting;
   logic [ENTRIES-1:0]    written;
