@@ -93,11 +93,12 @@ output of the cycle. The slot arbiter follows the rules of the specification
 slot, a request in the input register goes before any replay or held demand,
 and a prefetch takes only a slot that nobody was granted. Among the
 candidates that remain the model tries every choice, and it tries every
-unreserved way as the victim, which covers any pseudo-LRU order. A fill may
-arrive at any edge after its allocation, the L2 request included, and it is
-then staged and offered at once. A prefetch allocates only while more than 1
-entry is free, the model's scaling of the design's 8 of 64. The COMMAND write
-may come at any edge. The tag walk of the single set takes one cycle.
+unreserved way as the victim, which covers any pseudo-LRU order. The L2
+request is implicit. A fill may arrive at any edge after its allocation, and
+it is then staged and offered at once. A prefetch allocates only while more
+than 1 entry is free, the model's scaling of the design's 8 of 64. The
+COMMAND write may come at any edge. The tag walk of the single set takes one
+cycle.
 
 The model leaves out the fill beats and staging depth (at most two lines are
 staged at this size), the L2 channel and its credits, core reset, other banks
@@ -109,14 +110,15 @@ prefetches of lines that are neither cached nor outstanding.
 At one set of two ways at most two entries are live, so the third entry is
 never used and every retry is for want of a way. The configuration with one
 entry (``pipeline-one-entry``) covers the retry for want of an entry. With two
-waves, both ways can be reserved only by a demand and a prefetch entry, which
-is why the pipeline model keeps prefetches.
+waves, a demand finds both ways reserved only when one of them is held by a
+prefetch entry, which is why the pipeline model keeps prefetches.
 
-The first version of the model had two ports, issued every prefetch and used
-rumur's liveness check. Its safety search passed 3.6 million states without
-finishing in 10 minutes, and with one port the liveness proof of 245,000
-states ran past 5 minutes. It was cut to one port and useful prefetches, and
-progress is checked by the drain bound below instead of the liveness check.
+An earlier revision of the model had two ports, issued every prefetch and
+used rumur's liveness check. In runs of that revision, which were not kept,
+the safety search passed 3.6 million states without finishing in 10 minutes,
+and with one port the liveness proof of 245,000 states ran past 5 minutes.
+The model was cut to one port and useful prefetches, and progress is checked
+by the drain bound below instead of the liveness check.
 
 Properties
 ----------
@@ -165,8 +167,8 @@ Properties
      - a granted replay must have its waiter bit set, a granted fill write
        must be staged
    * - Credits never above the initial count and never negative
-     - checked at every credit, and credits plus credits in flight plus
-       queued requests equal the initial count
+     - the counter's range is checked at every change, and credits plus
+       credits in flight plus queued requests equal the initial count
      - not modelled
    * - Unexpected message
      - a fill beat for an entry that is not waiting, beat 1 without beat 0,
@@ -190,14 +192,15 @@ prefers the other wave while new fetches keep coming. The slot rules bound
 that wait (a replay waits at most for the two requests in the input register,
 because ready is low), and the workload run of the testbench measures it.
 The reset budget of two keeps a reset from serving as the way out of a
-stuck state. Every state that one reset reaches is also reached with the
-budget spent, where the liveness check applies in full.
+stuck state. A first reset before any traffic returns the model to its start
+state, so every state that one reset in mid-traffic reaches is also reached
+with no reset left, where the liveness check applies in full.
 
 Rules fixed by the models
 -------------------------
 
-The plan left the following open. The models were run with these rules, and
-each of them is part of the specification.
+The plan left these rules open or worded them loosely. The models were run
+with them as written here, and each of them is part of the specification.
 
 1. Freeing. An entry is freed at the first edge at which its fill's data
    write (edge 4) has been made and its waiter bitmap is empty. Because the
@@ -257,8 +260,8 @@ new data write, so this does not depend on the L2 round trip.
 Results
 -------
 
-The figures are those of ``make model`` (4 threads) on the models as
-committed with this table. Each run's name is its name in
+The figures are those of ``make model`` (4 threads, on a machine shared with
+other jobs) on the models as committed with this table. Each run's name is its name in
 ``protocol/Makefile``. A failing run stops at its first error, and with 4
 threads the states it explores before that vary from run to run, so only
 the failing property is a fixed result.
@@ -274,57 +277,57 @@ the failing property is a fixed result.
    * - messages
      - none
      - 32,525
-     - 1.2
+     - 1.3
      - pass
    * - pipeline
      - none
      - 648,542
-     - 168
+     - 175
      - pass
    * - pipeline-one-entry
      - none, 1 entry
      - 50,564
-     - 5.8
+     - 6.9
      - pass
    * - pipeline-freed-ignored-with-retry
      - same-cycle freed report ignored
      - 742,404
-     - 197
+     - 190
      - pass
    * - messages-credits-counted-in-walk
      - credits in the tag walk are counted
-     - 103
+     - 468
      - 0.0
      - fails: credit count above its initial value
    * - pipeline-replay-waits-in-invalidate
      - rule 1 of the slot schedule also during invalidate all
-     - 1,397
-     - 0.1
+     - 488,958
+     - 109
      - fails: the bank does not drain
    * - pipeline-offers-one-cycle-late
      - offers loaded from the state before the grant
-     - 268
+     - 264
      - 0.0
      - fails: fill write granted twice
    * - pipeline-one-entry-freed-ignored-with-retry
      - same-cycle freed report ignored, 1 entry
-     - 26,382
-     - 2.4
+     - 25,337
+     - 2.0
      - fails: a held fetch has no live entry to wait for
    * - pipeline-free-before-fill
      - freeing rule as worded, without the fill write
-     - 1,182
-     - 0.1
+     - 2,445
+     - 0.2
      - fails: one L2 request per outstanding line
    * - pipeline-free-at-fill-grant
      - entry with an empty bitmap freed when its fill write is granted
-     - 26,665
-     - 1.7
+     - 6,866
+     - 0.4
      - fails: a line waiting for its fill is in the tags
    * - pipeline-drain-limit-24
      - drain bound of 24 cycles
-     - 455,047
-     - 84
+     - 1,561
+     - 0.1
      - fails: the bank does not drain
 
 The drain bound of 30 cycles holds. A bound of 24 fails on a legal drain of
@@ -367,16 +370,15 @@ fill write is granted. A demand for X granted just before it read the tags
 before the tag write, finds no match at edge 4 and allocates a second entry
 for X, while the first fill has already written X into the tags.
 
-``messages-credits-counted-in-walk``. Two requests are sent, which spends
-both credits, and the L2 side takes one off its queue. A core reset reloads
-the count to 2. That request's credit then arrives during the tag walk and
-raises the count to 3.
+``messages-credits-counted-in-walk``. One request is sent, which spends one
+of the two credits, and the L2 side takes it off its queue. A core reset
+reloads the count to 2. The request's credit then arrives during the tag
+walk and raises the count to 3.
 
 Cases for the testbench
 -----------------------
 
-Each counterexample is a directed case. Times are counted from the write or
-event that starts the case.
+Each counterexample is a directed case.
 
 .. list-table::
    :header-rows: 1
@@ -386,7 +388,7 @@ event that starts the case.
      - Expected outcome
    * - Replay during invalidate all
      - Wave B misses line X on port 0, and the L2 model holds the fill.
-       Waves A0 to A3 on port 0 fetch lines of X's bank in every cycle
+       Waves A0 to A7 on port 0 fetch lines of X's bank in every cycle
        around a COMMAND write of 1, so that a request is in port 0's input
        register when invalidate all takes effect. The fill of X is then
        returned. Repeat with the command moved by one cycle over 8 cycles.
@@ -415,7 +417,8 @@ event that starts the case.
      - Prefetch on, more than 8 entries free. A launch whose hint starts at
        line X allocates an entry for X by prefetch. A demand fetch of X
        follows before the fill.
-     - Exactly one L2 request for X. The merge counter (k = 2) counts 1,
+     - Exactly one L2 request for X. Counter 2 of the bank (demand misses
+       merged) counts 1,
        the demand is answered with X after the fill, and the fills-dropped
        counter stays 0.
    * - Lookup beside a fill write

@@ -26,7 +26,6 @@ const
   SLOT_PREFETCH : SLOT_HELD + WAVES;
   SLOTS : SLOT_PREFETCH + 1;
 
-
 type
   way_t : scalarset(WAYS);
   entry_t : 0..ENTRIES-1;
@@ -221,12 +220,6 @@ begin
          (s3.kind = DEMAND | free_entries() > PREFETCH_FREE);
 end;
 
--- the victim is ignored when nothing allocates
-function victim_allowed(v : way_t) : boolean;
-begin
-  return !allocating() | !reserved(v);
-end;
-
 -- slot arbiter
 
 function held_candidate(w : wave_t) : boolean;
@@ -396,6 +389,7 @@ begin
     assert drain < DRAIN_LIMIT "the bank does not drain within DRAIN_LIMIT cycles after fetches stop";
     drain := drain + 1;
   endif;
+
   -- late offers are computed from the state before this edge and loaded at its end
   if !OFFERS_IN_ADVANCE then
     fill_offered := offer_fill;

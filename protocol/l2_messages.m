@@ -361,7 +361,7 @@ ruleset e : entry_t do
     if core = RUN then
       assert !l2[e].stale "fill for a request made before reset arrives after the walk";
       if entry[e].state = BEAT0 & entry[e].line = l then
-        old := entry[e].old;
+        old := old | entry[e].old;
         tag[l].valid := true;
         tag[l].old := old;
         for w : wave_t do
