@@ -103,8 +103,8 @@ top-pins: $(TOP)/place/done
 	$(call top_laypnr,flow/basalt_ipf/check_pins.tcl,LAYOUT=$(TOP_RESULTS)/3_place.odb) > $(TOP)/place/pins.log 2>&1; \
 	  status=$$?; grep -E "^(FAIL|pin order)" $(TOP)/place/pins.log; exit $$status
 
-# what CI runs on the top: the flow through placement, the pin order and the early sign-off
-top-ci: top-place top-pins top-early
+# what CI runs on the top: the flow through detailed routing, the pin order and the early sign-off
+top-ci: top-route top-pins top-early
 
 top-early: $(TOP)/place/done
 	signoff run signoff/basalt_ipf.toml --early $(TOP_DIR)/place/basalt_ipf.def --out $(TOP_SIGNOFF_OUT)/early
