@@ -43,10 +43,15 @@ Distances and delays
 Repeated wiring across the strip is taken at 0.7 ps per um at the slow
 corner. This is an estimate from the layout tool's repair of a single wire
 between two flops 290 um apart (three repeaters, 265 ps with the clock to
-output), and the top's flat timing replaces it. A register clock-to-output
-at the slow corner is about 60 ps, and the scan flops have only an inverted
-output, so every registered bank output passes an inverter and the port
-buffer, about 100 to 150 ps in all.
+output), and the top's flat timing replaces it.
+
+Inside the bank, a registered output costs about 135 ps at the slow corner:
+the clock-to-output of the scan flop (70 ps), the inverter that its inverted
+output needs (25 ps), the port buffer (35 ps) and the wire to the pin. The
+clock path adds to every port path. The budgets count from the mean clock
+arrival, the registers by the pins arrive up to 20 ps after that mean, and
+the 5% derates on about 210 ps of clock tree take about 20 ps more, since
+one side of the check is derated late and the other early.
 
 Budgets
 -------
@@ -64,15 +69,15 @@ Budgets
      - ``slot_valid``, ``slot_kind``, ``slot_port``, ``slot_wave``,
        ``slot_line``
      - in
-     - 700 ps
+     - 650 ps
      - 40 ps
-     - 126 ps
+     - 176 ps
    * - offers
      - ``offer_fill``, ``offer_replay``
      - out
-     - 700 ps
+     - 640 ps
      - 0
-     - 126 ps
+     - 186 ps
    * - responses
      - ``rsp_valid``, ``rsp_retry``, ``rsp_port``, ``rsp_wave``,
        ``rsp_line``
@@ -116,28 +121,29 @@ Slot arbiter loop
 
 An offer leaves a register at the bank's north pins, crosses to the slot
 arbiter in the middle of the strip, and the grant comes back combinationally
-into the bank's input register and offer registers in the same cycle. The two
-bank budgets of 700 ps leave 126 ps at each end, enough for the offer
-register, its inverter and port buffer on one side, and the port buffer,
-two or three levels of grant decode and the setup on the other. The strip
-then has 700 + 700 - 826 = 574 ps for about 560 um of wire and the
-arbitration. At 0.7 ps per um the wire takes about 390 ps, which leaves
-about 180 ps for the arbitration and the request crossbar. This is the
-tightest budget of the block and has no margin by these estimates, so the
-bank's slot-to-offer logic must stay within three levels, and the top's flat
+into the bank's input register and offer registers in the same cycle. The
+bank keeps 186 ps for the offer (the registered output above and its clock
+path) and 176 ps for the grant: the port buffer, at most three levels of
+grant decode and the last multiplexer before the offer registers, the setup,
+and the clock path. The strip then has 650 + 640 - 826 = 464 ps. At 0.7 ps
+per um its 560 um of wire take about 390 ps, which leaves about 75 ps for the
+arbitration and the request crossbar, where about 190 ps are needed. On these
+estimates the loop needs about 940 ps against the 826 ps of one cycle, and no
+split of the budgets between the bank and the strip closes it. The top's flat
 timing decides it.
 
 The minimum of 40 ps on the slot inputs holds the top to at least its skid
 register's clock-to-output and 60 um of strip wire on the earliest grant,
 which every copy has. Without it the bank would pad every slot input for
-hold inside its 126 ps.
+hold inside its 176 ps.
 
 Responses and registered interfaces
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The responses leave the bank's output register, which sits behind a clock
 gate and so arrives late against the mean. The 226 ps left in the bank
-cover that offset. The top has 600 ps for about 250 um of wire (175 ps), the
+cover that offset. Every output is held to a transition of 80 ps, so that
+the top's repeater at the pin gets a sharp edge. The top has 600 ps for about 250 um of wire (175 ps), the
 select decode and the fan-out to 519 bits into the return register.
 
 Prefetch, fill, credit and invalidate are registered at both ends. The

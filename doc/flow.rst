@@ -30,13 +30,14 @@ Bank stages
    * - ``bank-floorplan``
      - outline, scan swap, macros, taps, power grid, pins
      - ``2_floorplan.odb``
-     - ``flow/ipf_bank/outline.tcl``, ``macros.tcl``, ``pdn.tcl``,
-       ``pins.tcl``, ``flow/common/scan_swap.tcl``, ``tapcell.tcl``
+     - ``flow/ipf_bank/outline.tcl``, ``macros.tcl``,
+       ``port_registers.tcl``, ``pdn.tcl``, ``pins.tcl``,
+       ``flow/common/scan_swap.tcl``, ``tapcell.tcl``
    * - ``bank-place``
      - global placement, scan stitching, repair of slew and load, detailed
-       placement
+       placement, setup repair
      - ``3_place.odb``, ``build/ipf_bank/place/ipf_bank.def``
-     - ``flow/common/scan_stitch.tcl``
+     - ``flow/common/scan_stitch.tcl``, ``place_repair.tcl``
    * - ``bank-cts``
      - clock tree, SRAM clocks on the register tree, setup and hold repair
      - ``4_cts.odb``
@@ -115,6 +116,11 @@ is 16.416 um wide, so that 14 um of rows stay between the halos, because
 shorter row pieces get no taps. The two middle tag SRAMs stand back to back
 0.5 um apart, more than the M4 spacing of their wide obstructions.
 
+The registers that drive output ports, through buffers and inverters
+only, are kept in a band along the north edge, sized so that they fill a
+third of its rows (about 4.6 um). Without it, timing-driven placement left the
+response registers beside the data SRAMs, 120 um from their pins.
+
 Rows are cut 1.08 um round every macro (``MACRO_ROWS_HALO_X`` and
 ``MACRO_ROWS_HALO_Y``), in place of the platform's 10 um halo, which does
 not fit the bank. Tap cells stand every 25 um in each row and at both ends
@@ -154,9 +160,10 @@ Placement
 ---------
 
 Global placement is timing and routability driven at a target density of
-0.62, with buffers on the ports. The placed database is timed at both
-corners with the scan flops, the clock gates, the derates and the
-uncertainty in, and with ideal clocks.
+0.62, with buffers on the ports. After detailed placement, setup is repaired
+with ideal clocks and the placement legalized again. Hold waits for the
+tree. The placed database is timed at both corners with the scan flops, the
+clock gates, the derates and the uncertainty in, and with ideal clocks.
 
 Clock tree
 ----------
@@ -164,7 +171,10 @@ Clock tree
 The clock enters at the bank's north ``clk`` pin. The SRAM clock pins are
 taken off the clock net before the tree is built and joined afterwards to the
 nearest leaf of the register tree of the same clock, because the tree
-builder would give them a tree of their own that it balances apart. Clock
+builder would give them a tree of their own that it balances apart. Each
+SRAM gets a buffer of its own beside its clock pin, a copy of the nearest
+leaf buffer fed from that buffer's input net, so that it is clocked with the
+flops and its 25 fF of pin load do not slow a leaf. Clock
 wires are estimated on M5, where the tree is routed. After the tree the
 constraints are read again with the tree in place, so that the port delays
 count from the mean clock arrival, and setup and hold are repaired with a
