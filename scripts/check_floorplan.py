@@ -37,7 +37,7 @@ def box_um(block, box):
 
 
 def check_utilization(report, settings, database, block, synthesized):
-    # the netlist as floorplanned: every flop at the size of the scan twin that replaces it, with the macros
+    # the netlist as floorplanned, each flop at its scan twin's size
     setting = settings["CORE_UTILIZATION"]
     if setting:
         report.item("utilization setting", float(setting) == UTILIZATION_PCT, f"{setting} %", f"{UTILIZATION_PCT:g} %")
@@ -117,7 +117,7 @@ def check_layers(report, database, block, settings, limit):
 
 
 def keepout(block, inst):
-    # the keep-out on each side: halo, placement blockage or rows cut back, whichever is widest
+    # widest of halo, hard blockage and row gap
     box = inst.getBBox()
     halo = inst.getHalo()
     widths = {}
@@ -159,7 +159,7 @@ def keepout(block, inst):
 
 
 def pin_side(block, inst):
-    # the macro edge that its signal pins sit on
+    # edge of the signal pins
     box = inst.getBBox()
     xs = []
     for iterm in inst.getITerms():

@@ -12,7 +12,7 @@ from checklib import CannotRun, need_file
 
 
 def read_order(path):
-    # lines of an edge and a port, west to east on the north edge; name[a:b] stands for bits a to b in that order
+    # an edge and a port a line; name[a:b] runs from bit a to bit b
     need_file(path, "pin order")
     order = []
     listed = 0
@@ -85,7 +85,7 @@ def main():
     shared = sum(1 for left, right in zip(positions, positions[1:]) if left == right)
     report.item("north-edge pins sharing an x position", shared == 0, f"{shared}", "0")
 
-    # compare bit for bit over the pins that both lists hold
+    # bit for bit
     listed_placed = [name for name in placed if name in order]
     wanted = [name for name in order if name in listed_placed]
     wrong = [index for index, (got, want) in enumerate(zip(listed_placed, wanted)) if got != want]

@@ -55,7 +55,7 @@ def need_file(path, what):
 
 
 def flow_settings(config, names):
-    # the flow's own make evaluates the design config, with the platform's defaults
+    # values as the flow's own make sees them
     need_file(config, "flow config")
     flow_home = os.environ.get("FLOW_HOME")
     if not flow_home or not os.path.isfile(os.path.join(flow_home, "Makefile")):

@@ -1,4 +1,3 @@
-# the project's own checks of the targets that sign-off does not measure
 CHECKS := build/checks
 CHECK_PYTHON ?= python3
 CHECK_ODB ?= openroad -python -exit -no_splash -no_init

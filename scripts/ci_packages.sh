@@ -1,5 +1,4 @@
 #!/usr/bin/env bash
-# the commands and files that the project checks need, present before CI runs them
 set -uo pipefail
 
 missing=0

@@ -12,7 +12,7 @@ from checklib import CannotRun
 
 
 def main():
-    # prints how many leaf cells of the flat hierarchy have a master that matches the pattern
+    # leaf cells whose master matches
     parser = argparse.ArgumentParser(prog="count_cells")
     parser.add_argument("--pattern", required=True)
     parser.add_argument("netlists", nargs="+")

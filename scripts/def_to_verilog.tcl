@@ -1,4 +1,3 @@
-# netlist of a placed or routed DEF, for simulation
 foreach lef $::env(CHECK_LEFS) {
   read_lef $lef
 }

@@ -2,7 +2,7 @@ import re
 
 from checklib import CannotRun, need_file
 
-# orientation of a pin's shape about its placement point
+# pin shape orientations
 TRANSFORMS = {
     "N": lambda x, y: (x, y),
     "S": lambda x, y: (-x, -y),
@@ -20,7 +20,7 @@ def unescape(name):
 
 
 def read_pins(path):
-    # die outline in database units and each pin's first placed shape
+    # die outline and first shape of each pin
     need_file(path, "DEF")
     with open(path) as handle:
         text = handle.read()

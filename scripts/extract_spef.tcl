@@ -1,4 +1,3 @@
-# parasitics of a routed DEF, for flat timing
 foreach lef $::env(CHECK_LEFS) {
   read_lef $lef
 }

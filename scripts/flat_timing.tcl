@@ -1,6 +1,3 @@
-# flat timing of the top with every bank copy and each level's parasitics, one corner a session
-# times are in ps, as the asap7 libraries give them
-
 proc need {name} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts "ERROR  cannot run: $name is not set"
@@ -17,8 +14,7 @@ proc need {name} {
   return $::env($name)
 }
 
-# bank budgets: the bank's own constraints are read in a child interpreter in
-# which only the port delays are recorded and every other command does nothing
+# the bank's constraints run in a child interpreter that records only the port delays
 proc read_budgets {sdc} {
   set reader [interp create]
   $reader eval {
@@ -91,7 +87,7 @@ proc budget_of {budgets port} {
   return {}
 }
 
-# the worst path through a group of pins, with its arrival at the bank edge
+# worst path and its arrival at the bank edge
 proc worst {pins delay bank direction} {
   set ends [find_timing_paths -through $pins -path_delay $delay -group_path_count 1]
   if {[llength $ends] == 0} {
@@ -119,7 +115,7 @@ if {[catch {
   set corner [need FLAT_CORNER]
   set budgets [read_budgets [need FLAT_BANK_SDC]]
 
-  # cell and macro libraries of both levels; the bank's own timing views would hide its insides
+  # cell and SRAM libraries; the bank's own views would hide its insides
   foreach lib [lsort -unique [need FLAT_LIBS]] {
     if {![string match *ipf_bank* [file tail $lib]]} {
       read_liberty $lib
@@ -137,7 +133,7 @@ if {[catch {
   set_propagated_clock [all_clocks]
   set period [get_property [get_clocks clk] period]
 
-  # mean clock arrival at each bank's registers, from which the budgets count
+  # mean clock arrival at each bank's registers
   foreach bank {0 1 2 3} {
     set count($bank) 0
     set total($bank) 0.0
@@ -211,7 +207,7 @@ if {[catch {
     }
   }
 
-  # the whole design, for the flat closure
+  # whole design
   set setup_wns [worst_slack -max]
   set hold_wns [worst_slack -min]
   foreach {name value} [list "setup, whole design" $setup_wns "hold, whole design" $hold_wns] {

@@ -9,7 +9,7 @@ import checklib
 
 
 def main():
-    # prints a variable of the flow, or the LEF files that it reads, for make rules
+    # flow variables or LEF list, for make rules
     parser = argparse.ArgumentParser(prog="flow_value")
     parser.add_argument("--config", required=True)
     parser.add_argument("--lefs", action="store_true")

@@ -50,7 +50,7 @@ def pin_boxes(bterm):
 
 
 def pin_edge(block, bterm):
-    # the edge that the pin's shapes touch, or None when it is inside or unplaced
+    # edge that the pin shapes touch
     die = block.getDieArea()
     tolerance = block.getDbUnitsPerMicron() // 10
     edges = set()
@@ -75,7 +75,7 @@ def signal_bterms(block):
 
 
 def wire_levels(net):
-    # routing levels that a net's regular wire uses
+    # routing levels of a net's wire
     wire = net.getWire()
     if wire is None:
         return set()
@@ -102,7 +102,7 @@ def input_iterm(inst, name):
 
 
 def passes_through(inst):
-    # a repeater or lockup latch that a chain or a clock may run through; returns (input pin, inverts)
+    # repeaters and lockup latches: input pin and inversion
     name = inst.getMaster().getName()
     if BUFFER.match(name):
         return "A", False
@@ -114,7 +114,7 @@ def passes_through(inst):
 
 
 def trace_back(net, stop_at_gates=False):
-    # walk from a net to its source port through repeaters and clock gates
+    # back to the source port
     seen = set()
     while net is not None and net.getId() not in seen:
         seen.add(net.getId())
@@ -140,7 +140,7 @@ def trace_back(net, stop_at_gates=False):
 
 
 def trace_forward(net, inverted, seen):
-    # chain ends that a net reaches through repeaters: scan inputs of flops and macros, scan output ports
+    # scan inputs and scan ports reached through repeaters
     ends = []
     pending = [(net, inverted)]
     while pending:
@@ -173,7 +173,7 @@ def trace_forward(net, inverted, seen):
 
 
 def walk_chain(block, start, finish):
-    # start: an input port or a macro's scan output pin; finish: the port or macro pin that must end the chain
+    # from a port or a macro's scan output to the pin that ends the chain
     if "/" in start:
         inst_name, pin = start.split("/", 1)
         inst = block.findInst(inst_name)

@@ -104,7 +104,7 @@ def disconnect(block, name):
 
 
 def raise_wire(block, layer_name):
-    # the first routed signal net loses its wire and gets one straight segment on the given layer
+    # one signal net rerouted on the layer
     layer = block.getTech().findLayer(layer_name)
     if layer is None:
         raise CannotRun(f"no layer {layer_name}")

@@ -14,7 +14,7 @@ SCAN_FLOP = re.compile(r"^\s*SDF\w+_ASAP7_75t_\w+\s+(\\\S+|\S+)\s*\((.*?)\);", r
 
 
 def to_slvt(text, share):
-    # renames every n-th RVT or LVT cell to its SLVT twin, spread over the netlist
+    # every n-th RVT or LVT cell to SLVT
     cells = len(re.findall(r"^\s*[A-Za-z0-9]+_ASAP7_75t_(?:R|L|SL|SRAM)\s", text, re.M))
     if cells == 0:
         raise CannotRun("the netlist holds no standard cell")

@@ -11,7 +11,7 @@ from checklib import CannotRun, need_file
 
 
 def main():
-    # scales every capacitance of a SPEF, so that flat timing on it must miss
+    # every capacitance scaled
     parser = argparse.ArgumentParser(prog="make_bad_spef")
     parser.add_argument("--input", required=True)
     parser.add_argument("--output", required=True)

@@ -8,7 +8,7 @@ KEYWORDS = {"input", "output", "inout", "wire", "reg", "assign", "supply0", "sup
 
 
 def leaf_counts(paths):
-    # flat count of leaf cells, through any hierarchy that the netlists define
+    # leaf cells through the hierarchy
     text = ""
     for path in paths:
         need_file(path, "netlist")

@@ -14,7 +14,7 @@ FLAVOURS = ("R", "L", "SL", "SRAM")
 
 
 def main():
-    # run-time copy of the platform's cell models, one for each threshold flavour
+    # platform models for every flavour
     parser = argparse.ArgumentParser(prog="sim_models")
     parser.add_argument("--output", required=True)
     arguments = parser.parse_args()
