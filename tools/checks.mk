@@ -1,4 +1,3 @@
-# checks that run in the simulator, Poppy
 POPPY ?= poppy
 POPPY_THREADS ?= --threads 2 --build-threads 2
 
