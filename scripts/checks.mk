@@ -4,6 +4,7 @@ CHECK_ODB ?= openroad -python -exit -no_splash -no_init
 CHECK_TCL ?= openroad -exit -no_splash -no_init -threads 2
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
+export PYTHONDONTWRITEBYTECODE := 1
 
 # inputs of each level
 CHECK_ipf_bank_CONFIG := flow/ipf_bank/config.mk
