@@ -243,8 +243,14 @@ received requests.
 The L2 side answers each request with one fill: two beats on consecutive
 cycles, beat 0 first, both with the request's fill ID. Fills are not
 interleaved. Fills may come in any order and at any rate up to one beat
-per cycle. A fill whose ID names an entry that is not waiting for a fill is
-dropped and counted.
+per cycle.
+
+An entry waits for a fill from its L2 request until its fill is taken. A fill
+is taken when its entry waits for it and its beat 1 follows beat 0 in the
+next cycle. Any other fill is dropped and counted once in counter 5 of the
+bank that its ID names. A beat 1 without a beat 0 in the cycle before counts
+as one dropped fill. Fill beats that arrive during a core reset or during any
+tag walk, that of invalidate all included, are ignored and not counted.
 
 Core reset. The credit count is set to 8 while ``rst_n`` is low. Credits and
 fill beats that arrive while the core is in reset, or during the tag walk
@@ -256,7 +262,10 @@ Wave launch and hints
 ---------------------
 
 A launch takes a wave ID and a hint index. It activates that wave's stream at
-the hint. A hint is 64 bits.
+the hint. A hint is 64 bits. ``launch_ready`` is high whenever the block
+takes requests, that is outside a core reset, its tag walk and invalidate
+all, so every launch is then taken. Each wave has one pending hint read, and
+a second launch of a wave before its hint has been read replaces the first.
 
 .. list-table::
    :header-rows: 1
@@ -288,13 +297,15 @@ and that the wave has not yet fetched, at most four, in order (the window).
   end and without a chained hint.
 - A demand fetch by a wave that has not been launched starts such a
   sequential stream.
+- A demand fetch by a launched wave before its hint has been read restarts
+  the stream in the same way, and the hint is ignored when it arrives.
 - A stream stops when its last run ends without a chained hint.
 
 One prefetch is issued per cycle, round-robin over the streams that may
-issue. A prefetch goes to its bank's prefetch queue. The bank drops a
-prefetch whose line is one of the last MISS_ENTRIES lines that it queued, or
-when its queue is full. A queued prefetch takes only a bank slot that no
-demand, replay or fill uses. A prefetch that hits, or that matches a
+issue. A prefetch goes to its bank's prefetch queue, which holds 4. The bank
+drops a prefetch whose line is one of the last MISS_ENTRIES lines that it
+queued, or when its queue is full. A queued prefetch takes only a bank slot
+that no demand, replay or fill uses. A prefetch that hits, or that matches a
 fill-buffer entry, is dropped. A prefetch that misses allocates an entry only
 while more than 8 entries are free, and is dropped otherwise. Prefetches
 never produce a response on a fetch port.
@@ -356,7 +367,9 @@ It gives no acknowledge to a request that fell before its access ended.
 
 Other addresses read 0 and ignore writes. The counters and CONTROL are
 cleared to their reset values by a core reset. The hint table keeps its
-contents through every reset.
+contents through every reset. Counter 4 counts the dropped prefetches of its
+bank one a cycle, and can lag them by a few cycles, so it is exact only once
+prefetch traffic has stopped.
 
 Invalidate all
 --------------
@@ -365,23 +378,29 @@ A write of 1 to COMMAND bit 0 starts invalidate all. The block stops taking
 fetch requests, launches and prefetches, lets every outstanding miss fill and
 replay, and then writes every tag invalid. Replays of waiting fetches keep
 their slots throughout, also to a port whose input register holds a request.
-STATUS bit 0 is high from the write until the walk has ended. No line that
-was in the cache before the command is returned after STATUS bit 0 falls.
-Lines returned while it is high may be old or new.
+STATUS bit 0 is high from the write until the walk has ended. Every fetch
+ready and ``launch_ready`` is low from before the write is acknowledged until
+STATUS bit 0 falls. A prefetch that a stream had formed when the invalidate
+started is not sent, and the stream counts it in its window as if it had
+been. No line that was in the cache before the command is returned after
+STATUS bit 0 falls. Lines returned while it is high may be old or new.
 
 Resets
 ------
 
 ``rst_n`` and ``cfg_rst_n`` are each registered once next to their pin. The
-domain is reset from that register. Every ready and acknowledge of a domain
-is low while its registered reset is low. A transfer taken at the edge at
-which a reset input is first sampled low is discarded without a response.
+domain is reset from that register. Every fetch ready, ``launch_ready`` and
+``cfg_ack`` falls at the edge at which its domain's reset input is first
+sampled low, and stays low while the registered reset is low. A transfer
+taken at that edge, where the ready was still high, is discarded without a
+response.
 
 Core reset. The stream file, the fill buffers, the prefetch queues and
 filters, the credits, the arbiters, CONTROL and the counters are cleared.
 When the registered reset rises, every bank writes all its tags invalid, 64
 cycles with four ways at once. No fetch, launch or register access is taken
-until that walk has ended. The hint table keeps its contents. The core side
+until that walk has ended, and the fetch readies and ``launch_ready`` stay
+low until then. The hint table keeps its contents. The core side
 of the register port starts as if it had seen the request low: a request that
 is still high when the walk ends is made and acknowledged, so a write that
 had already taken effect may take effect twice.
@@ -466,7 +485,7 @@ each of them.
    * - A fill for an entry that is not waiting
      - Dropped and counted (counter 5).
    * - Fill beats or credits during a core reset or its tag walk
-     - Ignored.
+     - Ignored, and not counted (L2 request channel).
    * - A fetch outstanding at a core reset
      - Not answered. Whether a response that the output register loads at
        the edge at which ``rst_n`` is first sampled low still shows for that
@@ -492,23 +511,25 @@ each of them.
      - The access is made. STATUS bit 0 reads 1 until the tag walk has
        ended.
    * - A write of COMMAND bit 0 while invalidate all is in progress
-     - Free. It starts another invalidate or has no effect. No line that
-       was in the cache before the write is returned after STATUS bit 0
-       falls in either case, because no line is filled once the walk starts.
+     - It is merged into the invalidate in progress. No line that was in the
+       cache before the write is returned after STATUS bit 0 falls, because
+       no bank fills a line once its walk has started.
    * - Fetch requests and launches during invalidate all
      - Not taken. Requests already in the skid buffers are held, and are
        issued after the walk and miss. A held fetch waits until the walk has
        ended.
    * - A core reset during invalidate all
-     - The reset ends the invalidate. STATUS bit 0 is cleared and the walk
-       after the reset writes every tag invalid.
+     - The reset ends the invalidate. STATUS bit 0 reads 0 after the reset,
+       and the walk after the reset writes every tag invalid.
    * - A register access during a core reset or its tag walk
      - Not made until the walk has ended. A request that is still high then
        is made and acknowledged, so a write may take effect twice.
    * - A core reset while the acknowledge of an access is on its way to
-       ``cfg_clk``
+       ``cfg_clk`` or already high
      - Free. The access is acknowledged, or it is made again after the walk
-       and then acknowledged.
+       and then acknowledged. If ``cfg_req`` is still high, ``cfg_ack`` may
+       fall before ``cfg_req`` falls, and then rises again when the access
+       is made after the walk.
    * - A register port reset during an access
      - The core completes the access without an acknowledge. It may or may
        not take effect.
@@ -554,7 +575,8 @@ and its scan pins on its south edge.
    * - ``walking``
      - out
      - 1
-     - the tags are being written invalid after a reset or an invalidate
+     - the tags are being written invalid after a reset or an invalidate,
+       and high throughout a core reset
    * - ``prefetch_valid``, ``prefetch_line``
      - in
      - 1, 32
@@ -562,11 +584,13 @@ and its scan pins on its south edge.
    * - ``inval_req``, ``inval_done``
      - in, out
      - 1, 1
-     - invalidate all: the request is held until the bank raises done
+     - invalidate all: the request is held until every bank has raised
+       done, and done falls two edges after the request falls
    * - ``miss_valid``, ``miss_line``, ``miss_entry``, ``miss_prefetch``
      - out
      - 1, 32, 6, 1
-     - an L2 request into the bank's own two-entry queue at the top
+     - an L2 request into the bank's own two-entry queue at the top, in
+       allocation order
    * - ``miss_credit``
      - in
      - 1
@@ -579,7 +603,8 @@ and its scan pins on its south edge.
      - out
      - 1 each
      - one-cycle counter events: hit, miss, merge, prefetch_taken,
-       prefetch_dropped, fill_dropped
+       prefetch_dropped, fill_dropped. Dropped prefetches are sent one a
+       cycle and may lag their drops.
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - in, in, out
      - 1, 4, 4
@@ -587,6 +612,13 @@ and its scan pins on its south edge.
 
 Offers are registers. When the top grants an offer, the bank's next offer for
 that port, or its next fill, is on the pins after the edge at which the grant
-is loaded, so no offer is granted twice. ``rsp_retry`` and ``entry_freed``
-come from registers of the same stage: an entry freed at or after a miss's
-edge 4 shows in ``entry_freed`` no earlier than that miss's retry.
+is loaded, so no offer is granted twice. The top must grant ``offer_fill`` in
+the cycle in which it is high, and must grant no slot while ``walking`` is
+high. The result of a demand or a replay is on ``rsp_*`` exactly four edges
+after its slot is loaded. A fill write gives no result, and a demand that
+merges gives none either.
+
+``rsp_retry`` and ``entry_freed`` come from registers of the same stage: an
+entry freed at or after a miss's edge 4 shows in ``entry_freed`` no earlier
+than that miss's retry. ``entry_freed`` is a single pulse even when two
+entries are freed at one edge.
