@@ -5,8 +5,15 @@ The Basalt-IPF architecture plan was reviewed against the Basalt-IPF
 requirements before any design work. Every finding was shown with a concrete
 failing case, and the plan was then fixed. No requirement was relaxed. The
 fixes are part of the Specification, and each row names the section that
-holds its fix. A test or run marked planned has not been run yet. A later
-change to the architecture is reviewed the same way and added here.
+holds its fix. A later change to the architecture is reviewed the same way
+and added here.
+
+The last column names what covers each finding now. A testbench run is named
+by its test (``+test=NAME`` of the top-level testbench) with the case in it
+that exercises the finding. Its result is that of the testbench in sign-off
+and is not recorded here. A protocol model run is named as in the Protocol
+Models document (Results), where its result is given. A flow step marked in
+progress has not yet been run to the end on the top.
 
 First review
 ------------
@@ -32,9 +39,11 @@ First review
        never waits for a victim. A demand miss without a free way or entry is
        retried, and a prefetch is dropped (Specification, Miss, merge and
        fill).
-     - Directed case with the five lines and back-to-back fills, every
-       replayed line checked against the reference model (planned). Pipeline
-       model at one set of two ways and three entries (planned).
+     - Testbench run ``set_pressure``: five lines of one set with three
+       waiters each and six lines with two, fills held and then released
+       back to back, every line requested once and the line of every
+       response checked. Protocol model runs ``pipeline`` (one
+       set of two ways, three entries) and ``pipeline-one-entry``.
    * - R2
      - Fills for one bank arrive one line every two cycles. With one staged
        line, beat 0 of the next fill overwrites the first line about four
@@ -43,9 +52,11 @@ First review
      - Three lines of staging, held from the first beat to the data write at
        edge 4. The two beats of a fill are consecutive and fills are not
        interleaved (Specification, Fill staging).
-     - Directed fill burst to one bank at the full rate, with the testbench's
-       L2 returning credits at once, replayed lines checked against the
-       model (planned).
+     - Testbench run ``fill_burst``: 64 misses to bank 0 with their fills
+       held, then released back to back at the full rate, in order and in
+       random order, every line requested once and the line of every
+       response checked. The bank asserts that no beat arrives with every
+       staging line in use.
    * - R3
      - Eight waves on port 0 wait on one line. After the fill, port 0 gets
        replays for eight cycles, and a port-0 hit to another, idle bank waits
@@ -54,9 +65,11 @@ First review
      - A request already in the port's input register goes before any replay
        to that port, and the port's ready is low while a replay waits
        (Specification, Slot schedule).
-     - Directed case with 8 waiters on port 0 and a port-0 hit to another bank
-       during the replays (planned). ``+test=workload`` checks that every
-       conflict-free hit takes at most 8 cycles (planned).
+     - Testbench run ``merge``: eight waiters on port 0 for one line, and
+       port-0 hits to another bank while the replays run, with at least one
+       hit required in the input register as the replays start. The
+       testbench checks every conflict-free hit against the limit of 8
+       cycles in every run, ``workload`` included.
    * - R4
      - Prefetches fill a bank's entries. A rule that admits a demand at
        edge 1 only while free entries exceed the lookups in flight then
@@ -66,8 +79,10 @@ First review
      - Every demand is taken at edge 1. A demand miss without an entry
        returns a retry, and the top issues it again from the stream file
        after the bank reports a freed entry (Specification, Retry).
-     - Run with prefetch enabled that drives one bank to zero free entries
-       while other ports hit it and other banks, latency checked (planned).
+     - Testbench run ``entries``: prefetches fill bank 0 while its fills are
+       held, hits on all four ports are then measured at four lines a cycle,
+       and demand misses on port 0 drive bank 0 to retries while ports 1 to
+       3 keep hitting, latency checked.
    * - R5
      - All four banks hold replays for port 0 only. One replay a cycle is
        granted, and the other three banks' slots stay reserved and idle, so
@@ -75,9 +90,10 @@ First review
      - medium
      - A slot is reserved only for a granted replay, and each bank offers its
        next waiter for each port (Specification, Slot schedule).
-     - ``+test=workload`` phase with a miss burst on one port, checking that
-       throughput returns to four lines a cycle and counting idle slots while
-       demands wait (planned).
+     - Testbench run ``fill_burst``: a burst of 32 misses on port 0 over all
+       banks while the other ports hit, then four lines a cycle required
+       over a window of 160 cycles after the burst. Idle slots while demands
+       wait are not counted by any run.
    * - R6
      - A cfg reset during a slow register access X is followed by access Y
        in the first cfg cycle after it. The core finishes X and acknowledges
@@ -90,9 +106,10 @@ First review
        level low. An access cut short by a cfg reset may or may not take
        effect and is never acknowledged (Specification, Register port and
        Resets).
-     - Directed case with a one-cycle cfg reset at every core-cycle offset
-       during a slow access, then a read and a write in the first cfg cycle
-       after the reset (planned).
+     - Testbench run ``cfg_reset``: a one-cycle register port reset during a
+       slow hint access at core-cycle offsets 0 and 5 to 27 from the
+       request (offsets 1 to 4 cannot occur, since both change on
+       ``cfg_clk`` edges), each followed at once by a read or a write.
    * - R7
      - Bank flags reach the arbiter one cycle late, so with one free entry
        two demands are admitted and the second misses without an entry. A
@@ -101,9 +118,10 @@ First review
      - The edge-1 admission rule is gone (R4). Offers are computed in advance
        and change at the edge at which the grant arrives (Specification, Slot
        schedule).
-     - Pipeline model with the registered offers and grants (planned).
-       Directed case with demands from all ports to one bank at 0 to 4 free
-       entries (planned).
+     - Protocol model runs ``pipeline``, and
+       ``pipeline-offers-one-cycle-late``, which fails as expected. Testbench
+       run ``entries``: demands from all four ports to bank 0 at 4 down to 0
+       free entries. The bank asserts that no replay is granted twice.
    * - R8
      - ``rst_n`` falls while a fetch valid is high. The registered ready is
        still 1, so the request is taken at the edge at which the reset acts
@@ -114,10 +132,13 @@ First review
        low. A transfer taken at the edge at which the reset is first sampled
        low is discarded without a response, and the specification says so
        (Specification, Resets).
-     - Directed case with valid held on every fetch port and on launch across
-       a core reset in mid-traffic, an assertion that no transfer completes
-       while the registered reset is low, and a fetch in the first cycle
-       after the tag walk (planned).
+     - Testbench run ``core_reset``: valid held on every fetch port and on
+       launch across a core reset in mid-traffic, each held request required
+       to be taken at the first edge at which its ready is high after the
+       walk. Testbench run ``random`` with ``+seed=2 +resets=2``: two core
+       resets under random traffic. The testbench checks at every edge of
+       every run that no fetch ready or ``launch_ready`` is high while the
+       core is in reset or walking its tags.
    * - R9
      - The plan's own figures fail. 2,800 nets across the middle at 23.7
        tracks per um need 118 um of strip, not 100, and two stacked data
@@ -126,11 +147,13 @@ First review
      - high
      - Strip of about 125 um, which includes the M6 taken by its own power
        straps. Data SRAMs side by side along the bank's south edge in two
-       facing pairs, banks about 128 x 155 um, outline about 560 x 280 um
-       (Specification, Floorplan).
-     - Global route of the first placed top, with the congestion at the
-       middle cut (planned). Floorplan check of strip height, channel widths
-       and aspect (planned).
+       facing pairs, banks about 128 x 155 um, outline about 560 x 280 um.
+       With the bank of trial synthesis the banks are 147.7 x 155.5 um and
+       the outline about 627 x 292 um (Specification, Floorplan).
+     - The top's global route, with the congestion at the middle cut, and
+       the floorplan check of the placed top (``check-floorplan-basalt_ipf``)
+       with its channels and aspect. Both are in progress with the top's
+       flow.
    * - R10
      - Port 3's skid buffer under its pins and the arbiter in the middle form
        a loop of about 590 um of wire and 12 to 14 logic levels, about 850
@@ -140,8 +163,9 @@ First review
        strip, and the bank offers are registered at the bank's north pins and
        computed in advance. The pop and ready loop is local and the bank loop
        has a full cycle (Specification, Hit pipeline and Placement).
-     - Placed top timing through the grant, offer and skid nets (planned).
-       ``+test=workload`` at four lines a cycle (planned).
+     - Placed timing of the top through the grant, offer and skid nets, in
+       progress with the top's flow. Testbench run ``workload``, which
+       measures the hit rate over a steady window of four ports.
    * - R11
      - What the plan puts in a bank counts to about 29,000 cells at 48
        entries and 35,000 at 64, against the estimate of 57,500. The sizing
@@ -149,9 +173,14 @@ First review
      - medium
      - 64 entries are expected. The bank outline follows trial synthesis. If
        the bank is still short, the estimate is corrected and no logic is
-       added to reach it (Specification, Sizing).
-     - Trial synthesis at 48 and 64 entries with cell counts (planned).
-       Floorplan check of bank utilization and aspect (planned).
+       added to reach it. Trial synthesis gave 36,065 cells at 48 entries and
+       45,302 at 64, so ``MISS_ENTRIES`` is 64 and the estimate is corrected
+       to about 45,300 (Specification, Sizing).
+     - Trial synthesis of the bank at 48 and 64 entries (``make
+       bank-trial``), and the bank flow's floorplan, which gives
+       147.744 x 155.52 um at 63% starting utilization. The floorplan check
+       of the placed bank (``check-floorplan-ipf_bank``) holds its
+       utilization.
 
 Lesser findings
 ---------------
@@ -171,17 +200,20 @@ Lesser findings
      - low
      - The clock-gate wrapper ORs the domain reset into the enable
        (Specification, Resets).
-     - Four-state simulation after reset, with no control output unknown
-       (planned).
+     - Four-state simulation (``check-xprop``, Project Checks, Four-state
+       simulation).
    * - L2
      - Invalidate all under traffic can return a line fetched before the
        command.
      - low
      - Invalidate all stops lookups, lets the fill buffer drain, and then
        walks the tags (Specification, Invalidate all).
-     - Directed invalidate case under traffic, checking that no line from
-       before the command is returned after STATUS bit 0 falls (planned).
-       Message model with invalidate (planned).
+     - Testbench run ``invalidate``: invalidate all with a wave waiting and
+       port 0 losing bank-1 slots, under random traffic, and idle. Every
+       response after STATUS bit 0 falls must carry the line's data from
+       after the command, and after the first and the idle invalidate every
+       line cached before it must miss. Protocol model runs ``messages`` and
+       ``pipeline``.
    * - L3
      - Fill IDs carry no generation, so a fill for a request made before a
        core reset could be taken for a new entry.
@@ -190,48 +222,54 @@ Lesser findings
        reset. A fill for an entry that is not waiting, or beyond
        ``MISS_ENTRIES``, is dropped and counted (Specification, Resets and
        Fill staging).
-     - Directed case with fills for entries that are not waiting, checking
-       the fills-dropped counter (planned).
+     - Testbench run ``merge``: fills for entries that are not waiting and a
+       second fill for an entry already filled, counter 5 checked. Testbench
+       run ``core_reset``: credits and a fill for the discarded requests
+       returned during the reset and the walk. At 64 entries no fill ID
+       names an entry beyond ``MISS_ENTRIES``.
    * - L4
      - A second fetch for a waiting wave can get one or two responses, in
        either order.
      - low
      - The specification states this outcome (Specification, Waves that
        break the rule).
-     - Directed case with a second fetch of a waiting wave, the scoreboard
-       accepting either order (planned).
+     - Not covered. The testbench never sends a second fetch for a waiting
+       wave.
    * - L5
      - The handshake between a bank's miss queue and the L2 interface crosses
        the die in one cycle.
      - low
      - Each bank sends on credits into its own two-entry queue at the east
        end of the strip (Specification, L2 requests and credits).
-     - Placed top timing of the miss buses (planned).
+     - Placed timing of the top's miss buses, in progress with the top's
+       flow.
    * - L6
      - The fetch snoop from port 3 to the stream file is about 470 um long.
      - low
      - The snoop is registered on arrival at the west end (Specification,
        Prefetch).
-     - Placed top timing of the snoop nets (planned).
+     - Placed timing of the top's snoop nets, in progress with the top's
+       flow.
    * - L7
      - The platform's default macro halo of 10 um does not fit the bank.
      - low
      - The floorplan script sets its own halos (Specification, Placement).
-     - Floorplan check of the keep-outs (planned).
+     - Floorplan check of the placed bank (``check-floorplan-ipf_bank``),
+       which holds its keep-outs.
    * - L8
      - The strip's cells and the hint SRAMs need a lower grid under M8 and
        M9.
      - low
      - The strip has its own M5 and M6 straps, counted in its height
        (Specification, Power and Strip height).
-     - Power-grid and static IR-drop checks of the sign-off run (planned).
+     - Power-grid and static IR-drop checks of sign-off, not yet run at
+       either level.
    * - L9
      - At four hits a cycle, prefetches get no slot.
      - low
      - None. This costs performance only, and the specification says so
        (Specification, Prefetch).
-     - None needed. ``+test=workload`` reports the prefetches dropped
-       (planned).
+     - None needed. No run measures prefetches at full hit load.
 
 Second review
 -------------
@@ -261,9 +299,11 @@ invalidate, reset and retry. Every case below is fixed in the specification.
        the held requests. The tag walk starts only when the lookup pipeline
        is empty (Specification, Slot schedule and Invalidate all).
      - fixed in the specification
-     - Pipeline model with invalidate (planned). Directed invalidate case
-       with a request held in the input register behind a bank conflict
-       (planned).
+     - Protocol model runs ``pipeline``, and
+       ``pipeline-replay-waits-in-invalidate``, which fails as expected.
+       Testbench run ``invalidate``: the command at eight cycle offsets
+       against port-0 requests to the waiting line's bank, the waiting wave
+       required to be answered before STATUS bit 0 falls.
    * - S2
      - The L2 credit count after a core reset is undefined. With an L2 queue
        of 8 slots, 5 of them holding the block's requests, the core alone is
@@ -275,8 +315,11 @@ invalidate, reset and retry. Every case below is fixed in the specification.
        The L2 side discards every request made before the reset and returns
        no credit for it once the tag walk has ended (Specification, Resets).
      - fixed in the specification
-     - Directed core reset with L2 requests queued and credits outstanding
-       (planned).
+     - Testbench run ``core_reset``: eight requests held at the L2 side
+       across a reset, their credits and a fill returned during the reset
+       and the walk, then exactly eight requests without a returned credit.
+       Protocol model runs ``messages``, and
+       ``messages-credits-counted-in-walk``, which fails as expected.
    * - S3
      - Four entries are live in set S of bank 0. Wave 5 on port 0 misses a
        fifth line of set S and is retried. The top holds it until bank 0
@@ -289,8 +332,10 @@ invalidate, reset and retry. Every case below is fixed in the specification.
        only after its bank has reported a freed entry and it competes for a
        slot (Specification, Retry).
      - fixed in the specification
-     - Directed case with a held demand on port 0 while other waves of
-       port 0 hit idle banks, latency checked (planned).
+     - Testbench run ``set_pressure``: a held miss on port 0 while port 0
+       takes a hit in each of 100 cycles to other banks, latency checked,
+       and the fifth line of a full set at nine offsets around the set's
+       last replay.
    * - S4
      - The cfg side has raised its request, and the core has copied the
        address but not acknowledged. ``rst_n`` alone is pulsed and the core
@@ -302,5 +347,7 @@ invalidate, reset and retry. Every case below is fixed in the specification.
        high when the tag walk ends is made and acknowledged, so a write may
        take effect twice (Specification, Resets).
      - fixed in the specification
-     - Directed core reset at every phase of a register access, then a
-       check that the access completes (planned).
+     - Testbench run ``core_reset``: register writes and reads whose request
+       rises during a core reset, each checked to complete after the walk,
+       and a write cut by a core reset four core cycles after its request,
+       with its outcome checked. Not every phase of an access is covered.

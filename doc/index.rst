@@ -15,5 +15,6 @@ program.
    protocol
    budgets
    flow
+   checks
    integration
    design_review

@@ -84,10 +84,10 @@ entered here from that run.
 
 ``rst_n`` and ``cfg_rst_n`` are active low and must be synchronous to their
 own clocks at the pins. The block registers each once but does not
-synchronize it. Either domain can be reset alone.
-While a reset is low every ready and acknowledge of its domain is low. A
-transfer that completes at the edge at which a reset input is first sampled
-low is discarded without a response.
+synchronize it. Either domain can be reset alone. Every ready and
+acknowledge of a domain falls at the edge at which its reset input is first
+sampled low and stays low while the reset is low. A transfer that completes
+at that edge is discarded without a response.
 
 After a core reset the banks write all their tags invalid for 64 cycles.
 Fetch ports, launch and register accesses are not taken until that walk has
@@ -140,7 +140,9 @@ The request and the acknowledge each pass a two-stage synchronizer, so an
 access takes several cycles of each clock and has no fixed latency. An access
 made during a core reset or its tag walk waits until the walk has ended. A
 request that is still high then is made and acknowledged, so a write that had
-already taken effect may take effect twice. An access cut short by a
+already taken effect may take effect twice. A requester that still holds
+``cfg_req`` when a core reset comes during the acknowledge can see
+``cfg_ack`` fall and rise again for the same access. An access cut short by a
 register port reset may or may not take effect and is never acknowledged.
 
 North-edge pin order
@@ -232,9 +234,10 @@ testbench workload and is entered here from the first power analysis.
 Not signed off
 --------------
 
-No sign-off run has been made yet, so nothing in the table has passed. The
-table is filled from the sign-off results of both levels, with the figure
-and the reason for every check that is unmet, waived or skipped.
+The full sign-off has not yet been run at either level, so no row of the
+table has passed. The table is filled from the sign-off results of both
+levels, with the figure and the reason for every check that is unmet, waived
+or skipped.
 
 .. list-table::
    :header-rows: 1
