@@ -26,12 +26,13 @@ check-xprop-xidle: $(CHECKS)/xprop/rtl.f
 	$(call poppy_check,$(CHECKS)/xprop/rtl-xidle.log,xprop: pass,-f $< --top xprop_tb +xidle)
 
 # the same on the synthesized netlists, from unknown flops, with the cell models
-check-xprop-netlist: $(CHECKS)/models/cells.v $(CHECK_basalt_ipf_SYNTH) $(CHECK_ipf_bank_SYNTH)
+# the netlists are no prerequisites, so that a check never starts the flow that makes them
+check-xprop-netlist: $(CHECKS)/models/cells.v
 	$(call poppy_check,$(CHECKS)/xprop/netlist.log,xprop: pass,-nospecify rtl/pkg/ipf_pkg.sv $(CHECKS)/models/cells.v \
 	  $(wildcard sim/*.sv) $(CHECK_ipf_bank_SYNTH) $(CHECK_basalt_ipf_SYNTH) tests/checks/xprop_tb.sv --top xprop_tb)
 
 # the synthesized bank in the RTL top, four copies from unknown flops
-check-xprop-bank-netlist: $(CHECKS)/models/cells.v $(CHECK_ipf_bank_SYNTH)
+check-xprop-bank-netlist: $(CHECKS)/models/cells.v
 	$(call poppy_check,$(CHECKS)/xprop/bank-netlist.log,xprop: pass,-nospecify $(CHECKS)/models/cells.v \
 	  $(filter-out rtl/bank/%,$(CHECK_RTL)) $(CHECK_ipf_bank_SYNTH) tests/checks/xprop_tb.sv --top xprop_tb)
 
