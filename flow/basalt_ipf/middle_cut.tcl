@@ -67,8 +67,32 @@ foreach name $layers {
   dict set capacity $name $free
 }
 
+# the units that a net joins: banks and SRAMs by instance, registers by their
+# first name level, ports as port; flat gates and the layout's buffers carry no unit
+proc net_units {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set name [$inst getName]
+    if {[[$inst getMaster] isBlock]} {
+      lappend found [lindex [split $name .] 0]
+    } elseif {[string match *.* $name]} {
+      lappend found [lindex [split $name .] 0]
+    }
+  }
+  if {[llength [$net getBTerms]]} {
+    lappend found port
+  }
+  set found [lsort -unique $found]
+  if {![llength $found]} {
+    return gates
+  }
+  return [join $found " "]
+}
+
 # signal nets whose guides cross the cut inside the strip
 set crossing {}
+set units {}
 set nets 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
@@ -84,6 +108,9 @@ foreach net [$block getNets] {
     }
   }
   incr nets $crossed
+  if {$crossed} {
+    dict incr units [net_units $net]
+  }
 }
 
 set markers 0
@@ -112,4 +139,8 @@ foreach name $layers {
 }
 puts $report [format "all horizontal layers: crossings %d, free tracks %d, usage %.1f%%" $used $free [expr {100.0 * $used / $free}]]
 puts $report "global route overflow markers $markers"
+puts $report "crossing nets by the units they join, largest groups:"
+foreach entry [lrange [lsort -integer -decreasing -index 1 [lmap {unit count} $units { list $unit $count }]] 0 9] {
+  puts $report [format "  %-40s %d" {*}$entry]
+}
 close $report
