@@ -37,7 +37,8 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFF
 # floorplan: outline from the bank abstract, banks under the strip, hint SRAMs at its west end
 export PRE_FLOORPLAN_TCL = $(TOP_FLOW)/outline.tcl
 export CHANNEL_WIDTH = 10.0
-export STRIP_HEIGHT = 125.0
+# the strip's height is set by the horizontal tracks that cross its middle, as the middle-cut report counts them
+export STRIP_HEIGHT = 150.0
 export SOUTH_BAND = 5.4
 export EDGE_MARGIN = 3.0
 export POST_FLOORPLAN_TCL = $(TOP_ROOT)/flow/common/scan_swap.tcl
