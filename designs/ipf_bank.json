@@ -13,7 +13,7 @@
   },
   "spec": "doc/specification.rst",
   "model": "tb/pkg/ipf_model_pkg.sv",
-  "macros": ["fakeram_256x128", "fakeram7_64x28"],
+  "macros": ["fakeram_256x128", "fakeram7_64x28", "fakeram_256x64"],
   "platform": "asap7",
   "flow": {"config": "flow/ipf_bank/config.mk", "sdc": ["constraints/ipf_bank.sdc"]},
   "goal": {"figure": "bench_hit_gbps", "claimed": null},

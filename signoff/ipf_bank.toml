@@ -9,6 +9,11 @@ model = ["sim/fakeram_256x128.sv"]
 name = "fakeram7_64x28"
 model = ["sim/fakeram7_64x28.sv"]
 
+# the testbench runs the bank inside the top, whose hint table uses this macro
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
+
 [files]
 synth = "build/ipf_bank/synth/ipf_bank.v"
 def = "build/ipf_bank/orfs/results/asap7/ipf_bank/base/6_final.def"
