@@ -62,6 +62,9 @@ module ipf_bank
 );
 
   // lookup pipeline
+  logic [PORTS-1:0]                replay_offered;
+  logic                            fill_offered;
+  logic                            tags_walking;
   logic [PORTS-1:0][WAVE_BITS-1:0] offer_wave;
   logic [2:0]                      offer_slot;
   logic [BANK_LINE_BITS-1:0]       replay_line;
@@ -107,9 +110,9 @@ module ipf_bank
     .slot_port              (slot_port),
     .slot_wave              (slot_wave),
     .slot_line              (slot_line),
-    .replay_offer           (offer_replay),
+    .replay_offer           (replay_offered),
     .replay_offer_wave      (offer_wave),
-    .fill_offer             (offer_fill),
+    .fill_offer             (fill_offered),
     .fill_offer_slot        (offer_slot),
     .replay_line            (replay_line),
     .replay_way             (replay_way),
@@ -125,7 +128,7 @@ module ipf_bank
     .fill_taken             (fill_taken),
     .fill_taken_slot        (fill_taken_slot),
     .prefetch_taken         (prefetch_taken),
-    .walking                (walking),
+    .walking                (tags_walking),
     .walk_write             (walk_write),
     .walk_set               (walk_set),
     .match_valid            (match_valid),
@@ -196,7 +199,6 @@ module ipf_bank
     .entry_way              (entry_way),
     .entry_prefetch         (entry_prefetch),
     .entry_sent             (entry_sent),
-    .arrival_entry          (fill_entry),
     .check_entry            (check_entry),
     .check_waiting          (check_waiting),
     .check_line             (check_line),
@@ -228,6 +230,7 @@ module ipf_bank
     .entry_line        (entry_line),
     .entry_way         (entry_way),
     .offer_replay      (offer_replay),
+    .offer_valid       (replay_offered),
     .offer_wave        (offer_wave),
     .replay_line       (replay_line),
     .replay_way        (replay_way),
@@ -262,7 +265,7 @@ module ipf_bank
     .fill_beat          (fill_beat),
     .fill_entry         (fill_entry),
     .fill_data          (fill_data),
-    .walking            (walking),
+    .walking            (tags_walking),
     .check_entry        (check_entry),
     .check_waiting      (check_waiting),
     .check_line         (check_line),
@@ -271,6 +274,7 @@ module ipf_bank
     .slot_valid         (slot_valid),
     .slot_kind          (slot_kind),
     .offer_fill         (offer_fill),
+    .offer_valid        (fill_offered),
     .offer_slot         (offer_slot),
     .fill_taken         (fill_taken),
     .fill_taken_slot    (fill_taken_slot),
@@ -303,7 +307,7 @@ module ipf_bank
     .push                   (prefetch_push),
     .filter_hit             (filter_hit),
     .blocked                (prefetch_blocked),
-    .walking                (walking),
+    .walking                (tags_walking),
     .ready                  (prefetch_ready),
     .head                   (prefetch_head),
     .taken                  (prefetch_taken),
@@ -332,7 +336,8 @@ module ipf_bank
     .blocked      (prefetch_blocked),
     .idle         (~lookup_busy & staging_empty & buffer_empty & prefetch_empty),
     .slot_valid   (slot_valid),
-    .walking      (walking),
+    .walking      (tags_walking),
+    .walking_pin  (walking),
     .walk_write   (walk_write),
     .walk_set     (walk_set),
     .filter_clear (filter_clear)

@@ -328,7 +328,19 @@ module ipf_bank_lookup
   end
 
   // output register, edge 5
-  logic line_clk;
+  // every output register holds the complement, so that the inverted output of the scan flop drives
+  // the pin without an inverter
+  logic                 line_clk;
+  logic [LINE_BITS-1:0] rsp_line_n;
+  logic [1:0]           rsp_port_n;
+  logic [WAVE_BITS-1:0] rsp_wave_n;
+  logic                 rsp_valid_n;
+  logic                 rsp_retry_n;
+  logic                 entry_freed_n;
+  logic                 event_hit_n;
+  logic                 event_miss_n;
+  logic                 event_merge_n;
+  logic                 event_prefetch_taken_n;
 
   ipf_clock_gate u_line_gate (
     .clk       (clk),
@@ -339,33 +351,44 @@ module ipf_bank_lookup
   );
 
   always_ff @(posedge line_clk) begin
-    rsp_line <= data_out;
+    rsp_line_n <= ~data_out;
   end
 
   always_ff @(posedge clk) begin
-    rsp_port <= read_port;
-    rsp_wave <= read_wave;
+    rsp_port_n <= ~read_port;
+    rsp_wave_n <= ~read_wave;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rsp_valid <= 1'b0;
-      rsp_retry <= 1'b0;
-      entry_freed <= 1'b0;
-      event_hit <= 1'b0;
-      event_miss <= 1'b0;
-      event_merge <= 1'b0;
-      event_prefetch_taken <= 1'b0;
+      rsp_valid_n <= 1'b1;
+      rsp_retry_n <= 1'b1;
+      entry_freed_n <= 1'b1;
+      event_hit_n <= 1'b1;
+      event_miss_n <= 1'b1;
+      event_merge_n <= 1'b1;
+      event_prefetch_taken_n <= 1'b1;
     end else begin
-      rsp_valid <= read_valid;
-      rsp_retry <= read_retry;
-      entry_freed <= read_freed;
-      event_hit <= read_hit;
-      event_miss <= read_miss;
-      event_merge <= read_merge;
-      event_prefetch_taken <= read_prefetch_taken;
+      rsp_valid_n <= ~read_valid;
+      rsp_retry_n <= ~read_retry;
+      entry_freed_n <= ~read_freed;
+      event_hit_n <= ~read_hit;
+      event_miss_n <= ~read_miss;
+      event_merge_n <= ~read_merge;
+      event_prefetch_taken_n <= ~read_prefetch_taken;
     end
   end
+
+  assign rsp_line = ~rsp_line_n;
+  assign rsp_port = ~rsp_port_n;
+  assign rsp_wave = ~rsp_wave_n;
+  assign rsp_valid = ~rsp_valid_n;
+  assign rsp_retry = ~rsp_retry_n;
+  assign entry_freed = ~entry_freed_n;
+  assign event_hit = ~event_hit_n;
+  assign event_miss = ~event_miss_n;
+  assign event_merge = ~event_merge_n;
+  assign event_prefetch_taken = ~event_prefetch_taken_n;
 
   assign busy = request_slot | request_prefetch | tag_valid | match_valid;
 

@@ -32,7 +32,6 @@ module ipf_fill_buffer
   input  logic [ENTRIES-1:0]                     entry_sent,
 
   // fill arrival
-  input  logic [5:0]                             arrival_entry,
   input  logic [5:0]                             check_entry,
   output logic                                   check_waiting,
   output logic [BANK_LINE_BITS-1:0]              check_line,
@@ -256,26 +255,26 @@ module ipf_fill_buffer
     end
   end
 
-  // fill arrival: beat 0 is looked up as it arrives, its line and way one cycle later
-  logic arrival_waiting;
+  // fill arrival
+  // the waiting flags are registered in the cycle of beat 0, beside its entry in the staging, and looked
+  // up in the cycle of beat 1, so that the late fill_entry goes straight into a register
+  logic [ENTRIES-1:0] arrival_waiting;
+
+  always_ff @(posedge clk) begin
+    arrival_waiting <= live & waiting;
+  end
 
   always_comb begin
-    arrival_waiting = 1'b0;
+    check_waiting = 1'b0;
     check_line = '0;
     check_way = '0;
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      if (arrival_entry == 6'(entry)) begin
-        arrival_waiting |= live[entry] & waiting[entry];
-      end
       if (check_entry == 6'(entry)) begin
+        check_waiting |= arrival_waiting[entry];
         check_line |= entry_line[entry];
         check_way |= entry_way[entry];
       end
     end
-  end
-
-  always_ff @(posedge clk) begin
-    check_waiting <= arrival_waiting;
   end
 
   assign replay_ready = live & written & has_waiter & ~started;

@@ -12,7 +12,7 @@ module ipf_fill_staging
   input  logic [BEAT_BITS-1:0]      fill_data,
   input  logic                      walking,
 
-  // entry check against the fill buffer, registered there from fill_entry
+  // entry check against the fill buffer, from the registered fill_entry
   output logic [5:0]                check_entry,
   input  logic                      check_waiting,
   input  logic [BANK_LINE_BITS-1:0] check_line,
@@ -23,6 +23,7 @@ module ipf_fill_staging
   input  logic                      slot_valid,
   input  logic [1:0]                slot_kind,
   output logic                      offer_fill,
+  output logic                      offer_valid,
   output logic [2:0]                offer_slot,
   input  logic                      fill_taken,
   input  logic [2:0]                fill_taken_slot,
@@ -71,17 +72,22 @@ module ipf_fill_staging
   assign write_free = |(write_slot & {state[2] == EMPTY, state[1] == EMPTY, state[0] == EMPTY});
   assign accept = beat0_stored & beat1_now & check_waiting;
 
+  // the event register holds the complement, so that the inverted output of the scan flop drives the pin
+  logic fill_dropped_n;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       beat0_seen <= 1'b0;
       beat0_stored <= 1'b0;
-      event_fill_dropped <= 1'b0;
+      fill_dropped_n <= 1'b1;
     end else begin
       beat0_seen <= beat0_now;
       beat0_stored <= beat0_now & write_free;
-      event_fill_dropped <= (beat0_seen & ~accept) | (beat1_now & ~beat0_seen);
+      fill_dropped_n <= ~((beat0_seen & ~accept) | (beat1_now & ~beat0_seen));
     end
   end
+
+  assign event_fill_dropped = ~fill_dropped_n;
 
   always_ff @(posedge clk) begin
     check_entry <= fill_entry;
@@ -156,28 +162,39 @@ module ipf_fill_staging
   end
 
   // write offer
-  // the grant arrives late, so both outcomes are ready before it and it only selects one
-  logic [SLOTS-1:0] available;
-  logic             granted;
+  // the grant arrives late, so the next offer is ready for both outcomes and the grant only selects
+  // both outcomes are kept as nets and the grant and its complement are built apart from the pins,
+  // because synthesis would otherwise merge the offer's own state into the select behind the grant
+  logic [SLOTS-1:0]      available;
+  logic                  offer_pin_n;
+  (* keep *) logic       kept_fill;
+  (* keep *) logic       moved_fill;
+  (* keep *) logic [2:0] kept_slot;
+  (* keep *) logic [2:0] moved_slot;
+  (* dont_touch *) logic granted;
+  (* dont_touch *) logic passed;
 
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_available
     assign available[slot] = ((state[slot] == READY) & ~(fill_taken & fill_taken_slot[slot]))
                            | (accept & write_slot[slot]);
   end
 
-  assign granted = slot_valid & (slot_kind == SLOT_FILL) & offer_fill;
+  assign kept_fill = rst_n & |(available & offer_slot);
+  assign moved_fill = rst_n & |(available & (offer_valid ? offer_next : offer_slot));
+  assign kept_slot = rst_n ? offer_slot : 3'b001;
+  assign moved_slot = rst_n ? (offer_valid ? offer_next : offer_slot) : 3'b001;
+  assign granted = slot_valid & (slot_kind == SLOT_FILL);
+  assign passed = ~slot_valid | (slot_kind != SLOT_FILL);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      offer_fill <= 1'b0;
-      offer_slot <= 3'b001;
-    end else begin
-      offer_fill <= granted ? |(available & offer_next) : |(available & offer_slot);
-      if (granted) begin
-        offer_slot <= offer_next;
-      end
-    end
+    offer_valid <= (granted & moved_fill) | (passed & kept_fill);
+    offer_slot <= ({3{granted}} & moved_slot) | ({3{passed}} & kept_slot);
+    offer_pin_n <= ~((granted & moved_fill) | (passed & kept_fill));
   end
+
+  // the pin has a register of its own, which holds the complement because the scan flop has only an
+  // inverted output
+  assign offer_fill = ~offer_pin_n;
 
   always_comb begin
     fill_line = '0;
@@ -207,6 +224,8 @@ module ipf_fill_staging
         else $error("fill beats of one line name two entries");
       assert (!(fill_taken && !$onehot(fill_taken_slot)) && !(release_valid && !$onehot(release_slot)))
         else $error("staging slot not one-hot");
+      assert (offer_fill == offer_valid)
+        else $error("offer pin register out of step");
     end
   end
 

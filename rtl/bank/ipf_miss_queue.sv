@@ -48,6 +48,7 @@ module ipf_miss_queue
   logic [COUNT_BITS-1:0]   count;
   logic [1:0]              credits;
   logic                    send;
+  logic                    miss_valid_n;
 
   always_ff @(posedge clk) begin
     if (pushed) begin
@@ -63,7 +64,7 @@ module ipf_miss_queue
       read_hot <= ENTRIES'(1);
       count <= '0;
       credits <= 2'(CREDITS);
-      miss_valid <= 1'b0;
+      miss_valid_n <= 1'b1;
     end else begin
       if (pushed) begin
         write_pointer <= (write_pointer == POINTER_BITS'(ENTRIES - 1)) ? '0 : write_pointer + 1'b1;
@@ -73,7 +74,7 @@ module ipf_miss_queue
       end
       count <= count + COUNT_BITS'(pushed) - COUNT_BITS'(send);
       credits <= credits - 2'(send) + 2'(miss_credit);
-      miss_valid <= send;
+      miss_valid_n <= ~send;
     end
   end
 
@@ -107,13 +108,23 @@ module ipf_miss_queue
     end
   end
 
+  // the output registers hold the complement, so that the inverted output of the scan flop drives the pin
+  logic [BANK_LINE_BITS-1:0] miss_line_n;
+  logic [5:0]                miss_entry_n;
+  logic                      miss_prefetch_n;
+
   always_ff @(posedge clk) begin
     if (send) begin
-      miss_line <= head_line;
-      miss_entry <= head;
-      miss_prefetch <= head_prefetch;
+      miss_line_n <= ~head_line;
+      miss_entry_n <= ~head;
+      miss_prefetch_n <= ~head_prefetch;
     end
   end
+
+  assign miss_valid = ~miss_valid_n;
+  assign miss_line = ~miss_line_n;
+  assign miss_entry = ~miss_entry_n;
+  assign miss_prefetch = ~miss_prefetch_n;
 
   // checks
   always_ff @(posedge clk) begin

@@ -99,17 +99,22 @@ module ipf_prefetch_queue
   assign flushed = blocked ? PENDING_BITS'(count - COUNT_BITS'(taken)) : '0;
   assign total = pending + flushed + PENDING_BITS'(incoming_drop) + PENDING_BITS'(late_drop_seen);
 
+  // the event register holds the complement, so that the inverted output of the scan flop drives the pin
+  logic prefetch_dropped_n;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       late_drop_seen <= 1'b0;
       pending <= '0;
-      event_prefetch_dropped <= 1'b0;
+      prefetch_dropped_n <= 1'b1;
     end else begin
       late_drop_seen <= late_drop;
       pending <= total - PENDING_BITS'(total != '0);
-      event_prefetch_dropped <= (total != '0);
+      prefetch_dropped_n <= (total == '0);
     end
   end
+
+  assign event_prefetch_dropped = ~prefetch_dropped_n;
 
   // checks
   always_ff @(posedge clk) begin

@@ -22,8 +22,9 @@ module ipf_replay_scan
   input  logic [ENTRIES-1:0][BANK_LINE_BITS-1:0] entry_line,
   input  logic [ENTRIES-1:0][1:0]                entry_way,
 
-  // offers
+  // offers, on the pins and for the request stage
   output logic [PORTS-1:0]                       offer_replay,
+  output logic [PORTS-1:0]                       offer_valid,
   output logic [PORTS-1:0][WAVE_BITS-1:0]        offer_wave,
 
   // entry being replayed
@@ -133,16 +134,24 @@ module ipf_replay_scan
   end
 
   // offers
-  // the grant arrives late, so the offer that follows it is ready before it and the grant only selects
+  // the grant arrives late, so the next offer is ready for both outcomes and the grant only selects
+  // both outcomes are kept as nets and the grant and its complement are built apart from the pins,
+  // because synthesis would otherwise merge the offer's own state into the select behind the grant
+  logic [PORTS-1:0] offer_pin_n;
+
   for (genvar port = 0; port < PORTS; port++) begin : g_offer
     logic [WAVES-1:0]     offered;
     logic [WAVES-1:0]     first_hot;
     logic                 first_any;
     logic [WAVE_BITS-1:0] first_wave;
-    logic                 granted;
-    logic                 move;
+    (* keep *) logic                 kept_valid;
+    (* keep *) logic [WAVE_BITS-1:0] kept_wave;
+    (* keep *) logic                 moved_valid;
+    (* keep *) logic [WAVE_BITS-1:0] moved_wave;
+    (* dont_touch *) logic           granted;
+    (* dont_touch *) logic           passed;
 
-    assign offered = offer_replay[port] ? WAVES'(1) << offer_wave[port] : '0;
+    assign offered = offer_valid[port] ? WAVES'(1) << offer_wave[port] : '0;
 
     ipf_first_one #(.WIDTH(WAVES)) u_first (
       .request (left[port] & ~offered),
@@ -159,33 +168,35 @@ module ipf_replay_scan
       end
     end
 
-    assign granted = slot_valid & (slot_kind == SLOT_REPLAY) & (slot_port == 2'(port)) & offer_replay[port];
-    assign move = granted | ~offer_replay[port];
+    assign kept_valid = rst_n & (offer_valid[port] | first_any);
+    assign kept_wave = offer_valid[port] ? offer_wave[port] : first_wave;
+    assign moved_valid = rst_n & first_any;
+    assign moved_wave = first_wave;
+    assign granted = slot_valid & (slot_kind == SLOT_REPLAY) & (slot_port == 2'(port));
+    assign passed = ~slot_valid | (slot_kind != SLOT_REPLAY) | (slot_port != 2'(port));
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        offer_replay[port] <= 1'b0;
-      end else if (move) begin
-        offer_replay[port] <= first_any;
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (move) begin
-        offer_wave[port] <= first_wave;
-      end
+      offer_valid[port] <= (granted & moved_valid) | (passed & kept_valid);
+      offer_wave[port] <= ({WAVE_BITS{granted}} & moved_wave) | ({WAVE_BITS{passed}} & kept_wave);
+      offer_pin_n[port] <= ~((granted & moved_valid) | (passed & kept_valid));
     end
   end
+
+  // the pins have registers of their own, which hold the complement because the scan flop has only an
+  // inverted output
+  assign offer_replay = ~offer_pin_n;
 
   // checks
   always_ff @(posedge clk) begin
     if (rst_n) begin
       for (int port = 0; port < PORTS; port++) begin
-        assert (!offer_replay[port] || left[port][offer_wave[port]])
+        assert (!offer_valid[port] || left[port][offer_wave[port]])
           else $error("replay offered for a wave that no longer waits");
       end
       assert (!(replay_taken && !remaining[replay_taken_port][replay_taken_wave]))
         else $error("replay granted twice");
+      assert (offer_replay == offer_valid)
+        else $error("offer pin register out of step");
     end
   end
 
