@@ -63,36 +63,46 @@ set_max_transition 80 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
+# until the tree is built, synthesis and placement see ideal clocks, so in the layout mode every port
+# budget also carries what its clock path will cost: the derates at both ends and the port registers'
+# offset from the mean
+set tree_charge_in 0
+set tree_charge_out 0
+if {$ipf_mode eq "flow" && !([info exists ::clock_tree_built] && $::clock_tree_built)} {
+  set tree_charge_in 30
+  set tree_charge_out 20
+}
+
 # slot grant, combinational from the strip's slot arbiter straight into the input register
 # the earliest grant comes after a skid register and at least 60 um of strip wiring, hence the 40 ps floor
-set_input_delay {*}$outside -max 650 $slot_inputs
+set_input_delay {*}$outside -max [expr {660 + $tree_charge_in}] $slot_inputs
 set_input_delay {*}$outside -min 40 $slot_inputs
 
 # offers, from registers at the north pins to the slot arbiter, which closes the loop back to slot_*
-set_output_delay {*}$outside -max 640 $offer_outputs
+set_output_delay {*}$outside -max [expr {700 + $tree_charge_out}] $offer_outputs
 set_output_delay {*}$outside -min 0 $offer_outputs
 
 # responses, from the output register to the top's return crossbar
-set_output_delay {*}$outside -max 600 $response_outputs
+set_output_delay {*}$outside -max [expr {600 + $tree_charge_out}] $response_outputs
 set_output_delay {*}$outside -min 0 $response_outputs
 
 # prefetch, fill, credit and invalidate, registered at both ends across the strip
-set_input_delay {*}$outside -max 500 $registered_inputs
+set_input_delay {*}$outside -max [expr {500 + $tree_charge_in}] $registered_inputs
 set_input_delay {*}$outside -min 0 $registered_inputs
-set_output_delay {*}$outside -max 600 $registered_outputs
+set_output_delay {*}$outside -max [expr {600 + $tree_charge_out}] $registered_outputs
 set_output_delay {*}$outside -min 0 $registered_outputs
 
 # reset, from the top's reset register near its west pins
-set_input_delay {*}$outside -max 450 $reset_input
+set_input_delay {*}$outside -max [expr {450 + $tree_charge_in}] $reset_input
 set_input_delay {*}$outside -min 0 $reset_input
 
 # scan
 # scan_in and scan_out keep their delays in functional mode, where the stitched chain is still a timed path
-set_input_delay {*}$outside -max 200 [get_ports scan_in*]
+set_input_delay {*}$outside -max [expr {200 + $tree_charge_in}] [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$outside -max 200 $scan_outputs
+set_output_delay {*}$outside -max [expr {200 + $tree_charge_out}] $scan_outputs
 set_output_delay {*}$outside -min 0 $scan_outputs
 if {$ipf_mode ne "func"} {
-  set_input_delay {*}$outside -max 200 [get_ports scan_en]
+  set_input_delay {*}$outside -max [expr {200 + $tree_charge_in}] [get_ports scan_en]
   set_input_delay {*}$outside -min 0 [get_ports scan_en]
 }

@@ -45,13 +45,25 @@ corner. This is an estimate from the layout tool's repair of a single wire
 between two flops 290 um apart (three repeaters, 265 ps with the clock to
 output), and the top's flat timing replaces it.
 
-Inside the bank, a registered output costs about 135 ps at the slow corner:
-the clock-to-output of the scan flop (70 ps), the inverter that its inverted
-output needs (25 ps), the port buffer (35 ps) and the wire to the pin. The
-clock path adds to every port path. The budgets count from the mean clock
-arrival, the registers by the pins arrive up to 20 ps after that mean, and
-the 5% derates on about 210 ps of clock tree take about 20 ps more, since
-one side of the check is derated late and the other early.
+Inside the bank, a registered output costs about 95 ps at the slow corner:
+the clock-to-output of the scan flop (60 to 70 ps) and the port buffer (25 to
+38 ps). The scan flop has only an inverted output, so every output register
+holds the complement of its value and drives the port buffer from that output
+without an inverter. A slot input costs about 115 ps and the setup of its
+register: the port buffer (about 20 ps), the grant decode (about 65 ps with
+its fan-out) and one and-or gate (about 25 ps).
+
+The clock path adds to every port path. The budgets count from the mean clock
+arrival, and one side of each check is derated late and the other early. The
+bank's tree is built from SLVT buffers and clock gates, with an insertion
+delay of 178 to 206 ps at the slow corner. Its derates and the offset of the
+port registers from the mean cost an input 25 to 40 ps and an output about
+20 ps.
+
+Until the tree is built, synthesis and placement see ideal clocks. In the
+layout mode the constraints therefore add this cost to the budgets, 30 ps on
+every input and 20 ps on every output, and drop it once the tree exists. The
+sign-off modes always use the budgets of the table below.
 
 Budgets
 -------
@@ -69,15 +81,15 @@ Budgets
      - ``slot_valid``, ``slot_kind``, ``slot_port``, ``slot_wave``,
        ``slot_line``
      - in
-     - 650 ps
+     - 660 ps
      - 40 ps
-     - 176 ps
+     - 166 ps
    * - offers
      - ``offer_fill``, ``offer_replay``
      - out
-     - 640 ps
+     - 700 ps
      - 0
-     - 186 ps
+     - 126 ps
    * - responses
      - ``rsp_valid``, ``rsp_retry``, ``rsp_port``, ``rsp_wave``,
        ``rsp_line``
@@ -122,15 +134,40 @@ Slot arbiter loop
 An offer leaves a register at the bank's north pins, crosses to the slot
 arbiter in the middle of the strip, and the grant comes back combinationally
 into the bank's input register and offer registers in the same cycle. The
-bank keeps 186 ps for the offer (the registered output above and its clock
-path) and 176 ps for the grant: the port buffer, at most three levels of
-grant decode and the last multiplexer before the offer registers, the setup,
-and the clock path. The strip then has 650 + 640 - 826 = 464 ps. At 0.7 ps
-per um its 560 um of wire take about 390 ps, which leaves about 75 ps for the
-arbitration and the request crossbar, where about 190 ps are needed. On these
-estimates the loop needs about 940 ps against the 826 ps of one cycle, and no
-split of the budgets between the bank and the strip closes it. The top's flat
-timing decides it.
+bank keeps 126 ps for the offer and 166 ps for the grant, each with its clock
+path. The offer registers of the pins take the grant through one and-or gate,
+because the bank computes the offer that follows a grant, and the one that
+follows no grant, before the grant arrives. The decode of the grant for each
+port and its complement are built apart from the pins, so that neither waits
+for the other.
+
+The strip then has 660 + 700 - 826 = 534 ps. At 0.7 ps per um its 560 um of
+wire take about 390 ps, which leaves about 145 ps for the arbitration and the
+request crossbar, where about 190 ps are needed. On these estimates the loop
+needs about 870 ps against the 826 ps of one cycle. The top's flat timing
+decides it.
+
+In the routed bank built with these budgets, the sign-off timing run found
+the following worst slacks at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Worst path
+     - Slack
+   * - setup, inputs and internal paths
+     - ``slot_port[0]`` to ``u_replay_scan.offer_wave[18]``
+     - 10.2 ps
+   * - setup, outputs
+     - ``u_replay_scan.offer_pin_n[3]`` to ``offer_replay[3]``
+     - 28.2 ps
+   * - hold, inputs and internal paths
+     - a scan shift path in the fill buffer
+     - 21.0 ps
+   * - hold, outputs
+     - ``u_staging.offer_pin_n`` to ``offer_fill``
+     - 57.8 ps
 
 The minimum of 40 ps on the slot inputs holds the top to at least its skid
 register's clock-to-output and 60 um of strip wire on the earliest grant,

@@ -43,7 +43,10 @@ export POST_GLOBAL_PLACE_TCL = $(BANK_ROOT)/flow/common/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(BANK_ROOT)/flow/common/place_repair.tcl
 
 # clock tree, then repair against the budgets that follow the tree
-export PRE_CTS_TCL = $(BANK_ROOT)/flow/common/cts_prepare.tcl
+# SLVT buffers and gates keep the insertion delay down, since every port path pays the derates on it twice
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL \
+  BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+export PRE_CTS_TCL = $(BANK_ROOT)/flow/ipf_bank/cts_prepare.tcl
 export POST_CTS_TCL = $(BANK_ROOT)/flow/common/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10

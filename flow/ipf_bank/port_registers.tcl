@@ -1,4 +1,4 @@
-# output registers in a band along the north edge, where their pins are
+# port registers in a band along the north edge, where their pins are
 # timing-driven placement alone leaves the response registers by the data SRAMs, 120 um from their pins
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -25,6 +25,47 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# the registers that the slot grant reaches through a few gates join them, because the grant comes
+# late from the strip and wire from the pins would come on top of its gates
+proc loads_of {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+
+set front {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] eq "INPUT" && [string match slot_* [$bterm getName]]} {
+    lappend front [$bterm getNet]
+  }
+}
+set seen {}
+for {set level 0} {$level < 4 && [llength $front]} {incr level} {
+  set next {}
+  foreach net $front {
+    foreach iterm [loads_of $net] {
+      set inst [$iterm getInst]
+      if {[dict exists $seen [$inst getName]]} continue
+      dict set seen [$inst getName] 1
+      set master [$inst getMaster]
+      if {[$master findMTerm SI] ne "NULL"} {
+        dict set registers [$inst getName] $inst
+      } elseif {![$master isBlock]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  set front $next
+}
+
 # the band is sized so that the registers fill a third of its rows
 set area 0.0
 dict for {name inst} $registers {
@@ -41,4 +82,4 @@ set group [odb::dbGroup_create $region north_registers]
 dict for {name inst} $registers {
   $group addInst $inst
 }
-utl::info FLW 925 [format "%d output registers in a %.2f um band along the north edge" [dict size $registers] $band]
+utl::info FLW 925 [format "%d port registers in a %.2f um band along the north edge" [dict size $registers] $band]
