@@ -76,7 +76,7 @@ $(BANK)/place/done: $(BANK)/stamps/place $(BANK)/floorplan/done
 bank-cts: $(BANK)/cts/done
 
 $(BANK)/stamps/cts: $(BANK)/stamps/place tools-force
-	$(call content_stamp,$@,$< flow/common/cts_prepare.tcl flow/common/cts_repair.tcl,)
+	$(call content_stamp,$@,$< flow/ipf_bank/cts_prepare.tcl flow/common/cts_prepare.tcl flow/common/cts_repair.tcl,)
 
 $(BANK)/cts/done: $(BANK)/stamps/cts $(BANK)/place/done
 	rm -rf $(BANK)/cts && mkdir -p $(BANK)/cts
