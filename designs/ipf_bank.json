@@ -9,7 +9,7 @@
     "files": ["rtl/top/*.sv", "tb/pkg/*.sv", "tb/*.sv"],
     "inc": [],
     "instance": "dut.u_bank0",
-    "plusargs": ["+test=workload", "+test=merge", "+test=set_pressure", "+test=fill_burst", "+test=entries", "+test=cfg_reset", "+test=core_reset", "+test=prefetch", "+test=invalidate", "+test=random +seed=1", "+test=random +seed=2 +resets=2 +cfg_period_ns=5.02 +cfg_phase_ns=0.43"]
+    "plusargs": ["+test=workload", "+test=merge", "+test=set_pressure", "+test=fill_burst", "+test=entries", "+test=entry_merges", "+test=cfg_reset", "+test=core_reset", "+test=prefetch", "+test=invalidate", "+test=random +seed=1", "+test=random +seed=2 +resets=2 +cfg_period_ns=5.02 +cfg_phase_ns=0.43"]
   },
   "spec": "doc/specification.rst",
   "model": "tb/pkg/ipf_model_pkg.sv",

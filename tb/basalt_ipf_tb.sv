@@ -248,6 +248,7 @@ module basalt_ipf_tb;
   bit prefetch_check;
   line_addr_t prefetch_seen [$];
   line_addr_t prefetch_prior [$];
+  bit prefetch_optional [line_addr_t];
 
   // port generators
   int gen_mode [PORTS];
@@ -402,6 +403,7 @@ module basalt_ipf_tb;
     prefetch_check = 1'b0;
     prefetch_seen.delete();
     prefetch_prior.delete();
+    prefetch_optional.delete();
     pool.delete();
     hints_loaded = 0;
     registers_paused = 1'b0;
@@ -1298,20 +1300,23 @@ module basalt_ipf_tb;
     reg_write(12'(2 * index + 1), word[63:32]);
   endtask
 
-  task automatic read_counters(int bank_mask);
+  // bank_mask and counter_mask choose the words read, one bit a bank or counter
+  task automatic read_counters(int bank_mask, int counter_mask = 63);
     logic [31:0] value;
     for (int b = 0; b < BANKS; b++) begin
       if (bank_mask[b]) begin
         for (int k = 0; k < COUNTERS; k++) begin
-          reg_read(counter_addr(b, k), value);
-          counter_now[b][k] = int'(value);
+          if (counter_mask[k]) begin
+            reg_read(counter_addr(b, k), value);
+            counter_now[b][k] = int'(value);
+          end
         end
       end
     end
   endtask
 
-  task automatic snapshot_counters(int bank_mask);
-    read_counters(bank_mask);
+  task automatic snapshot_counters(int bank_mask, int counter_mask = 63);
+    read_counters(bank_mask, counter_mask);
     for (int b = 0; b < BANKS; b++) begin
       for (int k = 0; k < COUNTERS; k++) begin
         counter_base[b][k] = counter_now[b][k];
@@ -1319,14 +1324,17 @@ module basalt_ipf_tb;
     end
   endtask
 
-  task automatic check_counters(int bank_mask, ipf_counter_expect wanted, string label);
+  task automatic check_counters(int bank_mask, ipf_counter_expect wanted, string label, int counter_mask = 63);
     string names [COUNTERS];
     int delta;
     names = '{"hits", "misses", "merges", "prefetches taken", "prefetches dropped", "fills dropped"};
-    read_counters(bank_mask);
+    read_counters(bank_mask, counter_mask);
     for (int b = 0; b < BANKS; b++) begin
       if (bank_mask[b]) begin
         for (int k = 0; k < COUNTERS; k++) begin
+          if (!counter_mask[k]) begin
+            continue;
+          end
           delta = counter_now[b][k] - counter_base[b][k];
           if (!wanted.holds(b, k, delta)) begin
             fail($sformatf("%s: bank %0d counted %0d %s, expected %0d to %0d", label, b, delta, names[k],
@@ -2220,55 +2228,162 @@ module basalt_ipf_tb;
     l2_fill_hold = 1'b0;
     wait_quiet(20, 3000, "bank 0 full");
 
-    // demands from all ports at free counts 4 down to 0
+    // demands from all ports to each bank at free counts 4 down to 0
     for (int free_target = 4; free_target >= 0; free_target--) begin
-      core_reset(4, 1'b0);
-      wait_ready(WALK_CYCLES + 200, "reset before the free-count case");
-      l2_fill_hold = 1'b1;
-      l2_timing(0, 10, 0, 1'b1);
-      earlier = kind_requests(0, 1);
-      for (int i = 0; i < 14; i++) begin
-        launch(48 + i, 4 * i);
+      free_count_case(free_target);
+    end
+  endtask
+
+  // prefetch entries in every bank: 56 waves fetch cached lines 8 apart (two
+  // tags from the one given), and
+  // each restart prefetches the next four lines, one in each bank, while the
+  // fills are held; prefetch is off while the lines are cached, so the
+  // streams of that step prefetch nothing
+  int prefetch_taken [BANKS];
+
+  task automatic fill_all_banks(int tag, string label);
+    line_addr_t lines [$];
+    longint earlier [BANKS];
+    lines.delete();
+    for (int w = 0; w < 56; w++) begin
+      lines.push_back(line_at(0, 0, tag) + 34'(8 * w));
+    end
+    reg_write(REG_CONTROL, 32'h40);
+    l2_timing(2, 6, 0, 1'b0);
+    fetch_lines(lines, 0, WAVES - 1, 1'b0, GROUP_NONE);
+    wait_quiet(20, 1000, label);
+    l2_fill_hold = 1'b1;
+    l2_timing(0, 20, 0, 1'b1);
+    for (int b = 0; b < BANKS; b++) begin
+      earlier[b] = kind_requests(b, 1);
+    end
+    reg_write(REG_CONTROL, 32'h41);
+    fetch_lines(lines, 0, WAVES - 1, 1'b0, GROUP_NONE);
+    wait_prefetch_settled(1000);
+    reg_write(REG_CONTROL, 32'h40);
+    for (int b = 0; b < BANKS; b++) begin
+      prefetch_taken[b] = int'(kind_requests(b, 1) - earlier[b]);
+      if (prefetch_taken[b] > MISS_ENTRIES - PREFETCH_FREE_MIN) begin
+        fail($sformatf("%s: prefetches took %0d entries of bank %0d", label, prefetch_taken[b], b));
       end
-      wait_prefetch_settled(800);
-      reg_write(REG_CONTROL, 32'h40);
-      taken = int'(kind_requests(0, 1) - earlier);
-      if (taken > MISS_ENTRIES - PREFETCH_FREE_MIN) begin
-        fail($sformatf("prefetches took %0d entries of bank 0", taken));
-      end
-      top_up = MISS_ENTRIES - taken - free_target;
-      if (top_up < 0) begin
-        top_up = 0;
-      end
-      lines.delete();
+    end
+    $display("%s: prefetch entries %0d %0d %0d %0d", label, prefetch_taken[0], prefetch_taken[1], prefetch_taken[2],
+             prefetch_taken[3]);
+  endtask
+
+  // the prefetch lines of fill_all_banks use the even sets of banks 1 to 3
+  // and the odd sets of bank 0, so the demands here take the other parity
+  function automatic line_addr_t spare_line(int bank, int index, int tag);
+    return line_at(bank, 2 * index + (bank == 0 ? 0 : 1), tag);
+  endfunction
+
+  task automatic free_count_case(int free_target);
+    line_addr_t lines [$];
+    line_addr_t burst [BANKS][PORTS];
+    longint earlier;
+    int top_up;
+    int w;
+    string label;
+    label = $sformatf("four demands at %0d free entries", free_target);
+    fill_all_banks(26'h740 + 2 * free_target, label);
+    lines.delete();
+    for (int b = 0; b < BANKS; b++) begin
+      top_up = MISS_ENTRIES - prefetch_taken[b] - free_target;
       for (int i = 0; i < top_up; i++) begin
-        lines.push_back(line_at(0, i, 26'h720 + free_target));
+        lines.push_back(spare_line(b, i, 26'h770 + free_target));
       end
-      earlier = l2_requests;
-      fetch_lines(lines, 0, WAVES - 1, 1'b0, GROUP_NONE);
-      wait_requests(earlier + top_up, 400, "top-up of bank 0");
-      repeat (20) @(negedge clk);
-      lines.delete();
+    end
+    earlier = l2_requests;
+    fetch_lines(lines, 0, WAVES - 1, 1'b0, GROUP_NONE);
+    wait_requests(earlier + lines.size(), 400, label);
+    repeat (20) @(negedge clk);
+    for (int b = 0; b < BANKS; b++) begin
       earlier = l2_requests;
       @(negedge clk);
       for (int p = 0; p < PORTS; p++) begin
-        lines.push_back(line_at(0, 60 + p, 26'h740 + free_target));
+        burst[b][p] = spare_line(b, 24 + p, 26'h780 + free_target);
         w = free_wave();
-        fetch(p, lines[p], w, 1'b0, GROUP_BURST);
+        fetch(p, burst[b][p], w, 1'b0, GROUP_BURST);
       end
-      repeat (60) @(negedge clk);
+      repeat (40) @(negedge clk);
       if (l2_requests - earlier != free_target) begin
-        fail($sformatf("four demands at %0d free entries sent %0d L2 requests", free_target, l2_requests - earlier));
+        fail($sformatf("%s: bank %0d sent %0d L2 requests", label, b, l2_requests - earlier));
       end
-      l2_fill_hold = 1'b0;
-      wait_quiet(20, 3000, $sformatf("four demands at %0d free entries", free_target));
-      foreach (lines[i]) begin
-        if (line_requests(lines[i]) != 1) begin
-          fail($sformatf("line %h requested %0d times at %0d free entries", lines[i], line_requests(lines[i]),
-                         free_target));
+    end
+    l2_fill_hold = 1'b0;
+    wait_quiet(20, 4000, label);
+    for (int b = 0; b < BANKS; b++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        if (line_requests(burst[b][p]) != 1) begin
+          fail($sformatf("%s: line %h requested %0d times", label, burst[b][p], line_requests(burst[b][p])));
         end
       end
     end
+  endtask
+
+  // run 6: a demand merges into every entry of every bank. Each chunk takes
+  // one bank and a tag one bit away from the last chunk's, so that every
+  // prefetch of bank 0 also meets a line one bit away in the filter
+  task automatic full_bank_merges(int fill_tag, int spare_tag);
+    line_addr_t lines [$];
+    longint earlier;
+    fill_all_banks(fill_tag, "merges into a full bank");
+    lines.delete();
+    for (int b = 0; b < BANKS; b++) begin
+      for (int i = 0; i < MISS_ENTRIES - prefetch_taken[b]; i++) begin
+        lines.push_back(spare_line(b, i, spare_tag));
+      end
+    end
+    earlier = l2_requests;
+    fetch_lines(lines, 0, WAVES - 1, 1'b0, GROUP_NONE);
+    wait_requests(earlier + lines.size(), 400, "entries filled by demands");
+    repeat (20) @(negedge clk);
+    earlier = l2_requests;
+    fetch_lines(lines, 0, WAVES - 1, 1'b0, GROUP_WAITER);
+    repeat (40) @(negedge clk);
+    if (l2_requests != earlier) begin
+      fail($sformatf("merges into a full bank sent %0d L2 requests", l2_requests - earlier));
+    end
+    l2_fill_hold = 1'b0;
+    wait_quiet(20, 4000, "merges into a full bank");
+  endtask
+
+  task automatic test_entry_merges();
+    line_addr_t lines [$];
+    longint earlier;
+    int tag;
+    int bank;
+    tag = 26'h0aa0a0;
+    for (int chunk = 0; chunk < 8; chunk++) begin
+      if (chunk > 0) begin
+        tag = tag ^ (1 << chunk);
+      end
+      bank = chunk % BANKS;
+      fill_all_banks(tag, $sformatf("merges, chunk %0d", chunk));
+      for (int b = 0; b < BANKS; b++) begin
+        if (prefetch_taken[b] != MISS_ENTRIES - PREFETCH_FREE_MIN) begin
+          fail($sformatf("merges, chunk %0d: bank %0d took %0d prefetches of 56 distinct new lines", chunk, b,
+                         prefetch_taken[b]));
+        end
+      end
+      lines.delete();
+      for (int w = 0; w < 56; w++) begin
+        lines.push_back(line_at(0, 0, tag) + 34'(8 * w + (bank == 0 ? BANKS : bank)));
+      end
+      earlier = l2_requests;
+      fetch_lines(lines, 0, WAVES - 1, 1'b0, GROUP_WAITER);
+      wait_ports_empty(200, "merges into prefetch entries");
+      repeat (20) @(negedge clk);
+      if (l2_requests != earlier) begin
+        fail($sformatf("merges into prefetch entries, chunk %0d: %0d L2 requests", chunk, l2_requests - earlier));
+      end
+      l2_fill_hold = 1'b0;
+      wait_quiet(20, 4000, "merges into prefetch entries");
+    end
+
+    // with every entry live, a demand that matches one still merges
+    full_bank_merges(26'h1555550, 26'h1555554);
+    full_bank_merges(26'h2aaaaa0, 26'h2aaaaa8);
   endtask
 
   // run 6: register port resets at every core-cycle offset of a slow access
@@ -2622,7 +2737,7 @@ module basalt_ipf_tb;
     end
     missing = "";
     foreach (expected[line]) begin
-      if (!seen.exists(line)) begin
+      if (!seen.exists(line) && !prefetch_optional.exists(line)) begin
         missing = {missing, $sformatf(" %h", line)};
       end
     end
@@ -2636,6 +2751,7 @@ module basalt_ipf_tb;
     prefetch.clear_issued();
     prefetch_seen.delete();
     prefetch_prior.delete();
+    prefetch_optional.delete();
     foreach (l2_line_requests[line]) begin
       prefetch_prior.push_back(line);
     end
@@ -2647,6 +2763,8 @@ module basalt_ipf_tb;
     wait_quiet(30, 1000, label);
   endtask
 
+  localparam int ENTRY_COUNTERS = (1 << COUNT_MERGE) | (1 << COUNT_PREFETCH_TAKEN) | (1 << COUNT_FILL_DROPPED);
+
   // a prefetch entry with its fill held, then a demand of its line; the
   // offset places the demand's transfer against the sample of fill beat 0
   task automatic prefetch_entry_case(line_addr_t line, int wave, int offset, bit release_first, string label);
@@ -2655,7 +2773,7 @@ module basalt_ipf_tb;
     int bank;
     bank = bank_of(line);
     write_hint(10, hint_word(line, 1, 0, 1'b0));
-    snapshot_counters(1 << bank);
+    snapshot_counters(1 << bank, ENTRY_COUNTERS);
     l2_fill_hold = 1'b1;
     l2_timing(0, 0, 0, 1'b0);
     earlier = l2_requests;
@@ -2681,12 +2799,169 @@ module basalt_ipf_tb;
     if (!release_first) begin
       wanted.exact(bank, COUNT_MERGE, 1);
     end
-    check_counters(1 << bank, wanted, label);
+    check_counters(1 << bank, wanted, label, ENTRY_COUNTERS);
 
     // a later fetch hits; it restarts the wave's stream after the line
     @(negedge clk);
     fetch(2, line, wave, 1'b1, GROUP_PROBE);
     wait_quiet(20, 500, label);
+  endtask
+
+  localparam int PREFETCH_COUNTERS = (1 << COUNT_PREFETCH_TAKEN) | (1 << COUNT_PREFETCH_DROPPED);
+
+  task automatic check_prefetch_counts(string label);
+    read_counters(15, PREFETCH_COUNTERS);
+    for (int b = 0; b < BANKS; b++) begin
+      if (counter_now[b][COUNT_PREFETCH_TAKEN] - counter_base[b][COUNT_PREFETCH_TAKEN]
+          + counter_now[b][COUNT_PREFETCH_DROPPED] - counter_base[b][COUNT_PREFETCH_DROPPED]
+          != prefetch.issued_per_bank[b]) begin
+        fail($sformatf("%s: bank %0d counted %0d prefetches taken and %0d dropped, the streams issued %0d", label, b,
+                       counter_now[b][COUNT_PREFETCH_TAKEN] - counter_base[b][COUNT_PREFETCH_TAKEN],
+                       counter_now[b][COUNT_PREFETCH_DROPPED] - counter_base[b][COUNT_PREFETCH_DROPPED],
+                       prefetch.issued_per_bank[b]));
+      end
+    end
+  endtask
+
+  task automatic stream_sweep();
+    line_addr_t run_p;
+    line_addr_t run_q;
+    line_addr_t own;
+    line_addr_t jumps;
+    line_addr_t run_r;
+    line_addr_t run_s;
+    line_addr_t run_t;
+    jumps = line_at(1, 3, 26'hc70);
+    run_r = line_at(3, 20, 26'hc72);
+    run_s = line_at(2, 44, 26'hc73);
+    run_t = line_at(1, 52, 26'hc74);
+    run_p = line_at(2, 12, 26'hc60);
+    run_q = line_at(1, 26, 26'hc61);
+    own = line_at(0, 0, 26'hc80);
+    write_hint(400, hint_word(run_p, 2, 401, 1'b1));
+    write_hint(401, hint_word(run_q, 6, 0, 1'b0));
+    reg_expect(12'd801, regs.hint[400][63:32]);
+    reg_expect(12'd802, regs.hint[401][31:0]);
+    snapshot_counters(15, PREFETCH_COUNTERS);
+    start_prefetch_case();
+    for (int w = 0; w < WAVES; w++) begin
+      launch(w, 400);
+    end
+    // 64 streams share one issue slot, so each stream's next line comes
+    // about 64 cycles after its last
+    wait_quiet(150, 2000, "every wave launched on one program");
+    for (int stage = 0; stage < 4; stage++) begin
+      @(negedge clk);
+      for (int w = 0; w < WAVES; w++) begin
+        fetch(w % PORTS, stage < 2 ? run_p + 34'(stage) : run_q + 34'(stage - 2), w);
+      end
+      wait_quiet(150, 2000, "every wave fetches its run");
+    end
+    compare_prefetches("every wave on one program");
+    check_prefetch_counts("every wave on one program");
+
+    // a program of one-line runs, so that every line in a window is a taken target
+    for (int h = 0; h < 6; h++) begin
+      write_hint(406 + h, hint_word(jumps + 34'(37 * h), 1, 407 + h, h < 5));
+    end
+    snapshot_counters(15, PREFETCH_COUNTERS);
+    start_prefetch_case();
+    for (int w = 0; w < WAVES; w++) begin
+      launch(w, 406);
+    end
+    wait_quiet(150, 2000, "every wave launched on a chain of one-line runs");
+    for (int stage = 0; stage < 4; stage++) begin
+      @(negedge clk);
+      for (int w = 0; w < WAVES; w++) begin
+        fetch(w % PORTS, jumps + 34'(37 * stage), w);
+      end
+      wait_quiet(150, 2000, "every wave follows its chain");
+    end
+    compare_prefetches("every wave on a chain of one-line runs");
+    check_prefetch_counts("every wave on a chain of one-line runs");
+
+    // a run as long as the depth, so that its chain is read with the window full
+    write_hint(412, hint_word(run_r, 4, 413, 1'b1));
+    write_hint(413, hint_word(run_s, 3, 0, 1'b0));
+    snapshot_counters(15, PREFETCH_COUNTERS);
+    start_prefetch_case();
+    for (int w = 0; w < WAVES; w++) begin
+      launch(w, 412);
+    end
+    wait_quiet(150, 2000, "every wave launched on a run as long as the depth");
+    for (int stage = 0; stage < 6; stage++) begin
+      @(negedge clk);
+      for (int w = 0; w < WAVES; w++) begin
+        fetch(w % PORTS, stage < 4 ? run_r + 34'(stage) : run_s + 34'(stage - 4), w);
+      end
+      wait_quiet(150, 2000, "every wave through a full window's chain");
+    end
+    compare_prefetches("every wave on a run as long as the depth");
+    check_prefetch_counts("every wave on a run as long as the depth");
+
+    // a demand a few cycles after a launch restarts the stream; the launch's
+    // own prefetches may or may not go out before it
+    write_hint(414, hint_word(run_t, 4, 0, 1'b0));
+    start_prefetch_case();
+    for (int i = 0; i < 4; i++) begin
+      prefetch_optional[run_t + 34'(i)] = 1'b1;
+    end
+    for (int w = 0; w < WAVES; w++) begin
+      @(negedge clk);
+      launch(w, 414);
+      repeat (2 + w % 6) @(negedge clk);
+      fetch(w % PORTS, own + 34'(1024 + 16 * w + w % BANKS), w);
+      repeat (4) @(negedge clk);
+    end
+    wait_quiet(150, 3000, "demands after launches");
+    compare_prefetches("demands a few cycles after launches");
+
+    // a restart of each wave after a line of its own, then a fetch of its oldest line
+    snapshot_counters(15, PREFETCH_COUNTERS);
+    start_prefetch_case();
+    // four waves at a time, with their lines in four banks, so that no
+    // prefetch queue fills up
+    for (int stage = 0; stage < 2; stage++) begin
+      for (int group = 0; group < 16; group++) begin
+        @(negedge clk);
+        for (int w = 4 * group; w < 4 * group + 4; w++) begin
+          fetch(w % PORTS, own + 34'(16 * w + w % BANKS + stage), w);
+        end
+        wait_quiet(30, 1000, "every wave restarted on a line of its own");
+      end
+    end
+    compare_prefetches("every wave restarted on a line of its own");
+    check_prefetch_counts("every wave restarted on a line of its own");
+  endtask
+
+  task automatic window_empty_case();
+    line_addr_t run_a;
+    line_addr_t run_b;
+    line_addr_t run_c;
+    line_addr_t run_d;
+    run_a = line_at(3, 30, 26'hc90);
+    run_b = line_at(1, 40, 26'hc91);
+    run_c = line_at(2, 50, 26'hc92);
+    run_d = line_at(0, 60, 26'hc93);
+    write_hint(402, hint_word(run_a, 1, 403, 1'b1));
+    write_hint(403, hint_word(run_b, 4, 0, 1'b0));
+    write_hint(404, hint_word(run_c, 1, 405, 1'b1));
+    write_hint(405, hint_word(run_d, 4, 0, 1'b0));
+    start_prefetch_case();
+    reg_write(REG_CONTROL, 32'h01);
+    launch(50, 402);
+    launch(51, 404);
+    wait_quiet(40, 1000, "launches at depth 0");
+    @(negedge clk);
+    fetch(0, run_a, 50);
+    fetch(1, run_c, 51);
+    wait_quiet(30, 1000, "the next line fetched with an empty window");
+    @(negedge clk);
+    fetch(2, run_d, 51);
+    wait_quiet(30, 1000, "the chained target fetched with an empty window");
+    reg_write(REG_CONTROL, 32'h41);
+    wait_quiet(40, 1000, "depth 4 after fetches with an empty window");
+    compare_prefetches("fetches with an empty window");
   endtask
 
   task automatic test_prefetch();
@@ -2864,18 +3139,28 @@ module basalt_ipf_tb;
     end
     prefetch_check = 1'b1;
 
+    // every wave on one chained program, then on lines of its own
+    stream_sweep();
+
+    // with depth 0 the window stays empty, and demands still move the stream
+    window_empty_case();
+
     // depth 0 and prefetch disabled issue nothing
     start_prefetch_case();
     reg_write(REG_CONTROL, 32'h01);
-    launch(40, 7);
-    wait_quiet(60, 1000, "depth 0");
+    for (int w = 0; w < WAVES; w++) begin
+      launch(w, 7);
+    end
+    wait_quiet(100, 1000, "depth 0");
     compare_prefetches("depth 0");
     core_reset(3, 1'b0);
     wait_ready(WALK_CYCLES + 100, "reset between prefetch cases");
     start_prefetch_case();
     reg_write(REG_CONTROL, 32'h40);
-    launch(41, 7);
-    wait_quiet(60, 1000, "prefetch disabled");
+    for (int w = 0; w < WAVES; w++) begin
+      launch(w, 7);
+    end
+    wait_quiet(100, 1000, "prefetch disabled");
     compare_prefetches("prefetch disabled");
     prefetch_check = 1'b0;
     prefetch_track = 1'b0;
@@ -3130,7 +3415,7 @@ module basalt_ipf_tb;
 
   // options and the run
   function automatic bit known_test(string name);
-    return name inside {"workload", "merge", "set_pressure", "fill_burst", "entries", "cfg_reset", "core_reset", "prefetch", "invalidate", "random"};
+    return name inside {"workload", "merge", "set_pressure", "fill_burst", "entries", "entry_merges", "cfg_reset", "core_reset", "prefetch", "invalidate", "random"};
   endfunction
 
   task automatic read_options();
@@ -3205,6 +3490,14 @@ module basalt_ipf_tb;
     end
   end
 
+  initial begin : run_entry_merges
+    wait (test_started);
+    if (test_name == "entry_merges") begin
+      test_entry_merges();
+      test_finished = 1'b1;
+    end
+  end
+
   initial begin : run_cfg_reset
     wait (test_started);
     if (test_name == "cfg_reset") begin
@@ -3258,7 +3551,11 @@ module basalt_ipf_tb;
     power_up();
     test_started = 1'b1;
     wait (test_finished);
+    generators_off();
+    prefetch_check = 1'b0;
     wait_quiet(20, 4000, "end of the run");
+    invalidate_start();
+    invalidate_wait("invalidate at the end of the run");
     finish_run();
   end
 
