@@ -359,6 +359,90 @@ input and passes only when the check exits with 1 and misses the named item.
      - the bank's parasitics with every capacitance 50 times larger
      - setup, whole design
 
+Results
+-------
+
+The checks below were run on the RTL at commit 30bc756 and on the layouts
+that the flow built from it in ``build/``. The bank's routed DEF and the
+top's placed and routed DEFs are the flow's own stage outputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Input
+     - Verdict and main figures
+   * - floorplan, bank
+     - placed DEF, synthesized netlist
+     - 38 items met: starting utilization 62.9% of 22,327 um², 920 pins
+       north and 9 south, keep-outs of 1.08 um and more, data SRAMs in two
+       facing pairs (MY, R0), tags 50.6 um above the middle, four chains of
+       3,197 to 3,198 flops on ``clk``, 12,791 scan flops, none off a chain
+   * - floorplan, bank
+     - routed DEF
+     - not run on its own. Its bad input, which differs by one net moved to
+       M7, had exactly 1 of 61,030 routed signal nets above M6, so the
+       routed bank has none
+   * - floorplan, top
+     - placed DEF
+     - 61 items met: outline 627.3 x 317.5 um (1.98), banks in one row in
+       R0, channels of 9.94 to 10.37 um, strip 153.4 um, 2,576 pins north,
+       99 west and 44 south, chains 0 to 3 of 5,323 to 5,324 flops on
+       ``clk`` and chain 4 of 82 flops on ``cfg_clk``, all 16 bank chains
+       reach their pins
+   * - floorplan, top
+     - routed DEF
+     - 61 items met, none of 145,510 routed signal nets above M7
+   * - pin order
+     - placed top DEF
+     - 2,576 of 2,576 north-edge pins in the written order
+   * - threshold flavours, bank
+     - synthesized netlist, placed DEF
+     - SLVT 5.0% of 45,302 cells, and 6.9% of 49,365 cells
+   * - threshold flavours, top
+     - synthesized netlist, placed DEF
+     - SLVT 6.2% of 87,449 cells, and 12.0% of 102,146 cells
+   * - four-state
+     - RTL, and RTL with ``+xidle``
+     - every control output known in 865 core and 145 configuration
+       cycles, 15 transfers and 8 responses
+   * - four-state
+     - top RTL with the synthesized bank netlist, and both synthesized
+       netlists
+     - the same
+   * - scan, bank
+     - netlist of the placed bank
+     - four chains, 12,791 stages, 128 bits each, polarity as expected
+   * - scan, top
+     - netlists of the placed top and bank
+     - 21 chains, 72,539 stages, 128 bits each, polarity as expected
+
+Every bad input of the table above was run on these inputs, except the top's
+routed wire and the flat timing ones, and every one was missed as it should
+be. The lines below are the self-test's own.
+
+.. code-block:: text
+
+   bank_pin.log: MISS pins on the north edge 919 of 920
+   bank_mirror.log: MISS pair ... mirrored MY, MY
+   bank_chain.log: MISS chain 1 1599 flops
+   bank_layer.log: MISS MAX_ROUTING_LAYER M7 limit M6
+   bank_wire.log: MISS signal nets routed above M6 1 of 61030 routed
+   top_channel.log: MISS channel u_bank2 u_bank3 19.94 um limit 0 to 12 um
+   top_pin.log: MISS pins on the west edge 98 of 99
+   top_orient.log: MISS banks in one orientation MY, R0
+   top_chain.log: MISS chain 4 41 flops
+   top_bank_chain.log: MISS chain 9 in 0 flops
+   pins_swapped.log: MISS north-edge order, bit for bit 2 of 2576 positions differ
+   ipf_bank_slvt.log: MISS SLVT share of cells 52.5 % of 45302
+   basalt_ipf_slvt.log: MISS SLVT share of cells 53.1 % of 87449
+   xprop_inject.log: MISS launch_ready 1 unknown cycles
+   ipf_bank_scan.log: MISS chain 3 1171 stages, 66 of 128 bits wrong
+   basalt_ipf_scan.log: MISS chain 0 1831 stages, 62 of 128 bits wrong
+
+Flat timing has not yet been run on a bank and a top that were built from
+one bank layout, so it has no result here.
+
 Limits and weaknesses
 ---------------------
 
