@@ -86,7 +86,7 @@ $(TOP)/cts/done: $(TOP)/stamps/cts $(TOP)/place/done
 	$(call top_stage_report,cts,$(TOP_RESULTS)/4_cts.odb,$(TOP_RESULTS)/4_cts.sdc,STAGE_CLOCKS=propagated)
 	touch $@
 
-# global and detailed routing, then the final database and GDS
+# global and detailed routing, then the final database and the GDS with the banks merged in
 top-route: $(TOP)/route/done
 
 $(TOP)/stamps/route: $(TOP)/stamps/cts tools-force
@@ -94,7 +94,7 @@ $(TOP)/stamps/route: $(TOP)/stamps/cts tools-force
 
 $(TOP)/route/done: $(TOP)/stamps/route $(TOP)/cts/done
 	rm -rf $(TOP)/route && mkdir -p $(TOP)/route
-	$(TOP_ORFS) do-route do-finish
+	$(TOP_ORFS) do-route do-finish do-gds
 	$(call top_stage_report,route,$(TOP_RESULTS)/6_final.odb,$(TOP_RESULTS)/6_final.sdc,STAGE_CLOCKS=propagated STAGE_PARASITICS=extracted)
 	touch $@
 
