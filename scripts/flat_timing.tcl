@@ -128,7 +128,9 @@ if {[catch {
   foreach bank {0 1 2 3} {
     read_spef -path u_bank$bank [need FLAT_BANK_SPEF]
   }
+  # the tree is built, so the top's port delays count from the mean clock arrival as in sign-off
   set ::env(SIGNOFF_MODE) func
+  set ::clock_tree_built 1
   read_sdc [need FLAT_TOP_SDC]
   set_propagated_clock [all_clocks]
   set period [get_property [get_clocks clk] period]
@@ -191,7 +193,20 @@ if {[catch {
       set hold [worst $pins min $bank $direction]
       incr items
       if {$setup eq {} || $hold eq {}} {
-        puts [format "MISS  u_bank%d %-22s  %32s  limit a timed path" $bank $group "no path"]
+        # a port whose top-level nets join nothing else is unused at the top, not untimed
+        set joined 0
+        foreach pin $pins {
+          set net [get_nets -quiet -of_objects $pin]
+          if {$net ne "" && ([llength [get_pins -quiet -of_objects $net]] > 1 || [llength [get_ports -quiet -of_objects $net]] > 0)} {
+            incr joined
+          }
+        }
+        if {$joined == 0} {
+          incr items -1
+          puts [format "info  u_bank%d %-6s %-22s  joins nothing at the top" $bank $direction $group]
+          continue
+        }
+        puts [format "MISS  u_bank%d %-6s %-22s  no path through %d joined pins  limit a timed path" $bank $direction $group $joined]
         incr misses
         continue
       }
@@ -207,7 +222,9 @@ if {[catch {
     }
   }
 
-  # whole design
+  # whole design, with its worst paths in the log
+  report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1
+  report_checks -path_delay min -group_path_count 3 -fields {slew cap fanout} -digits 1
   set setup_wns [worst_slack -max]
   set hold_wns [worst_slack -min]
   foreach {name value} [list "setup, whole design" $setup_wns "hold, whole design" $hold_wns] {
