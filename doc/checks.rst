@@ -275,7 +275,10 @@ its own final DEF with the platform's extraction rules. The bank's
 parasitics are read once for each copy (``read_spef -path u_bank<b>``). The
 libraries are the cell and SRAM libraries of both levels' flow settings for
 the corner, without the bank's own timing views. The top's constraints are
-read in functional mode with propagated clocks.
+read in functional mode with propagated clocks and with the clock tree marked
+as built, so that the top's port delays count from the mean clock arrival as
+they do in sign-off. That mean is taken over the registers of the whole flat
+design, the banks' included.
 
 For every port group of each bank copy (``slot_line`` stands for all its
 bits), the session finds the worst setup path and the worst hold path through
@@ -288,9 +291,11 @@ output's is the clock period less its maximum output delay. The budgets are
 read from the bank's constraints by recording their ``set_input_delay`` and
 ``set_output_delay`` commands, with every other command ignored, and the
 check cannot run when none is found. ``clk`` and ``scan_en`` carry no
-functional data path and are only listed. A port group misses on a negative
-setup or hold slack, or when no path passes through it. The design's worst
-setup and hold slack close the list.
+functional data path and are only listed, and so is a port group whose nets
+join nothing else at the top (``rsp_port``, which the top does not read). A
+port group misses on a negative setup or hold slack, or when no path passes
+through pins that are joined at the top. The design's worst setup and hold
+slack close the list, and the three worst paths of each kind are in the log.
 
 The session runs in the layout tool's timer, which takes OpenSTA's
 commands, and the script runs unchanged in OpenSTA. ``tools/README.rst``
