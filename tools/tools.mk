@@ -19,3 +19,4 @@ tools-force:
 
 -include tools/ipf_bank.mk
 -include tools/basalt_ipf.mk
+-include tools/equivalence.mk
