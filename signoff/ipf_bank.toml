@@ -44,11 +44,11 @@ load_ff = 4.5
 
 [[timing.port]]
 name = "slot_*"
-input_ns = [0.04, 0.650]
+input_ns = [0.04, 0.660]
 
 [[timing.port]]
 name = "offer_*"
-output_ns = [0.0, 0.640]
+output_ns = [0.0, 0.700]
 
 [[timing.port]]
 name = "rsp_*"
