@@ -239,3 +239,62 @@ The top uses the same synthesis script, the scan, clock tree, report and
 post-route hooks of ``flow/common`` and the stamp rules of the tool layer.
 Its floorplan, macro and pin placement and power grid are its own, in
 ``flow/basalt_ipf``, and its targets are in its own make include.
+
+Equivalence
+-----------
+
+``equivalence-ipf_bank`` and ``equivalence-basalt_ipf`` prove the last
+netlist that the flow left at each level equal to the RTL, and
+``ci-equivalence`` runs both. The last netlist is ``6_final.v`` when routing
+has run. Otherwise it is written from the clock-tree or placed database,
+whichever stage finished last. These targets start no stage of the flow, and
+they fail when the flow has not placed the level or when the netlist, its
+libraries or the synthesis stages are missing. The working folders are under
+``build/equivalence``.
+
+The reference is read from the sources of the design description with the
+options of synthesis and the ``MISS_ENTRIES`` that synthesis recorded. The
+SRAMs, and at the top the four banks, are compared at their pins only, so the
+top proof covers the connections of the banks and the bank proof their
+contents. Registers are matched freely, not one to one, and every power-up
+state of the netlist must act as one of the RTL. Only a proof passes. A
+difference, a run that exceeds its budget of 1200 s and a run that ends
+without an answer all fail. A netlist that is older than the RTL fails as
+well, so the flow must run on the same commit first.
+
+The proof leaves out the following:
+
+- Scan shift. The chains are stitched after placement, so ``scan_en`` is
+  held at 0 and ``scan_out`` is removed from the reference and from a copy of
+  the netlist. The scan shift simulation covers the chains.
+- Glitches and crossings at the top. ``clk`` and ``cfg_clk`` are
+  asynchronous, so the rule against pulses on clocks and resets is turned off
+  and the crossings between them are not judged.
+
+``equivalence-selftest`` gives the first AND2x2 gate of the bank's last
+netlist the function of an OR2x2 and passes only when the checker reports a
+difference.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Netlist
+     - Result
+     - Time
+   * - ``equivalence-ipf_bank``
+     - routed, 57,408 cells
+     - equal
+     - 16 s
+   * - ``equivalence-basalt_ipf``
+     - routed, 134,588 cells and four banks
+     - equal
+     - 31 s
+   * - ``equivalence-selftest``
+     - routed bank, one AND2x2 made an OR2x2
+     - difference found
+     - 99 s
+
+The figures come from ``make ci-equivalence`` and ``make
+equivalence-selftest`` on four threads, after ``bank-route`` and
+``top-route`` on the RTL of commit a4ed79e.
