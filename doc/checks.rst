@@ -367,9 +367,9 @@ input and passes only when the check exits with 1 and misses the named item.
 Results
 -------
 
-The checks below were run on the RTL at commit 30bc756 and on the layouts
-that the flow built from it in ``build/``. The bank's routed DEF and the
-top's placed and routed DEFs are the flow's own stage outputs.
+The checks below were run on the RTL of commit a4ed79e and on the layouts
+that the flow built from it in ``build/``, both levels from one bank layout.
+The bank's and the top's routed DEFs are the flow's final stage outputs.
 
 .. list-table::
    :header-rows: 1
@@ -382,12 +382,10 @@ top's placed and routed DEFs are the flow's own stage outputs.
      - 38 items met: starting utilization 62.9% of 22,327 um², 920 pins
        north and 9 south, keep-outs of 1.08 um and more, data SRAMs in two
        facing pairs (MY, R0), tags 50.6 um above the middle, four chains of
-       3,197 to 3,198 flops on ``clk``, 12,791 scan flops, none off a chain
+       3,215 flops on ``clk``, 12,860 scan flops, none off a chain
    * - floorplan, bank
      - routed DEF
-     - not run on its own. Its bad input, which differs by one net moved to
-       M7, had exactly 1 of 61,030 routed signal nets above M6, so the
-       routed bank has none
+     - 38 items met, none of 58,385 routed signal nets above M6
    * - floorplan, top
      - placed DEF
      - 61 items met: outline 627.3 x 317.5 um (1.98), banks in one row in
@@ -397,16 +395,16 @@ top's placed and routed DEFs are the flow's own stage outputs.
        reach their pins
    * - floorplan, top
      - routed DEF
-     - 61 items met, none of 145,510 routed signal nets above M7
+     - 61 items met, none of 137,739 routed signal nets above M7
    * - pin order
-     - placed top DEF
+     - placed and routed top DEFs
      - 2,576 of 2,576 north-edge pins in the written order
    * - threshold flavours, bank
      - synthesized netlist, placed DEF
-     - SLVT 5.0% of 45,302 cells, and 6.9% of 49,365 cells
+     - SLVT 4.4% of 44,975 cells, and 6.4% of 48,983 cells
    * - threshold flavours, top
      - synthesized netlist, placed DEF
-     - SLVT 6.2% of 87,449 cells, and 12.0% of 102,146 cells
+     - SLVT 6.8% of 87,851 cells, and 12.7% of 102,805 cells
    * - four-state
      - RTL, and RTL with ``+xidle``
      - every control output known in 865 core and 145 configuration
@@ -417,36 +415,50 @@ top's placed and routed DEFs are the flow's own stage outputs.
      - the same
    * - scan, bank
      - netlist of the placed bank
-     - four chains, 12,791 stages, 128 bits each, polarity as expected
+     - four chains, 12,860 stages, 128 bits each, polarity as expected
    * - scan, top
      - netlists of the placed top and bank
-     - 21 chains, 72,539 stages, 128 bits each, polarity as expected
+     - 21 chains, 72,815 stages, 128 bits each, polarity as expected
+   * - flat timing, slow
+     - routed DEFs of both levels
+     - 140 port groups met; design setup +25.5 ps, hold +12.8 ps; worst
+       bank-port setup +29.1 ps (``u_bank0`` ``fill_data``)
+   * - flat timing, fast
+     - routed DEFs of both levels
+     - 140 port groups met; design setup +177.6 ps, hold +6.4 ps; worst
+       bank-port hold +16.2 ps (``u_bank1`` ``scan_in``)
 
-Every bad input of the table above was run on these inputs, except the top's
-routed wire and the flat timing ones, and every one was missed as it should
-be. The lines below are the self-test's own.
+Flat timing closes at both corners, but a few inputs reach the bank edge
+later than their budget, and the bank's own slack makes up for it. At the
+slow corner these are ``fill_data`` of ``u_bank0`` (582 ps against 530 ps),
+``inval_req`` of ``u_bank3`` (553 ps against 530 ps) and ``scan_in`` of all
+four banks (234 to 287 ps against 230 ps), and at the fast corner ``scan_in``
+of ``u_bank3`` (237 ps against 230 ps). A bank placement that used its whole
+budget on those paths would miss in the flat design.
+
+Every bad input of the table above was run on these inputs and was missed as
+it should be. The lines below are the self-test's own.
 
 .. code-block:: text
 
    bank_pin.log: MISS pins on the north edge 919 of 920
    bank_mirror.log: MISS pair ... mirrored MY, MY
-   bank_chain.log: MISS chain 1 1599 flops
+   bank_chain.log: MISS chain 1 1607 flops
    bank_layer.log: MISS MAX_ROUTING_LAYER M7 limit M6
-   bank_wire.log: MISS signal nets routed above M6 1 of 61030 routed
+   bank_wire.log: MISS signal nets routed above M6 1 of 58385 routed
    top_channel.log: MISS channel u_bank2 u_bank3 19.94 um limit 0 to 12 um
    top_pin.log: MISS pins on the west edge 98 of 99
    top_orient.log: MISS banks in one orientation MY, R0
    top_chain.log: MISS chain 4 41 flops
    top_bank_chain.log: MISS chain 9 in 0 flops
+   top_wire.log: MISS signal nets routed above M7 1 of 137739 routed
    pins_swapped.log: MISS north-edge order, bit for bit 2 of 2576 positions differ
-   ipf_bank_slvt.log: MISS SLVT share of cells 52.5 % of 45302
-   basalt_ipf_slvt.log: MISS SLVT share of cells 53.1 % of 87449
+   ipf_bank_slvt.log: MISS SLVT share of cells 52.2 % of 44975
+   basalt_ipf_slvt.log: MISS SLVT share of cells 53.4 % of 87851
    xprop_inject.log: MISS launch_ready 1 unknown cycles
-   ipf_bank_scan.log: MISS chain 3 1171 stages, 66 of 128 bits wrong
-   basalt_ipf_scan.log: MISS chain 0 1831 stages, 62 of 128 bits wrong
-
-Flat timing has not yet been run on a bank and a top that were built from
-one bank layout, so it has no result here.
+   ipf_bank_scan.log: MISS chain 2 212 stages, 62 of 128 bits wrong
+   basalt_ipf_scan.log: MISS chain 0 715 stages, 62 of 128 bits wrong
+   flat_heavy.log: MISS setup, whole design -21102.8 ps
 
 Limits and weaknesses
 ---------------------
