@@ -482,4 +482,18 @@ sign-off's.
 
 The four-state bench sees the block from its ports only. An unknown inside
 the block that never reaches a control output is not found, and the traffic
-is short, so states that only a long run reaches are not covered.
+is short, so states that only a long run reaches are not covered. It has no
+run on the final netlists, only on the synthesized ones.
+
+Flat timing runs in functional mode only, since shift-mode timing and each
+level's own modes are sign-off's. Its parasitics come from OpenROAD's
+extractor with the platform's single set of extraction rules, so both
+corners use the same wire values, and they are not sign-off's own
+extraction. The arrival at the bank edge is read from the worst setup path
+through each port group, which need not be the latest arrival. The budgets
+are read by running the bank's constraints with every command but the port
+delays ignored, so a budget set in another way would be missed, and the
+check cannot run when it finds none.
+
+The scan and four-state runs write no waveforms, and none of the checks
+is run on the bank abstract's timing views.
