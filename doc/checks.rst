@@ -494,6 +494,3 @@ through each port group, which need not be the latest arrival. The budgets
 are read by running the bank's constraints with every command but the port
 delays ignored, so a budget set in another way would be missed, and the
 check cannot run when it finds none.
-
-The scan and four-state runs write no waveforms, and none of the checks
-is run on the bank abstract's timing views.
