@@ -4,7 +4,11 @@ SHELL := /bin/bash
 LEVELS := ipf_bank basalt_ipf
 BUILD := build
 SIGNOFF_CORES ?= 4
+
+# one thread count for every stage, since the flow's results repeat only at a fixed count and its stamps hold it
 THREADS ?= 6
+BANK_THREADS ?= $(THREADS)
+TOP_THREADS ?= $(THREADS)
 
 .PHONY: all test test-level-% mutants mutants-level-% model ci-flow ci-early ci-layout signoff clean
 
@@ -23,8 +27,8 @@ model:
 
 # the flow at full size through detailed routing, the bank first
 ci-flow:
-	$(MAKE) --no-print-directory bank-route bank-abstract BANK_THREADS=$(THREADS)
-	$(MAKE) --no-print-directory top-route TOP_THREADS=$(THREADS)
+	$(MAKE) --no-print-directory bank-route bank-abstract
+	$(MAKE) --no-print-directory top-route
 
 # constraints and taps of each placed level
 ci-early:
@@ -37,7 +41,7 @@ ci-layout:
 	done
 
 -include tools/tools.mk
--include scripts/checks.mk
+include scripts/checks.mk
 
 clean:
 	rm -rf $(BUILD)/*
