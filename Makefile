@@ -10,7 +10,7 @@ THREADS ?= 6
 BANK_THREADS ?= $(THREADS)
 TOP_THREADS ?= $(THREADS)
 
-.PHONY: all test test-level-% mutants mutants-level-% model ci-flow ci-early ci-layout signoff clean
+.PHONY: all test test-level-% model ci-flow ci-early ci-layout signoff signoff-level-% handoff clean
 
 all: test
 
@@ -39,6 +39,29 @@ ci-layout:
 	@for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml --only placement,macros,grid,routing,slack -j $(SIGNOFF_CORES) --out $(BUILD)/layout/$$level || exit 1; \
 	done
+
+# every check of every level from a clean checkout, the bank first, one level at a time
+signoff: ci-flow
+	$(MAKE) --no-print-directory signoff-level-ipf_bank
+	$(MAKE) --no-print-directory signoff-level-basalt_ipf
+	$(MAKE) --no-print-directory checks check-xprop check-scan-ipf_bank check-scan-basalt_ipf check-flat-timing ci-equivalence
+
+signoff-level-%:
+	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$*
+
+# views for chip integration
+HANDOFF := $(BUILD)/handoff
+handoff: ci-flow
+	$(MAKE) --no-print-directory check-flat-timing
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/ipf_bank $(HANDOFF)/basalt_ipf
+	cp $(BANK_RESULTS)/6_final.gds $(BANK_RESULTS)/6_final.v $(BANK)/route/ipf_bank.spef $(HANDOFF)/ipf_bank/
+	cp $(BANK)/abstract/ipf_bank.lef $(BANK)/abstract/ipf_bank_*.lib $(HANDOFF)/ipf_bank/
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v $(TOP)/route/basalt_ipf.spef $(HANDOFF)/basalt_ipf/
+	cp constraints/ipf_bank.sdc $(HANDOFF)/ipf_bank/
+	cp constraints/basalt_ipf.sdc flow/basalt_ipf/pin_order.txt $(HANDOFF)/basalt_ipf/
+	cp doc/budgets.rst doc/integration.rst doc/interface.rst $(HANDOFF)/
+	cp $(CHECKS)/flat/slow.log $(CHECKS)/flat/fast.log $(HANDOFF)/
+	ls -R $(HANDOFF)
 
 -include tools/tools.mk
 include scripts/checks.mk
