@@ -250,6 +250,16 @@ module basalt_ipf_tb;
   line_addr_t prefetch_prior [$];
   bit prefetch_optional [line_addr_t];
 
+  // a demand for each launched wave, a set number of cycles after its launch is taken
+  typedef struct packed {
+    logic [63:0] due;
+    fetch_item_t item;
+  } scheduled_t;
+
+  scheduled_t scheduled [$];
+  int follow_delay;
+  line_addr_t follow_base;
+
   // port generators
   int gen_mode [PORTS];
   int gen_rate [PORTS];
@@ -404,6 +414,9 @@ module basalt_ipf_tb;
     prefetch_seen.delete();
     prefetch_prior.delete();
     prefetch_optional.delete();
+    scheduled.delete();
+    follow_delay = -1;
+    follow_base = '0;
     pool.delete();
     hints_loaded = 0;
     registers_paused = 1'b0;
@@ -456,10 +469,6 @@ module basalt_ipf_tb;
     end
   endfunction
 
-  function automatic void note(string message);
-    $display("note: %s", message);
-  endfunction
-
   function automatic bit tracing();
     return cycle >= trace_from && cycle <= trace_to;
   endfunction
@@ -478,7 +487,7 @@ module basalt_ipf_tb;
   endfunction
 
   function automatic bit bench_idle();
-    return busy_total == 0 && l2_queue.size() == 0 && l2_pending.size() == 0 && l2_inject.size() == 0 && !fill_second
+    return busy_total == 0 && scheduled.size() == 0 && l2_queue.size() == 0 && l2_pending.size() == 0 && l2_inject.size() == 0 && !fill_second
       && !fill_done_due && credits_due == 0 && launch_queue.size() == 0;
   endfunction
 
@@ -851,6 +860,9 @@ module basalt_ipf_tb;
       end else begin
         launches++;
         last_launch = cycle;
+        if (follow_delay >= 0) begin
+          schedule_follow(int'(launch_item.wave));
+        end
         if (prefetch_track) begin
           prefetch.launch(int'(launch_item.wave), int'(launch_item.hint));
         end
@@ -1121,7 +1133,27 @@ module basalt_ipf_tb;
     port_queue[p].push_back(item);
   endfunction
 
+  function automatic void schedule_follow(int w);
+    scheduled_t entry;
+    entry.due = 64'(cycle + follow_delay);
+    entry.item.addr = follow_base + 34'(44 * w + w % BANKS);
+    entry.item.wave = 6'(w);
+    entry.item.fast = 1'b0;
+    entry.item.group = 8'(GROUP_NONE);
+    scheduled.push_back(entry);
+  endfunction
+
   function automatic void drive_ports();
+    while (scheduled.size() > 0 && longint'(scheduled[0].due) <= cycle) begin
+      if (wave_busy[scheduled[0].item.wave]) begin
+        fail($sformatf("testbench: wave %0d busy when its scheduled demand is due", scheduled[0].item.wave));
+      end else begin
+        set_busy(int'(scheduled[0].item.wave), 1'b1);
+        wave_port[scheduled[0].item.wave] = int'(scheduled[0].item.wave) % PORTS;
+        port_queue[int'(scheduled[0].item.wave) % PORTS].push_back(scheduled[0].item);
+      end
+      void'(scheduled.pop_front());
+    end
     for (int p = 0; p < PORTS; p++) begin
       if (port_queue[p].size() == 0 && gen_mode[p] != GEN_OFF) begin
         generate_fetch(p);
@@ -1346,10 +1378,6 @@ module basalt_ipf_tb;
   endtask
 
   // waiting
-  task automatic wait_cycles(int count);
-    repeat (count) @(posedge clk);
-  endtask
-
   task automatic wait_quiet(int quiet, int timeout, string label);
     int waited;
     waited = 0;
@@ -1678,7 +1706,7 @@ module basalt_ipf_tb;
     hints_loaded = count;
   endtask
 
-  // run 1: warm-up, steady window of conflict-free hits, mixed traffic
+  // workload: warm-up, a steady window of conflict-free hits, mixed traffic
   task automatic test_workload();
     longint first;
     longint last;
@@ -1719,7 +1747,7 @@ module basalt_ipf_tb;
     wait_quiet(40, 4000, "mixed traffic");
   endtask
 
-  // run 2: merges, the register map, counters, eight waiters on one port, dropped fills
+  // merges, the register map, counters, eight waiters on one port, dropped fills
   task automatic merge_case(int port_a, int port_b, int gap, line_addr_t line, int waves, string label);
     ipf_counter_expect wanted;
     int bank;
@@ -1927,7 +1955,7 @@ module basalt_ipf_tb;
     l2_inject.push_back(item);
   endfunction
 
-  // run 3: five lines in one set, and a held miss beside full-rate hits
+  // set pressure
   task automatic set_case(int bank, int set, int tag, int lines_count, int waiters, bit random_order, string label);
     line_addr_t lines [$];
     int w;
@@ -2061,7 +2089,7 @@ module basalt_ipf_tb;
     $display("held miss: port-0 hits took up to %0d cycles", group_max_latency[GROUP_PROBE]);
   endtask
 
-  // run 4: a fill burst into one bank at the full rate, then a miss burst on one port
+  // fill bursts
   task automatic burst_case(int tag, bit random_order, string label);
     line_addr_t lines [$];
     longint earlier;
@@ -2138,7 +2166,7 @@ module basalt_ipf_tb;
     end
   endtask
 
-  // run 5: prefetch drives bank 0 to few free entries, then demands at free counts 0 to 4
+  // fill-buffer entries under prefetch and demand pressure
   localparam int CHAIN_HINTS = 56;
 
   task automatic load_chain_hints();
@@ -2234,11 +2262,10 @@ module basalt_ipf_tb;
     end
   endtask
 
-  // prefetch entries in every bank: 56 waves fetch cached lines 8 apart (two
-  // tags from the one given), and
-  // each restart prefetches the next four lines, one in each bank, while the
-  // fills are held; prefetch is off while the lines are cached, so the
-  // streams of that step prefetch nothing
+  // prefetch entries in every bank, with their fills held. 56 waves fetch
+  // cached lines 8 apart, over two tags, and each fetch restarts the wave's
+  // stream, which prefetches the next four lines, one in each bank. prefetch
+  // is off while those lines are first cached, so that step prefetches nothing
   int prefetch_taken [BANKS];
 
   task automatic fill_all_banks(int tag, string label);
@@ -2321,9 +2348,9 @@ module basalt_ipf_tb;
     end
   endtask
 
-  // run 6: a demand merges into every entry of every bank. Each chunk takes
-  // one bank and a tag one bit away from the last chunk's, so that every
-  // prefetch of bank 0 also meets a line one bit away in the filter
+  // merges into every entry of every bank. each chunk takes one bank and a
+  // tag one bit away from the last chunk's, so that every prefetch of bank 0
+  // also meets a line one bit away in the filter
   task automatic full_bank_merges(int fill_tag, int spare_tag);
     line_addr_t lines [$];
     longint earlier;
@@ -2386,7 +2413,7 @@ module basalt_ipf_tb;
     full_bank_merges(26'h2aaaaa0, 26'h2aaaaa8);
   endtask
 
-  // run 6: register port resets at every core-cycle offset of a slow access
+  // register port resets
 
   task automatic test_cfg_reset();
     logic [31:0] value;
@@ -2527,7 +2554,7 @@ module basalt_ipf_tb;
     reg_expect(REG_CONTROL, control);
   endtask
 
-  // run 7: core resets in mid-traffic, requests held across them, credits after them
+  // core resets
   task automatic test_core_reset();
     logic [31:0] value;
     bit done;
@@ -2712,32 +2739,42 @@ module basalt_ipf_tb;
     prefetch_track = 1'b0;
   endtask
 
-  // the prefetch requests since the last clear against the model
 
+  // a line must be requested when the model issued it and it was neither
+  // requested before nor optional; any line that the model issued may be
+  // requested, also again after an eviction
   function automatic void compare_prefetches(string label);
-    bit expected [line_addr_t];
+    bit required [line_addr_t];
+    bit allowed [line_addr_t];
     bit seen [line_addr_t];
     string missing;
     foreach (prefetch.issued[i]) begin
-      expected[prefetch.issued[i]] = 1'b1;
+      required[prefetch.issued[i]] = 1'b1;
+      allowed[prefetch.issued[i]] = 1'b1;
     end
     foreach (prefetch_prior[i]) begin
-      if (expected.exists(prefetch_prior[i])) begin
-        expected.delete(prefetch_prior[i]);
+      if (required.exists(prefetch_prior[i])) begin
+        required.delete(prefetch_prior[i]);
+      end
+    end
+    foreach (prefetch_optional[line]) begin
+      allowed[line] = 1'b1;
+      if (required.exists(line)) begin
+        required.delete(line);
       end
     end
     foreach (prefetch_seen[i]) begin
-      if (seen.exists(prefetch_seen[i])) begin
+      if (seen.exists(prefetch_seen[i]) && required.exists(prefetch_seen[i])) begin
         fail($sformatf("%s: line %h prefetched twice", label, prefetch_seen[i]));
       end
       seen[prefetch_seen[i]] = 1'b1;
-      if (!expected.exists(prefetch_seen[i])) begin
+      if (!allowed.exists(prefetch_seen[i])) begin
         fail($sformatf("%s: prefetch of line %h, which the model does not expect", label, prefetch_seen[i]));
       end
     end
     missing = "";
-    foreach (expected[line]) begin
-      if (!seen.exists(line) && !prefetch_optional.exists(line)) begin
+    foreach (required[line]) begin
+      if (!seen.exists(line)) begin
         missing = {missing, $sformatf(" %h", line)};
       end
     end
@@ -2746,7 +2783,7 @@ module basalt_ipf_tb;
     end
   endfunction
 
-  // run 8: launches, hint runs, chains, depth and the prefetch filter
+  // prefetch
   task automatic start_prefetch_case();
     prefetch.clear_issued();
     prefetch_seen.delete();
@@ -2828,6 +2865,7 @@ module basalt_ipf_tb;
     line_addr_t run_q;
     line_addr_t own;
     line_addr_t jumps;
+    line_addr_t lines [$];
     line_addr_t run_r;
     line_addr_t run_s;
     line_addr_t run_t;
@@ -2915,6 +2953,35 @@ module basalt_ipf_tb;
     end
     wait_quiet(150, 3000, "demands after launches");
     compare_prefetches("demands a few cycles after launches");
+
+    // the same with a demand 1 to 8 cycles after each launch is taken, so that
+    // for every wave some demand meets the return of the launch's hint read;
+    // the launches are four cycles apart, so that hint reads do not queue.
+    // each wave's lines lie 44 apart (eleven sets) and start in its own bank;
+    // the first is cached with the four after it, and each round's demand is
+    // the line that the round before prefetched last, so every demand hits
+    lines.delete();
+    for (int w = 0; w < WAVES; w++) begin
+      lines.push_back(own + 34'(8192 + 44 * w + w % BANKS));
+    end
+    fetch_lines(lines, 0, WAVES - 1, 1'b0, GROUP_NONE);
+    wait_quiet(150, 4000, "lines for the demands after launches");
+    for (int delay = 1; delay <= 8; delay++) begin
+      start_prefetch_case();
+      for (int i = 0; i < 4; i++) begin
+        prefetch_optional[run_t + 34'(i)] = 1'b1;
+      end
+      follow_base = own + 34'(8192 + 4 * delay);
+      follow_delay = delay;
+      for (int w = 0; w < WAVES; w++) begin
+        @(negedge clk);
+        launch(w, 414);
+        repeat (3) @(negedge clk);
+      end
+      wait_quiet(150, 4000, "demands at a set delay after launches");
+      follow_delay = -1;
+      compare_prefetches($sformatf("demands %0d cycles after launches", delay));
+    end
 
     // a restart of each wave after a line of its own, then a fetch of its oldest line
     snapshot_counters(15, PREFETCH_COUNTERS);
@@ -3166,7 +3233,7 @@ module basalt_ipf_tb;
     prefetch_track = 1'b0;
   endtask
 
-  // run 9: invalidate all under traffic
+  // invalidate all
   task automatic invalidate_start();
     logic [31:0] value;
     bit done;
@@ -3346,7 +3413,7 @@ module basalt_ipf_tb;
     end
   endtask
 
-  // runs 10 and 11: constrained random traffic against the model
+  // constrained random traffic
   task automatic random_reset();
     registers_paused = 1'b1;
     while (!cfg_idle()) begin
@@ -3449,7 +3516,7 @@ module basalt_ipf_tb;
     void'(next_random());
   endtask
 
-  // each test runs in a process of its own, which keeps the simulator's code for each one small
+  // each test runs in a process of its own, to keep the compiled code of each one small
   initial begin : run_workload
     wait (test_started);
     if (test_name == "workload") begin

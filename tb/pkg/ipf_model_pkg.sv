@@ -51,10 +51,6 @@ package ipf_model_pkg;
     return int'(line[1:0]);
   endfunction
 
-  function automatic int set_of(line_addr_t line);
-    return int'(line[7:2]);
-  endfunction
-
   function automatic line_addr_t line_at(int bank, int set, int tag);
     logic [25:0] tag_bits;
     logic [5:0] set_bits;
@@ -160,10 +156,6 @@ package ipf_model_pkg;
         return 0;
       end
       return 1;
-    endfunction
-
-    function bit prefetch_enabled();
-      return control[0];
     endfunction
 
     function int prefetch_depth();
