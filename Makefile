@@ -10,7 +10,7 @@ THREADS ?= 6
 BANK_THREADS ?= $(THREADS)
 TOP_THREADS ?= $(THREADS)
 
-.PHONY: all test test-level-% model ci-flow ci-early ci-layout signoff signoff-level-% handoff clean
+.PHONY: all test test-level-% model ci-flow ci-early ci-layout signoff signoff-level-% picture handoff clean
 
 all: test
 
@@ -48,6 +48,11 @@ signoff: ci-flow
 
 signoff-level-%:
 	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$*
+
+# the README's picture of the routed top, from its GDS; doc/images/basalt_ipf.png is made by this rule
+picture: ci-flow
+	PICTURE_GDS=$(TOP_RESULTS)/6_final.gds PICTURE_PNG=doc/images/basalt_ipf.png PICTURE_WIDTH=900 \
+	  klayout -zz -r scripts/layout_picture.py
 
 # views for chip integration
 HANDOFF := $(BUILD)/handoff
