@@ -2349,8 +2349,8 @@ module basalt_ipf_tb;
   endtask
 
   // merges into every entry of every bank. each chunk takes one bank and a
-  // tag one bit away from the last chunk's, so that every prefetch of bank 0
-  // also meets a line one bit away in the filter
+  // tag one bit away from the last chunk's, the bit spread over the tag, so
+  // that every prefetch also meets a line one bit away in its bank's filter
   task automatic full_bank_merges(int fill_tag, int spare_tag);
     line_addr_t lines [$];
     longint earlier;
@@ -2380,10 +2380,12 @@ module basalt_ipf_tb;
     longint earlier;
     int tag;
     int bank;
+    int flips [8];
     tag = 26'h0aa0a0;
+    flips = '{0, 2, 5, 8, 11, 13, 17, 21};
     for (int chunk = 0; chunk < 8; chunk++) begin
       if (chunk > 0) begin
-        tag = tag ^ (1 << chunk);
+        tag = tag ^ (1 << flips[chunk]);
       end
       bank = chunk % BANKS;
       fill_all_banks(tag, $sformatf("merges, chunk %0d", chunk));
