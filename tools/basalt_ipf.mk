@@ -13,7 +13,8 @@ TOP_SDC := constraints/basalt_ipf.sdc
 TOP_CONFIG := flow/basalt_ipf/config.mk
 TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) WORK_HOME=$(TOP_DIR)/orfs TOP_BUILD=$(TOP_DIR) \
-  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(TOP_THREADS) POST_DETAIL_ROUTE_TCL=$(abspath tools/route_repair.tcl)
+  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(TOP_THREADS) POST_DETAIL_ROUTE_TCL=$(abspath tools/route_repair.tcl) \
+  PRE_GLOBAL_PLACE_TCL=$(abspath tools/keep_port_buffers.tcl)
 TOP_RESULTS := $(TOP_DIR)/orfs/results/asap7/basalt_ipf/base
 TOP_LOGS := $(TOP_DIR)/orfs/logs/asap7/basalt_ipf/base
 
@@ -63,7 +64,7 @@ $(TOP)/floorplan/done: $(TOP)/stamps/floorplan $(TOP)/synth/basalt_ipf.v
 top-place: $(TOP)/place/done
 
 $(TOP)/stamps/place: $(TOP)/stamps/floorplan tools-force
-	$(call content_stamp,$@,$< $(addprefix flow/basalt_ipf/,pins.tcl pin_order.tcl pin_order.txt place_repair.tcl middle_cut.tcl) flow/common/scan_stitch.tcl flow/common/report_stage.tcl,)
+	$(call content_stamp,$@,$< $(addprefix flow/basalt_ipf/,pins.tcl pin_order.tcl pin_order.txt place_repair.tcl middle_cut.tcl) flow/common/scan_stitch.tcl flow/common/report_stage.tcl tools/keep_port_buffers.tcl,)
 
 $(TOP)/place/done: $(TOP)/stamps/place $(TOP)/floorplan/done
 	rm -rf $(TOP)/place && mkdir -p $(TOP)/place
