@@ -1,0 +1,102 @@
+Runs
+====
+
+One row per run that reached a stage worth recording. Slack is in ps, setup
+at the slow corner and hold as the worse of the two corners; the flow's own
+reports give the placed and routed figures, the sign-off command the rows
+that say so. Figures on paths through the SRAMs rest on their typical-only
+timing views and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level, commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Cells, area
+   * - trial synthesis, 48 entries
+     - bank, 7a586b4
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 36,073
+   * - trial synthesis, 64 entries
+     - bank, 7a586b4
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 45,310
+   * - trial synthesis
+     - top, 3b995cf
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 87,762
+   * - first bank route (`bank_slot_paths.rst`)
+     - bank, 7a586b4
+     - detailed route
+     - -31.3
+     - -684
+     - +10.2
+     - 6 edges one track over the derated capacity
+     - 0
+     - 60,053, 68.4% routed
+   * - bank after the slot-path fix
+     - bank, c37c1e6 and 22278bd
+     - detailed route
+     - +8.7
+     - 0
+     - +5.9
+     - none reported
+     - 0
+     - 57,408, 67.6% routed
+   * - top at a 125 um strip (`top_strip_height.rst`)
+     - top, before 30bc756
+     - global route
+     -
+     -
+     -
+     - free tracks at the middle cut filled
+     -
+     -
+   * - CI at commit be9f5e3, bank
+     - bank, be9f5e3
+     - detailed route, sign-off layout and slack checks
+     - +8.7 (sign-off +10.2)
+     - 0
+     - +5.9 (sign-off +6.2)
+     - none
+     - 0
+     - 57,408, 9,124 um2 of cells, 67.6%
+   * - CI at commit be9f5e3, top
+     - top, be9f5e3
+     - detailed route, sign-off layout and slack checks
+     - +18.0
+     - 0
+     - +7.4
+     - none
+     - 0
+     - 134,588 and four banks, 19,136 um2 of cells, 58.2%
+
+Records
+-------
+
+- `trial_synthesis.rst`: the fill-buffer size from trial synthesis.
+- `bank_slot_paths.rst`: the bank's slot-grant paths after the clock tree.
+- `top_strip_height.rst`: the strip height at the middle cut.
+- `mutants_first.rst`: the first mutant scores.
+- `ci_first.rst`: the first CI runs on a clean checkout.
