@@ -85,9 +85,9 @@ timing views and are estimates.
    * - CI at commit be9f5e3, top
      - top, be9f5e3
      - detailed route, sign-off layout and slack checks
-     - +18.0
+     - +18.0 (sign-off +15.3)
      - 0
-     - +7.4
+     - +7.4 (sign-off +7.3)
      - none
      - 0
      - 134,588 and four banks, 19,136 um2 of cells, 58.2%

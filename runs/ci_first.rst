@@ -28,11 +28,24 @@ The second run (commit be9f5e3) took these times:
      - pass (SIGNOFF PARTIAL, nothing failed)
      - 407 s
    * - placement, macros, grid, routing and slack of both routed levels
-     - see below
-     -
+     - pass (SIGNOFF PARTIAL, nothing failed)
+     - 2,428 s
+   * - equivalence of both routed netlists to the RTL
+     - pass
+     - 43 s
+   * - floorplan, pin-order and threshold checks
+     - pass
+     - 32 s
    * - test command: lock, design, testbench and mutants of both levels
      - OPEN on mutants at both levels
-     - 1,548 s, beside the flow
+     - 3,914 s from its start, beside the other steps
+
+The whole run ended with 8 steps passed and none failed, in about 65
+minutes.
+
+Top, from the sign-off command on the routed top: placement, grid, macros,
+slack and routing pass, setup slack +15.3 ps and hold slack +7.3 ps, wire
+length 2,165,000 um. The routing check alone took 2,031 s.
 
 Bank, from the sign-off command on the routed bank: placement, grid,
 routing, macros and slack all pass, setup slack +10.2 ps and hold slack

@@ -27,8 +27,7 @@ Every figure names the run that made it (the records are in `runs/`).
 | Hit latency, input register to output register | at most 8 cycles | 7 cycles | testbench `+test=workload` |
 | Back-to-back misses to one line merge | one L2 request | one request, both waves answered | testbench `+test=merge` |
 | Bank setup and hold, routed, every mode and corner | 0 ps or better | +10.2 and +6.2 ps (sign-off slack check) | CI at be9f5e3, `runs/ci_first.rst` |
-| Top setup, routed, slow corner (banks by their timing views) | 0 ps or better | +18.0 ps (flow report); sign-off slack check passes | CI at be9f5e3 |
-| Top hold, routed, slow and fast | 0 ps or better | +13.2 and +7.4 ps (flow report) | CI at be9f5e3 |
+| Top setup and hold, routed, every mode and corner (banks by their timing views) | 0 ps or better | +15.3 and +7.3 ps (sign-off slack check) | CI at be9f5e3, `runs/ci_first.rst` |
 | Router violations, both levels | none | 0 | CI at be9f5e3 |
 | Flat timing across both levels, setup and hold | 0 ps or better | slow +25.5 and +12.8 ps, fast +177.6 and +6.4 ps | `make check-flat-timing`, `doc/checks.rst` |
 | SLVT share of cells | at most 35% | bank 10.0%, top 16.0% (routed) | CI at be9f5e3 |
