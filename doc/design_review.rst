@@ -148,12 +148,14 @@ First review
      - Strip of about 125 um, which includes the M6 taken by its own power
        straps. Data SRAMs side by side along the bank's south edge in two
        facing pairs, banks about 128 x 155 um, outline about 560 x 280 um.
-       With the bank of trial synthesis the banks are 147.7 x 155.5 um and
-       the outline about 627 x 292 um (Specification, Floorplan).
-     - The top's global route, with the congestion at the middle cut, and
-       the floorplan check of the placed top (``check-floorplan-basalt_ipf``)
-       with its channels and aspect. Both are in progress with the top's
-       flow.
+       With the bank of trial synthesis the banks are 147.7 x 155.5 um. The
+       strip of 125 um overflowed in global route at the middle cut and was
+       raised to 150 um, so the outline is 627.3 x 317.5 um
+       (Specification, Floorplan).
+     - The top's global route with no overflow at the 150 um strip, where
+       2,869 nets use 59.6% of the free tracks at the middle cut, and the
+       floorplan check of the placed top (``check-floorplan-basalt_ipf``),
+       which passes with channels of 9.94 to 10.37 um and a ratio of 1.98.
    * - R10
      - Port 3's skid buffer under its pins and the arbiter in the middle form
        a loop of about 590 um of wire and 12 to 14 logic levels, about 850

@@ -149,48 +149,52 @@ North-edge pin order
 --------------------
 
 Every wide interface sits on the north edge, in the pin order of the
-neighboring instruction-distribution block. The groups run from west to
-east in this order, with bits ascending, and the order does not change after
-RTL freeze.
+neighboring instruction-distribution block. The order below was written down
+at RTL freeze and does not change after it. The pins run from west to east
+in the order of the rows, and each bus runs from bit 0 upward. The placed
+pins are checked against this order bit for bit, and the flow places them
+from the same list (``flow/basalt_ipf/pin_order.txt``).
 
 .. list-table::
    :header-rows: 1
 
    * - Order
      - Group
-     - Signals
-     - Bits
+     - Signals, west to east
+     - Pins
    * - 1
      - fetch port 0 return
-     - ``fetch0_rsp_valid``, ``fetch0_rsp_wave[5:0]``,
-       ``fetch0_rsp_line[511:0]``
+     - ``fetch0_rsp_valid``, ``fetch0_rsp_wave[0:5]``,
+       ``fetch0_rsp_line[0:511]``
      - 519
    * - 2
      - fetch port 0 request
      - ``fetch0_req_valid``, ``fetch0_req_ready``,
-       ``fetch0_req_addr[33:0]``, ``fetch0_req_wave[5:0]``
+       ``fetch0_req_wave[0:5]``, ``fetch0_req_addr[0:33]``
      - 42
    * - 3 to 8
      - fetch ports 1 to 3, return then request for each
-     - as for port 0
+     - as for port 0, with the port's number in each name
      - 3 x 561
    * - 9
      - L2 request
-     - ``l2_req_valid``, ``l2_req_data[63:0]``, ``l2_req_credit``
+     - ``l2_req_valid``, ``l2_req_credit``, ``l2_req_data[0:63]``
      - 66
    * - 10
      - L2 fill
-     - ``l2_fill_valid``, ``l2_fill_id[7:0]``, ``l2_fill_beat``,
-       ``l2_fill_data[255:0]``
+     - ``l2_fill_valid``, ``l2_fill_beat``, ``l2_fill_id[0:7]``,
+       ``l2_fill_data[0:255]``
      - 266
 
-The north edge carries 2,576 pins in all. The order of the signals inside each
-group is written down here at RTL freeze, and the placed pins are checked
-against it bit for bit.
+The north edge carries 2,576 pins in all.
 
-Wave launch (``launch_*``), the register port (``cfg_*``), ``rst_n``,
-``cfg_clk`` and ``cfg_rst_n`` are on the west edge. ``clk``, ``scan_en``,
-``scan_in`` and ``scan_out`` are on the south edge.
+The west edge carries, from north to south, ``launch_valid``,
+``launch_ready``, ``launch_wave[0:5]``, ``launch_hint[0:8]``, then
+``cfg_clk``, ``cfg_rst_n``, ``cfg_req``, ``cfg_write``, ``cfg_addr[0:11]``,
+``cfg_wdata[0:31]``, ``cfg_ack``, ``cfg_rdata[0:31]``, and last ``rst_n``.
+``clk``, ``scan_en`` and the top's own scan pins are on the south edge in the
+channel between banks 1 and 2, and each bank's scan pins are on the south
+edge under that bank.
 
 Scan
 ----

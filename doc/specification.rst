@@ -749,8 +749,8 @@ scan insertion and are entered here from that run.
 Floorplan
 ---------
 
-The outline is a rectangle of about 2:1 with its long edge north, about
-627 x 292 um. A strip along the north edge, the full width and 125 um tall,
+The outline is a rectangle of about 2:1 with its long edge north, 627.264 x
+317.52 um. A strip along the north edge, the full width and 150 um tall,
 holds all top-level logic. Under it the four banks stand in one row, bank 0
 to bank 3 from west to east, each 147.744 x 155.52 um, all in the same
 orientation, with channels of about 10 um. The plan's first estimate of
@@ -773,8 +773,12 @@ The horizontal signal layers are M4 (48 nm pitch, 20.8 tracks per um) and M6
 (64 nm pitch, 15.6 tracks per um). M2 serves the cells, and M8 carries power.
 At 65% usable the two layers give 23.7 tracks per um, so 2,800 nets need
 118 um. The strip's own M5 and M6 straps take about 15% of M6, which leaves
-22.2 tracks per um and 126 um. The strip is therefore about 125 um tall, to
-be confirmed by global route at the middle cut. At the bank's average of
+22.2 tracks per um and 126 um, so the first floorplan had a strip of 125 um.
+Global route of that floorplan overflowed at the middle cut, where the
+placed cells' own pins and the clock and supply wiring take more of the
+tracks than this count allows. At 150 um the placed top has 2,869 nets across
+the middle cut, which use 59.6% of the free horizontal tracks there, and
+global route has no overflow. The strip is therefore 150 um tall. At the bank's average of
 about 0.18 um² a cell (Bank outline), the top's 87,800 cells and the two
 hint SRAMs (16.72 x 42 um each) take about 17,000 um², under a quarter of
 the strip's 78,000 um².
@@ -807,12 +811,12 @@ The top's floorplan places the banks with channels of 10 um, rounds the core
 width up to a step of 0.432 um, and keeps a margin of 3 um on every side.
 Four banks of 147.744 um and three channels of 10.08 um give a core 621.2 um
 wide and a die 627.3 um wide. With channels at the limit of 12 um the die
-would be about 633 um wide. The height is the strip of 125 um, the bank of
+would be about 633 um wide. The height is the strip of 150 um, the bank of
 155.52 um, a band of 5.4 um under the banks for the clock's entry and the
-wires to the south pins, and the margins, 292.4 um in all. The outline is
-thus about 627 x 292 um, a ratio of 2.15, which lies inside the range of 1.8
-to 2.2 that the floorplan check allows (Project Checks, Floorplan and scan
-targets).
+wires to the south pins, and the margins, 317.52 um in all once each is
+rounded up to the row grid. The outline is thus 627.264 x 317.52 um, a ratio of 1.98,
+which lies inside the range of 1.8 to 2.2 that the floorplan check allows
+(Project Checks, Floorplan and scan targets).
 
 Placement
 ~~~~~~~~~
@@ -1038,10 +1042,9 @@ Weaknesses
 
 The following weaknesses are known from reasoning about the design as built.
 
-- The outline's ratio of 2.15 leaves little room below the check's limit of
-  2.2. A bank about 4 um wider would pass it, and the bank would then have
-  to grow in height instead (a bank of the present area about 163 um tall
-  gives 2:1).
+- The outline's ratio of 1.98 rests on the strip of 150 um. A wider bank
+  moves it towards the check's limit of 2.2, and a bank grown by more than
+  about 12% in width would need height instead.
 - The top's size is about 2.4 times the estimate, mostly in the stream file,
   and leaves about 20% to the size that sign-off handles in one level.
 - The freeing and replay timing of the RTL differ from the models' rules by
