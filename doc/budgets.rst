@@ -141,11 +141,13 @@ follows no grant, before the grant arrives. The decode of the grant for each
 port and its complement are built apart from the pins, so that neither waits
 for the other.
 
-The strip then has 660 + 700 - 826 = 534 ps. At 0.7 ps per um its 560 um of
-wire take about 390 ps, which leaves about 145 ps for the arbitration and the
-request crossbar, where about 190 ps are needed. On these estimates the loop
-needs about 870 ps against the 826 ps of one cycle. The top's flat timing
-decides it.
+The strip then has 660 + 700 - 826 = 534 ps. These budgets were set when the
+die was planned at 560 um. At 0.7 ps per um that width of wire takes about
+390 ps, which leaves about 145 ps for the arbitration and the request
+crossbar, where about 190 ps were estimated. On these estimates the loop
+needed about 870 ps against the 826 ps of one cycle, so the top's timing
+decides it. On the die of 627 um, the flat timing of both routed levels
+gives the loop's slack for every bank copy (Project Checks, Flat timing).
 
 In the routed bank built with these budgets, the sign-off timing run found
 the following worst slacks at the slow corner.
@@ -180,8 +182,9 @@ Responses and registered interfaces
 The responses leave the bank's output register, which sits behind a clock
 gate and so arrives late against the mean. The 226 ps left in the bank
 cover that offset. Every output is held to a transition of 80 ps, so that
-the top's repeater at the pin gets a sharp edge. The top has 600 ps for about 250 um of wire (175 ps), the
-select decode and the fan-out to 519 bits into the return register.
+the top's repeater at the pin gets a sharp edge. The top has 600 ps for
+about 250 um of wire (175 ps), the select decode and the fan-out to 519 bits
+into the return register.
 
 Prefetch, fill, credit and invalidate are registered at both ends. The
 farthest copy sees about 500 um of wire and a clock-to-output, about 410 ps,
