@@ -1,5 +1,7 @@
 include = "signoff/basalt_ipf.limits.toml"
 design = "designs/basalt_ipf.json"
+# the top is about 140,000 cells with four bank layouts merged, so every tool gets three times its time-out
+patience = 3
 
 [[macro]]
 name = "fakeram_256x64"
