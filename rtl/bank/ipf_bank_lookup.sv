@@ -393,8 +393,16 @@ module ipf_bank_lookup
   assign busy = request_slot | request_prefetch | tag_valid | match_valid;
 
   // checks
+  // the checks wait until the reset has been sampled once, because a netlist
+  // simulation starts every register, the reset register too, at random
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      checks_armed <= 1'b1;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       assert (!(request_slot && request_kind == 2'd3))
         else $error("slot kind 3 is not defined");
       assert (!(request_slot && walking))

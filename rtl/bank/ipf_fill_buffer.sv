@@ -281,12 +281,20 @@ module ipf_fill_buffer
   assign empty = ~|live;
 
   // checks
+  // the checks wait until the reset has been sampled once, because a netlist
+  // simulation starts every register, the reset register too, at random
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      checks_armed <= 1'b1;
+
   logic [ENTRIES-1:0] written_match;
 
   assign written_match = same_line & written;
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       assert ($onehot0(same_line))
         else $error("two live entries hold one line");
       assert (!(allocate && reserved[victim]))

@@ -216,8 +216,16 @@ module ipf_fill_staging
   assign empty = (state[0] == EMPTY) & (state[1] == EMPTY) & (state[2] == EMPTY) & ~beat0_stored;
 
   // checks
+  // the checks wait until the reset has been sampled once, because a netlist
+  // simulation starts every register, the reset register too, at random
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      checks_armed <= 1'b1;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       assert (!(beat0_now && !write_free))
         else $error("fill beat with every staging slot in use");
       assert (!(beat0_stored && beat1_now && fill_entry != check_entry))

@@ -127,8 +127,16 @@ module ipf_miss_queue
   assign miss_prefetch = ~miss_prefetch_n;
 
   // checks
+  // the checks wait until the reset has been sampled once, because a netlist
+  // simulation starts every register, the reset register too, at random
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      checks_armed <= 1'b1;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       assert (!(pushed && count == COUNT_BITS'(ENTRIES)))
         else $error("miss queue overflow");
       assert (!(miss_credit && credits == 2'(CREDITS) && !send))

@@ -117,8 +117,16 @@ module ipf_prefetch_queue
   assign event_prefetch_dropped = ~prefetch_dropped_n;
 
   // checks
+  // the checks wait until the reset has been sampled once, because a netlist
+  // simulation starts every register, the reset register too, at random
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      checks_armed <= 1'b1;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       assert (!(taken && count == '0))
         else $error("prefetch taken from an empty queue");
       assert (32'(pending) + DEPTH + 2 < (1 << PENDING_BITS))

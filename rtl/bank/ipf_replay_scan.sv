@@ -187,8 +187,16 @@ module ipf_replay_scan
   assign offer_replay = ~offer_pin_n;
 
   // checks
+  // the checks wait until the reset has been sampled once, because a netlist
+  // simulation starts every register, the reset register too, at random
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      checks_armed <= 1'b1;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       for (int port = 0; port < PORTS; port++) begin
         assert (!offer_valid[port] || left[port][offer_wave[port]])
           else $error("replay offered for a wave that no longer waits");

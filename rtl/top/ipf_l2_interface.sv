@@ -153,12 +153,20 @@ module ipf_l2_interface
   end
 
   // checks
+  // the checks wait until the reset has been sampled once, because a netlist
+  // simulation starts every register, the reset register too, at random
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      checks_armed <= 1'b1;
+
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_check
-    assert property (@(posedge clk) disable iff (!rst_n) miss_valid[bank] |-> !queue_valid[bank][write_slot[bank]])
+    assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) miss_valid[bank] |-> !queue_valid[bank][write_slot[bank]])
       else $error("miss queue overflow");
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) credits <= 4'(L2_CREDITS))
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) credits <= 4'(L2_CREDITS))
     else $error("more l2 credits than the channel holds");
 
 endmodule

@@ -102,9 +102,17 @@ module ipf_port_input
   assign snoop_wave = snoop_tail ? tail_wave : head_wave;
 
   // checks
-  assert property (@(posedge clk) disable iff (!rst_n) push |-> !tail_valid)
+  // the checks wait until the reset has been sampled once, because a netlist
+  // simulation starts every register, the reset register too, at random
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      checks_armed <= 1'b1;
+
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) push |-> !tail_valid)
     else $error("skid buffer overflow");
-  assert property (@(posedge clk) disable iff (!rst_n) pop |-> head_valid)
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) pop |-> head_valid)
     else $error("pop of an empty skid buffer");
 
 endmodule

@@ -132,6 +132,14 @@ module ipf_return_path
 
   // checks: the bank answers exactly where the grant said, and no port
   // receives two lines in one cycle
+  // the checks wait until the reset has been sampled once, because a netlist
+  // simulation starts every register, the reset register too, at random
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      checks_armed <= 1'b1;
+
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
       answer[bank] = {PORTS{rsp_valid[bank] & ~rsp_retry[bank]}} & (PORTS'(1) << rsp_port[bank]);
@@ -139,12 +147,12 @@ module ipf_return_path
   end
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_check_bank
-    assert property (@(posedge clk) disable iff (!rst_n) rsp_valid[bank] |-> route[bank] == (PORTS'(1) << rsp_port[bank]))
+    assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) rsp_valid[bank] |-> route[bank] == (PORTS'(1) << rsp_port[bank]))
       else $error("bank result off its predicted cycle or port");
   end
 
   for (genvar port = 0; port < PORTS; port++) begin : g_check_port
-    assert property (@(posedge clk) disable iff (!rst_n) $onehot0({answer[3][port], answer[2][port], answer[1][port], answer[0][port]}))
+    assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) $onehot0({answer[3][port], answer[2][port], answer[1][port], answer[0][port]}))
       else $error("two banks return to one port in one cycle");
   end
 

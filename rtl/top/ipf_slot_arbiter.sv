@@ -221,10 +221,18 @@ module ipf_slot_arbiter
   end
 
   // checks
+  // the checks wait until the reset has been sampled once, because a netlist
+  // simulation starts every register, the reset register too, at random
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      checks_armed <= 1'b1;
+
   for (genvar port = 0; port < PORTS; port++) begin : g_check
-    assert property (@(posedge clk) disable iff (!rst_n) $onehot0(port_use[port]))
+    assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) $onehot0(port_use[port]))
       else $error("two operations granted to one port");
-    assert property (@(posedge clk) disable iff (!rst_n) $onehot0(token[port]))
+    assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) $onehot0(token[port]))
       else $error("replay token is not one-hot");
   end
 

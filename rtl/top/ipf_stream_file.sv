@@ -48,6 +48,14 @@ module ipf_stream_file
   localparam int COUNT_BITS = 3;
   localparam int RUN_BITS = 6;
 
+  // the checks wait until the reset has been sampled once, because a netlist
+  // simulation starts every register, the reset register too, at random
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      checks_armed <= 1'b1;
+
   // a stream is the sequence of lines that its wave is expected to fetch.
   // line k of it is last + 1 + k up to the first taken target, and
   // target + (k - place) from each target on. up to four targets wait in a
@@ -564,19 +572,19 @@ module ipf_stream_file
     end
 
     // checks
-    assert property (@(posedge clk) disable iff (!rst_n) count[wave] <= 3'd4)
+    assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) count[wave] <= 3'd4)
       else $error("stream window over four lines");
-    assert property (@(posedge clk) disable iff (!rst_n) targets[wave] <= 3'd4)
+    assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) targets[wave] <= 3'd4)
       else $error("more than four taken targets in a stream");
-    assert property (@(posedge clk) disable iff (!rst_n) (targets[wave] != '0) |-> place[newest] <= count[wave])
+    assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) (targets[wave] != '0) |-> place[newest] <= count[wave])
       else $error("taken target beyond the next line");
-    assert property (@(posedge clk) disable iff (!rst_n) hint_here |-> targets[wave] != 3'd4)
+    assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) hint_here |-> targets[wave] != 3'd4)
       else $error("hint read for a stream with no free place");
-    assert property (@(posedge clk) disable iff (!rst_n) hint_wait[wave] |-> !next_valid[wave])
+    assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) hint_wait[wave] |-> !next_valid[wave])
       else $error("stream waits for a hint and has a next line");
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) held_valid |-> (held_onehot & held) == held_onehot)
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) held_valid |-> (held_onehot & held) == held_onehot)
     else $error("offered held demand is not held");
 
 endmodule
