@@ -220,6 +220,7 @@ module basalt_ipf_tb;
   bit credit_counted;
   bit l2_take_hold;
   bit l2_fill_hold;
+  bit l2_release [line_addr_t];
   int l2_latency_min;
   int l2_latency_max;
   int l2_take_delay_max;
@@ -386,6 +387,7 @@ module basalt_ipf_tb;
     credit_counted = 1'b0;
     l2_take_hold = 1'b0;
     l2_fill_hold = 1'b0;
+    l2_release.delete();
     l2_latency_min = 4;
     l2_latency_max = 12;
     l2_take_delay_max = 2;
@@ -914,6 +916,7 @@ module basalt_ipf_tb;
       l2_queue.delete();
       l2_pending.delete();
       l2_inject.delete();
+      l2_release.delete();
       credits = L2_CREDITS;
       credits_due = 0;
       fill_second = 1'b0;
@@ -969,11 +972,12 @@ module basalt_ipf_tb;
       fill_is_injected = 1'b1;
       fill_line = line_data(fill_item.line, 32'hbad0 + data_epoch);
       start_fill();
-    end else if (rst_now && !hold && !l2_fill_hold && l2_pending.size() > 0) begin
+    end else if (rst_now && !hold && (!l2_fill_hold || l2_release.size() > 0) && l2_pending.size() > 0) begin
+      // while fills are held, only the lines named in l2_release are sent
       ready_count = 0;
       pick = -1;
       foreach (l2_pending[i]) begin
-        if (longint'(l2_pending[i].stamp) <= cycle) begin
+        if (longint'(l2_pending[i].stamp) <= cycle && (!l2_fill_hold || l2_release.exists(l2_pending[i].line))) begin
           ready_count++;
           if (pick < 0 || (l2_random_order && rand_below(ready_count) == 0)) begin
             pick = i;
@@ -983,6 +987,9 @@ module basalt_ipf_tb;
       if (pick >= 0) begin
         fill_item = l2_pending[pick];
         l2_pending.delete(pick);
+        if (l2_release.exists(fill_item.line)) begin
+          l2_release.delete(fill_item.line);
+        end
         fill_is_injected = 1'b0;
         fill_line = line_data(fill_item.line, data_epoch);
         start_fill();
@@ -2041,6 +2048,9 @@ module basalt_ipf_tb;
     longint start_transfers;
     longint earlier;
     reg_write(REG_CONTROL, 32'h40);
+    fork
+      load_sweep_hints();
+    join_none
     set_case(1, 7, 26'h200, 5, 3, 1'b0, "five lines in one set");
     set_case(2, 33, 26'h210, 6, 2, 1'b1, "six lines in one set");
     freed_retry_case(50, 0, 1'b1);
@@ -2087,6 +2097,185 @@ module basalt_ipf_tb;
       fail($sformatf("held line requested %0d times", line_requests(held_line)));
     end
     $display("held miss: port-0 hits took up to %0d cycles", group_max_latency[GROUP_PROBE]);
+
+    while (!cfg_idle()) begin
+      @(negedge clk);
+    end
+    for (int shift = 0; shift < 4; shift++) begin
+      reservation_round(shift);
+    end
+    for (int rank = 1; rank < 4; rank++) begin
+      entry_zero_round(rank);
+    end
+  endtask
+
+  // way reservation of every entry. after a core reset every tree points at
+  // way 0, so the k-th entry allocated in a set takes way k. each hint is a
+  // run of four lines, one line of one set in each bank, and the four hints
+  // of a group fill that set in every bank. the fillers ahead of the groups
+  // move each entry through the four ways over the rounds, and a fifth
+  // prefetch into a full set must be dropped
+  localparam int SWEEP_HINTS = 300;
+  localparam int SWEEP_GROUPS = 13;
+  localparam int SWEEP_TAG = 26'h5a0;
+
+  function automatic int filler_hint(int index);
+    return SWEEP_HINTS + index;
+  endfunction
+
+  function automatic int member_hint(int group, int member);
+    return SWEEP_HINTS + 4 + 4 * group + member;
+  endfunction
+
+  function automatic int probe_hint(int group);
+    return SWEEP_HINTS + 4 + 4 * SWEEP_GROUPS + group;
+  endfunction
+
+  function automatic int prepare_hint(int index);
+    return SWEEP_HINTS + 4 + 5 * SWEEP_GROUPS + index;
+  endfunction
+
+  function automatic line_addr_t member_line(int bank, int group, int member);
+    return line_at(bank, group, SWEEP_TAG + member);
+  endfunction
+
+  task automatic load_sweep_hints();
+    for (int f = 0; f < 4; f++) begin
+      write_hint(filler_hint(f), hint_word(line_at(0, 60 + f, SWEEP_TAG + 15), 4, 0, 1'b0));
+    end
+    for (int g = 0; g < SWEEP_GROUPS; g++) begin
+      for (int m = 0; m < 4; m++) begin
+        write_hint(member_hint(g, m), hint_word(member_line(0, g, m), 4, 0, 1'b0));
+      end
+      write_hint(probe_hint(g), hint_word(line_at(0, g, SWEEP_TAG + 8), 4, 0, 1'b0));
+    end
+    write_hint(prepare_hint(0), hint_word(line_at(0, 40, SWEEP_TAG + 12), 4, 0, 1'b0));
+    write_hint(prepare_hint(1), hint_word(line_at(0, 0, SWEEP_TAG + 12), 4, 0, 1'b0));
+  endtask
+
+  // each launch prefetches the four lines of its hint, which allocate
+  task automatic launch_runs(int hints [$], string label);
+    longint earlier;
+    earlier = l2_requests;
+    foreach (hints[i]) begin
+      launch(48 + i, hints[i]);
+    end
+    wait_requests(earlier + 4 * hints.size(), 200, label);
+  endtask
+
+  task automatic probe_full_sets(int groups [$], string label);
+    longint earlier;
+    earlier = l2_requests;
+    foreach (groups[i]) begin
+      launch(60, probe_hint(groups[i]));
+      repeat (6) @(negedge clk);
+    end
+    repeat (40) @(negedge clk);
+    if (l2_requests != earlier) begin
+      fail($sformatf("%s: %0d prefetches into full sets sent to L2", label, l2_requests - earlier));
+    end
+  endtask
+
+  // with prefetch off, every line of the filled sets must hit
+  task automatic hit_filled_sets(int groups [$], string label);
+    line_addr_t lines [$];
+    longint earlier;
+    lines.delete();
+    foreach (groups[i]) begin
+      for (int m = 0; m < 4; m++) begin
+        for (int b = 0; b < BANKS; b++) begin
+          lines.push_back(member_line(b, groups[i], m));
+        end
+      end
+    end
+    reg_write(REG_CONTROL, 32'h40);
+    earlier = l2_requests;
+    fetch_lines(lines, 0, 47, 1'b0, GROUP_NONE);
+    wait_quiet(20, 2000, label);
+    if (l2_requests != earlier) begin
+      fail($sformatf("%s: %0d lines of the filled sets missed", label, l2_requests - earlier));
+    end
+  endtask
+
+  task automatic reservation_round(int shift);
+    int hints [$];
+    int groups [$];
+    string label;
+    label = $sformatf("way reservation, shift %0d", shift);
+    core_reset(3, 1'b0);
+    wait_ready(WALK_CYCLES + 100, label);
+    l2_fill_hold = 1'b1;
+    l2_timing(0, 0, 0, 1'b0);
+    hints.delete();
+    for (int f = 0; f < shift; f++) begin
+      hints.push_back(filler_hint(f));
+    end
+    launch_runs(hints, label);
+    groups.delete();
+    for (int g = 0; g < SWEEP_GROUPS; g++) begin
+      hints.delete();
+      for (int m = 0; m < 4; m++) begin
+        hints.push_back(member_hint(g, m));
+      end
+      launch_runs(hints, label);
+      groups.push_back(g);
+    end
+    probe_full_sets(groups, label);
+    l2_fill_hold = 1'b0;
+    wait_quiet(20, 3000, label);
+    hit_filled_sets(groups, label);
+  endtask
+
+  // entry 0 is allocated first after a reset, so to take it later in a set
+  // its filler is filled and freed after the group's first members. entry 1
+  // first fills way 0 of set 0 in every bank, so that the tree sends the
+  // group to ways 2, 3, 1 and 0 in turn
+  task automatic entry_zero_round(int rank);
+    int hints [$];
+    int groups [$];
+    longint filled;
+    string label;
+    label = $sformatf("way reservation of entry 0 at rank %0d", rank);
+    core_reset(3, 1'b0);
+    wait_ready(WALK_CYCLES + 100, label);
+    l2_timing(0, 0, 0, 1'b0);
+    l2_fill_hold = 1'b1;
+    for (int p = 0; p < 2; p++) begin
+      hints.delete();
+      hints.push_back(prepare_hint(p));
+      launch_runs(hints, label);
+    end
+    l2_fill_hold = 1'b0;
+    wait_quiet(20, 1000, label);
+    l2_fill_hold = 1'b1;
+    l2_timing(0, 0, 0, 1'b0);
+    hints.delete();
+    hints.push_back(filler_hint(0));
+    launch_runs(hints, label);
+    hints.delete();
+    for (int m = 0; m < rank; m++) begin
+      hints.push_back(member_hint(0, m));
+    end
+    launch_runs(hints, label);
+    filled = l2_fills;
+    for (int b = 0; b < BANKS; b++) begin
+      l2_release[line_at(b, 60, SWEEP_TAG + 15)] = 1'b1;
+    end
+    while (l2_fills < filled + BANKS) begin
+      @(negedge clk);
+    end
+    repeat (20) @(negedge clk);
+    hints.delete();
+    for (int m = rank; m < 4; m++) begin
+      hints.push_back(member_hint(0, m));
+    end
+    launch_runs(hints, label);
+    groups.delete();
+    groups.push_back(0);
+    probe_full_sets(groups, label);
+    l2_fill_hold = 1'b0;
+    wait_quiet(20, 3000, label);
+    hit_filled_sets(groups, label);
   endtask
 
   // fill bursts
