@@ -15,6 +15,15 @@ add_pdn_connect -grid bank -layers {M2 M5}
 add_pdn_connect -grid bank -layers {M5 M6}
 
 # SRAM supplies are M4 bars across each macro, joined to the M5 straps that pass over it
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram_256x128 fakeram7_64x28} \
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram_256x128 \
   -orient {R0 MY MX R180} -halo {1.08 1.08 1.08 1.08}
 add_pdn_connect -grid sram -layers {M4 M5}
+
+# a tag SRAM is only 6 um tall, so the bank's M5 straps cross its short M4 bars
+# two or three times, and sign-off read a drop of 1.49% at its centre: it gets
+# M5 straps of its own every 1.08 um, tied to the M6 straps above
+define_pdn_grid -name tag_sram -voltage_domains CORE -macro -cells fakeram7_64x28 \
+  -orient {R0 MY MX R180} -halo {1.08 1.08 1.08 1.08}
+add_pdn_stripe -grid tag_sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
+add_pdn_connect -grid tag_sram -layers {M4 M5}
+add_pdn_connect -grid tag_sram -layers {M5 M6}
