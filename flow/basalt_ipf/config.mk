@@ -60,9 +60,9 @@ export SCAN_CHAINS = clk:0-3 cfg_clk:4
 export POST_GLOBAL_PLACE_TCL = $(TOP_ROOT)/flow/common/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/place_repair.tcl
 
-# clock tree, then repair against the budgets that follow the tree
+# clock tree, then repair against the budgets that follow the tree, and the tree's cells fixed in place
 export PRE_CTS_TCL = $(TOP_FLOW)/clock_prepare.tcl
-export POST_CTS_TCL = $(TOP_ROOT)/flow/common/cts_repair.tcl
+export POST_CTS_TCL = $(TOP_FLOW)/cts_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10
 
