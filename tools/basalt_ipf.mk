@@ -79,7 +79,7 @@ $(TOP)/place/done: $(TOP)/stamps/place $(TOP)/floorplan/done
 top-cts: $(TOP)/cts/done
 
 $(TOP)/stamps/cts: $(TOP)/stamps/place tools-force
-	$(call content_stamp,$@,$< flow/basalt_ipf/clock_prepare.tcl flow/common/cts_prepare.tcl flow/common/cts_repair.tcl,)
+	$(call content_stamp,$@,$< flow/basalt_ipf/clock_prepare.tcl flow/basalt_ipf/cts_finish.tcl flow/common/cts_prepare.tcl flow/common/cts_repair.tcl,)
 
 $(TOP)/cts/done: $(TOP)/stamps/cts $(TOP)/place/done
 	rm -rf $(TOP)/cts && mkdir -p $(TOP)/cts
