@@ -10,6 +10,7 @@ module basalt_ipf_tb;
   localparam int GROUP_WAITER = 3;
   localparam int GROUP_HELD = 4;
   localparam int GROUP_BURST = 5;
+  localparam int GROUP_ORDER = 6;
 
   localparam int GEN_OFF = 0;
   localparam int GEN_ROTATE = 1;
@@ -191,6 +192,7 @@ module basalt_ipf_tb;
   longint group_transfer_first [GROUPS];
   longint group_transfer_last [GROUPS];
   longint probe_log [$];
+  int answer_order [$];
   byte responses_at [HISTORY];
   longint first_transfer_after_reset [PORTS];
   longint first_ready_after_reset [PORTS];
@@ -351,6 +353,7 @@ module basalt_ipf_tb;
     end
     launch_queue.delete();
     probe_log.delete();
+    answer_order.delete();
     line_waiters.delete();
     transfers = 0;
     launches = 0;
@@ -716,6 +719,9 @@ module basalt_ipf_tb;
       end
     end
     g = wave_group[w];
+    if (g == GROUP_ORDER) begin
+      answer_order.push_back(w);
+    end
     group_responses[g]++;
     if (group_first[g] < 0) begin
       group_first[g] = cycle;
@@ -1586,17 +1592,18 @@ module basalt_ipf_tb;
     cfg_abort = 1'b0;
   endtask
 
+  // a fork with join here would not build with line coverage in the
+  // simulator, so the register port reset is released by a process of its own
   task automatic power_up();
     fork
-      begin
-        repeat (8) @(negedge clk);
-        rst_n = 1'b1;
-      end
       begin
         repeat (3) @(negedge cfg_clk);
         cfg_rst_n = 1'b1;
       end
-    join
+    join_none
+    repeat (8) @(negedge clk);
+    rst_n = 1'b1;
+    wait (cfg_rst_n === 1'b1);
     wait_ready(WALK_CYCLES + 200, "power-up");
   endtask
 
@@ -2107,7 +2114,129 @@ module basalt_ipf_tb;
     for (int rank = 1; rank < 4; rank++) begin
       entry_zero_round(rank);
     end
+    replay_order_round(3, 13, 33);
+    replay_order_round(3, 0, 9);
+    replay_order_round(3, 30, 50);
+    replay_order_round(3, 39, 45);
   endtask
+
+  // replay order. entry A, the first filled, has more waiters than there are
+  // other entries, so every other fill is written while A replays. B, filled
+  // second, is chosen next, and the rest follow in round-robin order from B.
+  // prefetch entries ahead of them move the entry numbers
+  localparam int ORDER_WAITERS = 36;
+  localparam int ORDER_SINGLES = 24;
+
+  task automatic replay_order_round(int bank, int offset, int second);
+    string label;
+    int hints [$];
+    line_addr_t first_line;
+    line_addr_t singles [$];
+    line_addr_t second_line;
+    int entry_of [line_addr_t];
+    int expected [$];
+    int seen [$];
+    int last_wave [PORTS];
+    int first_entry;
+    int w;
+    longint earlier;
+    label = $sformatf("replay order in bank %0d, entries from %0d, entry %0d second", bank, offset, second);
+    core_reset(3, 1'b0);
+    wait_ready(WALK_CYCLES + 100, label);
+    l2_fill_hold = 1'b1;
+    l2_timing(0, 0, 0, 1'b0);
+    hints.delete();
+    for (int i = 0; i < offset; i++) begin
+      hints.push_back(member_hint(i / 4, i % 4));
+    end
+    launch_runs(hints, label);
+    reg_write(REG_CONTROL, 32'h40);
+
+    first_line = line_at(bank, 20, 26'h5c0);
+    singles.delete();
+    for (int i = 0; i < ORDER_SINGLES; i++) begin
+      singles.push_back(line_at(bank, 21 + i, 26'h5c0));
+    end
+    clear_group(GROUP_ORDER);
+    answer_order.delete();
+    earlier = l2_requests;
+    @(negedge clk);
+    for (int i = 0; i < ORDER_WAITERS; i++) begin
+      fetch(i % PORTS, first_line, i, 1'b0, GROUP_ORDER);
+    end
+    wait_ports_empty(200, label);
+    foreach (singles[i]) begin
+      fetch(i % PORTS, singles[i], ORDER_WAITERS + i, 1'b0, GROUP_ORDER);
+    end
+    wait_requests(earlier + 1 + ORDER_SINGLES, 200, label);
+    first_entry = int'(l2_line_id[first_line][5:0]);
+    second_line = '0;
+    foreach (singles[i]) begin
+      entry_of[singles[i]] = int'(l2_line_id[singles[i]][5:0]);
+      if (entry_of[singles[i]] == second) begin
+        second_line = singles[i];
+      end
+    end
+    if (first_entry != offset || !entry_of.exists(second_line) || entry_of[second_line] != second) begin
+      fail($sformatf("%s: entry %0d allocated first, entry %0d not among the others", label, first_entry, second));
+    end
+
+    // A and B first, then the others back to back
+    l2_release[first_line] = 1'b1;
+    l2_release[second_line] = 1'b1;
+    while (l2_release.size() > 0) begin
+      @(negedge clk);
+    end
+    foreach (singles[i]) begin
+      if (singles[i] != second_line) begin
+        l2_release[singles[i]] = 1'b1;
+      end
+    end
+    wait_group(GROUP_ORDER, 1000, label);
+    l2_fill_hold = 1'b0;
+    wait_quiet(20, 2000, label);
+
+    expected.delete();
+    expected.push_back(first_entry);
+    expected.push_back(second);
+    for (int e = second + 1; e < second + MISS_ENTRIES; e++) begin
+      if (e % MISS_ENTRIES != second && e % MISS_ENTRIES > offset && e % MISS_ENTRIES <= offset + ORDER_SINGLES) begin
+        expected.push_back(e % MISS_ENTRIES);
+      end
+    end
+    seen.delete();
+    for (int p = 0; p < PORTS; p++) begin
+      last_wave[p] = -1;
+    end
+    foreach (answer_order[i]) begin
+      w = answer_order[i];
+      if (wave_addr[w] == first_line) begin
+        if (w <= last_wave[w % PORTS]) begin
+          fail($sformatf("%s: port %0d replayed wave %0d after wave %0d", label, w % PORTS, w, last_wave[w % PORTS]));
+        end
+        last_wave[w % PORTS] = w;
+        if (seen.size() == 0) begin
+          seen.push_back(first_entry);
+        end else if (seen[seen.size() - 1] != first_entry) begin
+          seen.push_back(-1);
+        end
+      end else begin
+        seen.push_back(entry_of[wave_addr[w]]);
+      end
+    end
+    if (seen != expected) begin
+      fail($sformatf("%s: entries replayed in the order%s, expected%s", label, entry_list(seen), entry_list(expected)));
+    end
+  endtask
+
+  function automatic string entry_list(int entries [$]);
+    string text;
+    text = "";
+    foreach (entries[i]) begin
+      text = {text, $sformatf(" %0d", entries[i])};
+    end
+    return text;
+  endfunction
 
   // way reservation of every entry. after a core reset every tree points at
   // way 0, so the k-th entry allocated in a set takes way k. each hint is a
@@ -2153,14 +2282,17 @@ module basalt_ipf_tb;
     write_hint(prepare_hint(1), hint_word(line_at(0, 0, SWEEP_TAG + 12), 4, 0, 1'b0));
   endtask
 
-  // each launch prefetches the four lines of its hint, which allocate
+  // each launch prefetches the four lines of its hint, which allocate; a
+  // wave is launched again only after its hint has been read
   task automatic launch_runs(int hints [$], string label);
     longint earlier;
-    earlier = l2_requests;
-    foreach (hints[i]) begin
-      launch(48 + i, hints[i]);
+    for (int first = 0; first < hints.size(); first += 16) begin
+      earlier = l2_requests;
+      for (int i = first; i < first + 16 && i < hints.size(); i++) begin
+        launch(48 + i - first, hints[i]);
+      end
+      wait_requests(earlier + 4 * (hints.size() - first < 16 ? hints.size() - first : 16), 200, label);
     end
-    wait_requests(earlier + 4 * hints.size(), 200, label);
   endtask
 
   task automatic probe_full_sets(int groups [$], string label);
