@@ -3623,6 +3623,41 @@ module basalt_ipf_tb;
     end
   endtask
 
+  // the lines after each port's hits are never cached, and prefetch is
+  // switched on only once the hits keep every bank busy in every cycle, so
+  // each queue fills with misses that cannot leave it
+  task automatic invalidate_queued_prefetch();
+    line_addr_t hits [$];
+    string label;
+    label = "invalidate with every prefetch queue full";
+    reg_write(REG_CONTROL, 32'h40);
+    l2_timing(4, 10, 0, 1'b0);
+    hits.delete();
+    for (int p = 0; p < PORTS; p++) begin
+      gen_list[p].delete();
+      for (int i = 0; i < 8; i++) begin
+        gen_list[p].push_back(line_at(p, 40 + i, 26'hb78 + p));
+        hits.push_back(line_at(p, 40 + i, 26'hb78 + p));
+      end
+    end
+    fetch_lines(hits, 0, 31, 1'b0, GROUP_NONE);
+    wait_quiet(20, 1000, label);
+    for (int p = 0; p < PORTS; p++) begin
+      gen_index[p] = 0;
+      start_generator(p, GEN_LIST, 16 * p, 16 * p + 15, 1'b0, GROUP_NONE);
+    end
+    repeat (20) @(negedge clk);
+    reg_write(REG_CONTROL, 32'h41);
+    repeat (30) @(negedge clk);
+    invalidate_start();
+    invalidate_wait(label);
+    generators_off();
+    wait_quiet(20, 2000, label);
+    invalidate_start();
+    invalidate_wait("idle invalidate after a queued prefetch");
+    reg_write(REG_CONTROL, 32'h40);
+  endtask
+
   task automatic test_invalidate();
     logic [31:0] value;
     line_addr_t lines [$];
@@ -3715,6 +3750,12 @@ module basalt_ipf_tb;
     for (int offset = 0; offset < 8; offset++) begin
       invalidate_replay_case(offset);
     end
+
+    // every prefetch queue full behind demand hits when the command comes, so
+    // that one queued prefetch starts in each bank and misses. the walk must
+    // wait for its fill, or the entry is left waiting and the next invalidate
+    // never ends
+    invalidate_queued_prefetch();
 
     // a core reset ends an invalidate that waits for a fill
     l2_fill_hold = 1'b1;
