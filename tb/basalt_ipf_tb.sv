@@ -2485,6 +2485,47 @@ module basalt_ipf_tb;
     if (rate < 4.0) begin
       fail($sformatf("throughput after the miss burst is %0.3f lines a cycle, expected 4", rate));
     end
+
+    victim_order();
+  endtask
+
+  // victims of the pseudo-LRU tree in every set of bank 0. lines A to D miss
+  // one after another and take the four ways; a hit on C then points the
+  // tree at B, which E replaces
+  function automatic line_addr_t tree_line(int set, int index);
+    return line_at(0, set, 26'h6a0 + index);
+  endfunction
+
+  task automatic tree_step(int index, int misses, string label);
+    line_addr_t lines [$];
+    longint earlier;
+    lines.delete();
+    for (int set = 0; set < SETS; set++) begin
+      lines.push_back(tree_line(set, index));
+    end
+    earlier = l2_requests;
+    fetch_lines(lines, 0, WAVES - 1, 1'b0, GROUP_NONE);
+    wait_quiet(20, 2000, label);
+    if (l2_requests - earlier != misses) begin
+      fail($sformatf("%s: %0d of the lines missed, expected %0d", label, l2_requests - earlier, misses));
+    end
+  endtask
+
+  task automatic victim_order();
+    core_reset(3, 1'b0);
+    wait_ready(WALK_CYCLES + 100, "reset before the victim order");
+    reg_write(REG_CONTROL, 32'h40);
+    l2_timing(2, 6, 0, 1'b0);
+    for (int index = 0; index < 4; index++) begin
+      tree_step(index, SETS, "lines A to D of every set");
+    end
+    tree_step(2, 0, "hit on line C");
+    tree_step(4, SETS, "line E");
+    tree_step(0, 0, "line A after E");
+    tree_step(2, 0, "line C after E");
+    tree_step(3, 0, "line D after E");
+    tree_step(4, 0, "line E after E");
+    tree_step(1, SETS, "line B after E");
   endtask
 
   // fill-buffer entries under prefetch and demand pressure
