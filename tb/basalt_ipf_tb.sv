@@ -307,6 +307,7 @@ module basalt_ipf_tb;
   int counter_last [BANKS][COUNTERS];
   bit offsets_seen [64];
   longint last_replay_delay;
+  int prefetch_taken [BANKS];
 
   function automatic void init_state();
     cycle = 0;
@@ -369,7 +370,9 @@ module basalt_ipf_tb;
     for (int i = 0; i < HISTORY; i++) begin
       responses_at[i] = 0;
     end
+    last_replay_delay = 0;
     for (int b = 0; b < BANKS; b++) begin
+      prefetch_taken[b] = 0;
       bank_pending[b] = 0;
       bank_busy_until[b] = -1;
       l2_requests_kind[b][0] = 0;
@@ -2628,7 +2631,6 @@ module basalt_ipf_tb;
   // cached lines 8 apart, over two tags, and each fetch restarts the wave's
   // stream, which prefetches the next four lines, one in each bank. prefetch
   // is off while those lines are first cached, so that step prefetches nothing
-  int prefetch_taken [BANKS];
 
   task automatic fill_all_banks(int tag, string label);
     line_addr_t lines [$];
