@@ -159,3 +159,13 @@ sources.VSS = [
   ["M9", 8.024, 200.0], ["M9", 58.024, 200.0], ["M9", 108.024, 200.0], ["M9", 158.024, 200.0], ["M9", 208.024, 200.0], ["M9", 258.024, 200.0], ["M9", 308.024, 200.0], ["M9", 358.024, 200.0], ["M9", 408.024, 200.0], ["M9", 458.024, 200.0], ["M9", 508.024, 200.0], ["M9", 558.024, 200.0], ["M9", 608.024, 200.0],
   ["M9", 8.024, 250.0], ["M9", 58.024, 250.0], ["M9", 108.024, 250.0], ["M9", 158.024, 250.0], ["M9", 208.024, 250.0], ["M9", 258.024, 250.0], ["M9", 308.024, 250.0], ["M9", 358.024, 250.0], ["M9", 408.024, 250.0], ["M9", 458.024, 250.0], ["M9", 508.024, 250.0], ["M9", 558.024, 250.0], ["M9", 608.024, 250.0]
 ]
+
+[[coverage.exclude]]
+module = "ipf_invalidate"
+text = ["end else if (release_wait) begin"]
+reason = "the invalidate control drops inval_req only together with setting release_wait, so active with inval_req low always has release_wait set and the arm after this test is never taken"
+
+[[coverage.exclude]]
+module = "ipf_register_core"
+text = ["if (fell || !request_seen) begin"]
+reason = "the register port request is a cfg_clk register and stays high for at least one 5 ns cfg_clk period, about six core cycles, so the core never sees it fall in the two cycles of ACCESS and FINISH"
