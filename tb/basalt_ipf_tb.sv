@@ -2121,6 +2121,72 @@ module basalt_ipf_tb;
     replay_order_round(3, 0, 9);
     replay_order_round(3, 30, 50);
     replay_order_round(3, 39, 45);
+    filter_depth_round();
+  endtask
+
+  // the prefetch filter holds exactly the last MISS_ENTRIES lines queued. L
+  // is queued first after a reset and filled, 63 other lines follow, the last
+  // four of them in L's set so that L is replaced, and L must then still be
+  // dropped by the filter
+  function automatic int evictor_hint(int index);
+    return SWEEP_HINTS + 4 + 5 * SWEEP_GROUPS + 2 + index;
+  endfunction
+
+  task automatic filter_depth_round();
+    int hints [$];
+    int requested [BANKS];
+    int counters;
+    string label;
+    label = "prefetch filter at its depth";
+    counters = (1 << COUNT_PREFETCH_TAKEN) | (1 << COUNT_PREFETCH_DROPPED);
+    core_reset(3, 1'b0);
+    wait_ready(WALK_CYCLES + 100, label);
+    l2_timing(0, 0, 0, 1'b0);
+    snapshot_counters(15, counters);
+    hints.delete();
+    hints.push_back(prepare_hint(0));
+    launch_runs(hints, label);
+    wait_quiet(10, 500, label);
+    for (int g = 0; g < SWEEP_GROUPS; g++) begin
+      hints.delete();
+      for (int m = 0; m < 4; m++) begin
+        hints.push_back(member_hint(g, m));
+      end
+      launch_runs(hints, label);
+    end
+    wait_quiet(10, 1000, label);
+    for (int first = 0; first < 7; first += 4) begin
+      hints.delete();
+      for (int g = first; g < first + 4 && g < 7; g++) begin
+        hints.push_back(probe_hint(g));
+      end
+      launch_runs(hints, label);
+    end
+    hints.delete();
+    for (int k = 0; k < 4; k++) begin
+      hints.push_back(evictor_hint(k));
+    end
+    launch_runs(hints, label);
+    wait_quiet(20, 1000, label);
+    read_counters(15, counters);
+    for (int b = 0; b < BANKS; b++) begin
+      if (counter_now[b][COUNT_PREFETCH_TAKEN] - counter_base[b][COUNT_PREFETCH_TAKEN] != MISS_ENTRIES
+          || counter_now[b][COUNT_PREFETCH_DROPPED] != counter_base[b][COUNT_PREFETCH_DROPPED]) begin
+        fail($sformatf("%s: bank %0d took %0d and dropped %0d of the %0d prefetches that fill its filter", label, b,
+                       counter_now[b][COUNT_PREFETCH_TAKEN] - counter_base[b][COUNT_PREFETCH_TAKEN],
+                       counter_now[b][COUNT_PREFETCH_DROPPED] - counter_base[b][COUNT_PREFETCH_DROPPED], MISS_ENTRIES));
+      end
+    end
+    for (int b = 0; b < BANKS; b++) begin
+      requested[b] = line_requests(line_at(b, 40, SWEEP_TAG + 12));
+    end
+    launch(48, prepare_hint(0));
+    wait_quiet(40, 500, label);
+    for (int b = 0; b < BANKS; b++) begin
+      if (line_requests(line_at(b, 40, SWEEP_TAG + 12)) != requested[b]) begin
+        fail($sformatf("%s: the oldest line of the filter of bank %0d was prefetched again", label, b));
+      end
+    end
   endtask
 
   // replay order. entry A, the first filled, has more waiters than there are
@@ -2283,6 +2349,9 @@ module basalt_ipf_tb;
     end
     write_hint(prepare_hint(0), hint_word(line_at(0, 40, SWEEP_TAG + 12), 4, 0, 1'b0));
     write_hint(prepare_hint(1), hint_word(line_at(0, 0, SWEEP_TAG + 12), 4, 0, 1'b0));
+    for (int k = 0; k < 4; k++) begin
+      write_hint(evictor_hint(k), hint_word(line_at(0, 40, SWEEP_TAG + 4 + k), 4, 0, 1'b0));
+    end
   endtask
 
   // each launch prefetches the four lines of its hint, which allocate; a
