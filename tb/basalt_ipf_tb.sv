@@ -2562,18 +2562,20 @@ module basalt_ipf_tb;
   endtask
 
   // victims of the pseudo-LRU tree in every set of bank 0. lines A to D miss
-  // one after another and take the four ways; a hit on C then points the
-  // tree at B, which E replaces
+  // one after another and take the four ways, and a hit on C then points the
+  // tree at B. E replaces B in the odd sets while the even sets hit D, so
+  // that every odd set chooses its victim just after an upper touch of
+  // another set and no tree can follow the touches of its neighbours
   function automatic line_addr_t tree_line(int set, int index);
     return line_at(0, set, 26'h6a0 + index);
   endfunction
 
-  task automatic tree_step(int index, int misses, string label);
+  task automatic tree_step(int even_index, int odd_index, int misses, string label);
     line_addr_t lines [$];
     longint earlier;
     lines.delete();
     for (int set = 0; set < SETS; set++) begin
-      lines.push_back(tree_line(set, index));
+      lines.push_back(tree_line(set, set % 2 == 0 ? even_index : odd_index));
     end
     earlier = l2_requests;
     fetch_lines(lines, 0, WAVES - 1, 1'b0, GROUP_NONE);
@@ -2589,15 +2591,18 @@ module basalt_ipf_tb;
     reg_write(REG_CONTROL, 32'h40);
     l2_timing(2, 6, 0, 1'b0);
     for (int index = 0; index < 4; index++) begin
-      tree_step(index, SETS, "lines A to D of every set");
+      tree_step(index, index, SETS, "lines A to D of every set");
     end
-    tree_step(2, 0, "hit on line C");
-    tree_step(4, SETS, "line E");
-    tree_step(0, 0, "line A after E");
-    tree_step(2, 0, "line C after E");
-    tree_step(3, 0, "line D after E");
-    tree_step(4, 0, "line E after E");
-    tree_step(1, SETS, "line B after E");
+    tree_step(2, 2, 0, "hit on line C");
+    // no fill may touch a tree while the odd sets choose their victims
+    l2_timing(100, 100, 0, 1'b0);
+    tree_step(3, 4, SETS / 2, "line E beside hits on D");
+    l2_timing(2, 6, 0, 1'b0);
+    tree_step(0, 0, 0, "line A after E");
+    tree_step(2, 2, 0, "line C after E");
+    tree_step(3, 3, 0, "line D after E");
+    tree_step(1, 4, 0, "lines B and E after E");
+    tree_step(3, 1, SETS / 2, "line B of the odd sets after E");
   endtask
 
   // fill-buffer entries under prefetch and demand pressure
