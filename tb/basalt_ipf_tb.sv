@@ -2307,12 +2307,13 @@ module basalt_ipf_tb;
     return text;
   endfunction
 
-  // way reservation of every entry. after a core reset every tree points at
+  // way reservation of the entries. after a core reset every tree points at
   // way 0, so the k-th entry allocated in a set takes way k. each hint is a
   // run of four lines, one line of one set in each bank, and the four hints
   // of a group fill that set in every bank. the fillers ahead of the groups
-  // move each entry through the four ways over the rounds, and a fifth
-  // prefetch into a full set must be dropped
+  // move entries 3 to 51 through all four ways over the rounds, and a fifth
+  // prefetch into a full set must be dropped. prefetches cannot hold more
+  // than 55 entries, so entries above 54 are never in a full set here
   localparam int SWEEP_HINTS = 300;
   localparam int SWEEP_GROUPS = 13;
   localparam int SWEEP_TAG = 26'h5a0;
