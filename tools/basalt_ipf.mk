@@ -2,6 +2,10 @@
 TOP := build/basalt_ipf
 TOP_DIR := $(abspath $(TOP))
 TOP_THREADS ?= 4
+# slack that the repair after routing aims for, in ps: flat timing read the top's port paths
+# 7 ps worse in setup and 8 ps worse in hold than the flow's own extraction
+TOP_ROUTED_SETUP_MARGIN ?= 20
+TOP_ROUTED_HOLD_MARGIN ?= 15
 TOP_SIGNOFF_OUT ?= $(TOP_DIR)/signoff
 
 # the bank's abstract and layout; empty TOP_BANK_DONE uses the views already in build/ipf_bank
@@ -14,6 +18,8 @@ TOP_CONFIG := flow/basalt_ipf/config.mk
 TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) WORK_HOME=$(TOP_DIR)/orfs TOP_BUILD=$(TOP_DIR) \
   OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(TOP_THREADS) POST_DETAIL_ROUTE_TCL=$(abspath tools/route_repair.tcl) \
+  ROUTED_SETUP_MARGIN=$(TOP_ROUTED_SETUP_MARGIN) ROUTED_HOLD_MARGIN=$(TOP_ROUTED_HOLD_MARGIN) \
+  CLOCK_TRUNK_LAYERS_TCL=$(abspath tools/trunk_layers.tcl) \
   PRE_GLOBAL_PLACE_TCL=$(abspath tools/keep_port_buffers.tcl)
 TOP_RESULTS := $(TOP_DIR)/orfs/results/asap7/basalt_ipf/base
 TOP_LOGS := $(TOP_DIR)/orfs/logs/asap7/basalt_ipf/base
@@ -79,7 +85,7 @@ $(TOP)/place/done: $(TOP)/stamps/place $(TOP)/floorplan/done
 top-cts: $(TOP)/cts/done
 
 $(TOP)/stamps/cts: $(TOP)/stamps/place tools-force
-	$(call content_stamp,$@,$< flow/basalt_ipf/clock_prepare.tcl flow/basalt_ipf/cts_finish.tcl flow/common/cts_prepare.tcl flow/common/cts_repair.tcl,)
+	$(call content_stamp,$@,$< flow/basalt_ipf/clock_prepare.tcl tools/trunk_layers.tcl flow/basalt_ipf/cts_finish.tcl flow/common/cts_prepare.tcl flow/common/cts_repair.tcl,)
 
 $(TOP)/cts/done: $(TOP)/stamps/cts $(TOP)/place/done
 	rm -rf $(TOP)/cts && mkdir -p $(TOP)/cts
@@ -91,7 +97,7 @@ $(TOP)/cts/done: $(TOP)/stamps/cts $(TOP)/place/done
 top-route: $(TOP)/route/done
 
 $(TOP)/stamps/route: $(TOP)/stamps/cts tools-force
-	$(call content_stamp,$@,$< tools/route_repair.tcl flow/basalt_ipf/final_report.tcl,)
+	$(call content_stamp,$@,$< tools/route_repair.tcl flow/basalt_ipf/final_report.tcl,setup_margin=$(TOP_ROUTED_SETUP_MARGIN) hold_margin=$(TOP_ROUTED_HOLD_MARGIN))
 
 $(TOP)/route/done: $(TOP)/stamps/route $(TOP)/cts/done
 	rm -rf $(TOP)/route && mkdir -p $(TOP)/route
