@@ -49,7 +49,13 @@ $strip_net rename clk_strip
 # the trunk climbs the channel at twice the width and spacing, for less resistance
 create_ndr -name clock_trunk -width {M5:M7 *2} -spacing {M5:M7 *2}
 assign_ndr -ndr clock_trunk -net clk_channel
-set_net_routing -layers M5-M7 [list clk_channel]
+
+# the trunk keeps to M5 to M7; the router's own command for a net's layers is in the hook
+if {[info exists ::env(CLOCK_TRUNK_LAYERS_TCL)] && $::env(CLOCK_TRUNK_LAYERS_TCL) ne ""} {
+  set ::trunk_nets [list clk_channel]
+  set ::trunk_layers M5-M7
+  source $::env(CLOCK_TRUNK_LAYERS_TCL)
+}
 
 # the tree builder takes the whole clock from the trunk down, gated branches too, and
 # balances the banks by the insertion delay of their views
