@@ -10,7 +10,7 @@ THREADS ?= 6
 BANK_THREADS ?= $(THREADS)
 TOP_THREADS ?= $(THREADS)
 
-.PHONY: all test test-level-% model ci-flow ci-early ci-layout signoff signoff-level-% picture handoff clean
+.PHONY: all test test-level-% model ci-flow ci-early ci-layout signoff signoff-level-% picture bumps handoff clean
 
 all: test
 
@@ -48,6 +48,11 @@ signoff: ci-flow
 
 signoff-level-%:
 	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$*
+
+# the top's bump feed points for sign-off's IR drop, taken from the placed top's M9 straps;
+# signoff/basalt_ipf.bumps.toml is made by this rule and must be made again when the grid changes
+bumps: top-place
+	python3 scripts/bump_sources.py --def $(TOP)/place/basalt_ipf.def --output signoff/basalt_ipf.bumps.toml
 
 # the README's picture of the routed top, from its GDS; doc/images/basalt_ipf.png is made by this rule
 picture: ci-flow

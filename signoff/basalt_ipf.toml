@@ -1,4 +1,4 @@
-include = "signoff/basalt_ipf.limits.toml"
+include = ["signoff/basalt_ipf.limits.toml", "signoff/basalt_ipf.bumps.toml"]
 design = "designs/basalt_ipf.json"
 # the top is about 140,000 cells with four bank layouts merged, so every tool gets three times its time-out
 patience = 3
@@ -142,23 +142,6 @@ from = ["u_register_core.core_rdata"]
 to = ["u_register_cfg.cfg_rdata"]
 reason = "read data is held by the core while its acknowledge is high, and the cfg side captures it when the synchronized acknowledge rises"
 
-[power]
-# one feed point a bump, the bumps of each rail 50 um apart on its M9 straps and the rails' bumps staggered by 25 um
-sources.VDD = [
-  ["M9", 11.624, 25.0], ["M9", 61.624, 25.0], ["M9", 111.624, 25.0], ["M9", 161.624, 25.0], ["M9", 211.624, 25.0], ["M9", 261.624, 25.0], ["M9", 311.624, 25.0], ["M9", 361.624, 25.0], ["M9", 411.624, 25.0], ["M9", 461.624, 25.0], ["M9", 511.624, 25.0], ["M9", 561.624, 25.0], ["M9", 611.624, 25.0],
-  ["M9", 11.624, 75.0], ["M9", 61.624, 75.0], ["M9", 111.624, 75.0], ["M9", 161.624, 75.0], ["M9", 211.624, 75.0], ["M9", 261.624, 75.0], ["M9", 311.624, 75.0], ["M9", 361.624, 75.0], ["M9", 411.624, 75.0], ["M9", 461.624, 75.0], ["M9", 511.624, 75.0], ["M9", 561.624, 75.0], ["M9", 611.624, 75.0],
-  ["M9", 11.624, 125.0], ["M9", 61.624, 125.0], ["M9", 111.624, 125.0], ["M9", 161.624, 125.0], ["M9", 211.624, 125.0], ["M9", 261.624, 125.0], ["M9", 311.624, 125.0], ["M9", 361.624, 125.0], ["M9", 411.624, 125.0], ["M9", 461.624, 125.0], ["M9", 511.624, 125.0], ["M9", 561.624, 125.0], ["M9", 611.624, 125.0],
-  ["M9", 11.624, 175.0], ["M9", 61.624, 175.0], ["M9", 111.624, 175.0], ["M9", 161.624, 175.0], ["M9", 211.624, 175.0], ["M9", 261.624, 175.0], ["M9", 311.624, 175.0], ["M9", 361.624, 175.0], ["M9", 411.624, 175.0], ["M9", 461.624, 175.0], ["M9", 511.624, 175.0], ["M9", 561.624, 175.0], ["M9", 611.624, 175.0],
-  ["M9", 11.624, 225.0], ["M9", 61.624, 225.0], ["M9", 111.624, 225.0], ["M9", 161.624, 225.0], ["M9", 211.624, 225.0], ["M9", 261.624, 225.0], ["M9", 311.624, 225.0], ["M9", 361.624, 225.0], ["M9", 411.624, 225.0], ["M9", 461.624, 225.0], ["M9", 511.624, 225.0], ["M9", 561.624, 225.0], ["M9", 611.624, 225.0],
-  ["M9", 11.624, 275.0], ["M9", 61.624, 275.0], ["M9", 111.624, 275.0], ["M9", 161.624, 275.0], ["M9", 211.624, 275.0], ["M9", 261.624, 275.0], ["M9", 311.624, 275.0], ["M9", 361.624, 275.0], ["M9", 411.624, 275.0], ["M9", 461.624, 275.0], ["M9", 511.624, 275.0], ["M9", 561.624, 275.0], ["M9", 611.624, 275.0]
-]
-sources.VSS = [
-  ["M9", 8.024, 50.0], ["M9", 58.024, 50.0], ["M9", 108.024, 50.0], ["M9", 158.024, 50.0], ["M9", 208.024, 50.0], ["M9", 258.024, 50.0], ["M9", 308.024, 50.0], ["M9", 358.024, 50.0], ["M9", 408.024, 50.0], ["M9", 458.024, 50.0], ["M9", 508.024, 50.0], ["M9", 558.024, 50.0], ["M9", 608.024, 50.0],
-  ["M9", 8.024, 100.0], ["M9", 58.024, 100.0], ["M9", 108.024, 100.0], ["M9", 158.024, 100.0], ["M9", 208.024, 100.0], ["M9", 258.024, 100.0], ["M9", 308.024, 100.0], ["M9", 358.024, 100.0], ["M9", 408.024, 100.0], ["M9", 458.024, 100.0], ["M9", 508.024, 100.0], ["M9", 558.024, 100.0], ["M9", 608.024, 100.0],
-  ["M9", 8.024, 150.0], ["M9", 58.024, 150.0], ["M9", 108.024, 150.0], ["M9", 158.024, 150.0], ["M9", 208.024, 150.0], ["M9", 258.024, 150.0], ["M9", 308.024, 150.0], ["M9", 358.024, 150.0], ["M9", 408.024, 150.0], ["M9", 458.024, 150.0], ["M9", 508.024, 150.0], ["M9", 558.024, 150.0], ["M9", 608.024, 150.0],
-  ["M9", 8.024, 200.0], ["M9", 58.024, 200.0], ["M9", 108.024, 200.0], ["M9", 158.024, 200.0], ["M9", 208.024, 200.0], ["M9", 258.024, 200.0], ["M9", 308.024, 200.0], ["M9", 358.024, 200.0], ["M9", 408.024, 200.0], ["M9", 458.024, 200.0], ["M9", 508.024, 200.0], ["M9", 558.024, 200.0], ["M9", 608.024, 200.0],
-  ["M9", 8.024, 250.0], ["M9", 58.024, 250.0], ["M9", 108.024, 250.0], ["M9", 158.024, 250.0], ["M9", 208.024, 250.0], ["M9", 258.024, 250.0], ["M9", 308.024, 250.0], ["M9", 358.024, 250.0], ["M9", 408.024, 250.0], ["M9", 458.024, 250.0], ["M9", 508.024, 250.0], ["M9", 558.024, 250.0], ["M9", 608.024, 250.0]
-]
 
 [[coverage.exclude]]
 module = "ipf_invalidate"
