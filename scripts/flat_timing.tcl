@@ -87,6 +87,37 @@ proc budget_of {budgets port} {
   return {}
 }
 
+# the top register nearest the mean clock arrival of the top's own registers
+proc top_mean_arrival {clock} {
+  foreach other [all_clocks] {
+    set_propagated_clock $other
+  }
+  set arrivals {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set name [get_full_name $pin]
+    if {[string match u_bank* $name] || [get_property [$pin instance] is_macro]} continue
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {$early eq "" || $late eq ""} continue
+    lappend arrivals [list $pin [expr {($early + $late) / 2.0}]]
+  }
+  if {[llength $arrivals] == 0} {
+    error "no top register is clocked by $clock"
+  }
+  set mean [expr {[tcl::mathop::+ {*}[lmap entry $arrivals { lindex $entry 1 }]] / [llength $arrivals]}]
+  set best [lindex [lsort -real -index 1 [lmap entry $arrivals { list [lindex $entry 0] [expr {abs([lindex $entry 1] - $mean)}] }]] 0 0]
+  lappend ::top_reference_pins $clock [get_full_name $best] $mean [llength $arrivals]
+  return [list -clock $clock -reference_pin $best]
+}
+
+proc top_reference {command code result operation} {
+  if {[string match *sdc.tcl [lindex $command end]] && [info commands ::at_mean_arrival] ne ""} {
+    proc ::at_mean_arrival {clock} {
+      return [top_mean_arrival $clock]
+    }
+  }
+}
+
 # worst path and its arrival at the bank edge
 proc worst {pins delay bank direction} {
   set ends [find_timing_paths -through $pins -path_delay $delay -group_path_count 1]
@@ -129,9 +160,22 @@ if {[catch {
     read_spef -path u_bank$bank [need FLAT_BANK_SPEF]
   }
   # the tree is built, so the top's port delays count from the mean clock arrival as in sign-off
+  # The top's sign-off sees the banks as timing views, so its mean is that of the
+  # top's own registers. Flat, the banks' 51,000 registers would pull the mean about
+  # 70 ps earlier, so the reference is taken from the top's registers alone once the
+  # constraints have loaded their helpers.
+  trace add execution source leave top_reference
   set ::env(SIGNOFF_MODE) func
   set ::clock_tree_built 1
   read_sdc [need FLAT_TOP_SDC]
+  trace remove execution source leave top_reference
+  if {![info exists ::top_reference_pins] || [llength $::top_reference_pins] == 0} {
+    puts "ERROR  cannot run: the top's constraints chose no reference register"
+    exit 2
+  }
+  foreach {reference_clock reference_pin reference_arrival reference_count} $::top_reference_pins {
+    puts [format "info  %s port budgets from %s at %.1f ps, the mean of %d top registers" $reference_clock $reference_pin $reference_arrival $reference_count]
+  }
   set_propagated_clock [all_clocks]
   set period [get_property [get_clocks clk] period]
 
