@@ -277,8 +277,11 @@ libraries are the cell and SRAM libraries of both levels' flow settings for
 the corner, without the bank's own timing views. The top's constraints are
 read in functional mode with propagated clocks and with the clock tree marked
 as built, so that the top's port delays count from the mean clock arrival as
-they do in sign-off. That mean is taken over the registers of the whole flat
-design, the banks' included.
+they do in sign-off. That mean is taken over the top's own registers, as the
+top's sign-off takes it with the banks as timing views. Over the whole flat
+design the banks' 51,000 registers would pull it about 70 ps earlier, and the
+top's output budgets would then be judged against a reference that no level
+uses.
 
 For every port group of each bank copy (``slot_line`` stands for all its
 bits), the session finds the worst setup path and the worst hold path through
@@ -370,6 +373,8 @@ Results
 The checks below were run on the RTL of commit a4ed79e and on the layouts
 that the flow built from it in ``build/``, both levels from one bank layout.
 The bank's and the top's routed DEFs are the flow's final stage outputs.
+The flat timing rows were run again on the layouts of commit ae0d94e, after the
+top's power grid and the margins of its repair after routing had changed.
 
 .. list-table::
    :header-rows: 1
@@ -421,19 +426,20 @@ The bank's and the top's routed DEFs are the flow's final stage outputs.
      - 21 chains, 72,815 stages, 128 bits each, polarity as expected
    * - flat timing, slow
      - routed DEFs of both levels
-     - 140 port groups met; design setup +25.5 ps, hold +12.8 ps; worst
-       bank-port setup +29.1 ps (``u_bank0`` ``fill_data``)
+     - 140 port groups met; design setup +35.3 ps, hold +13.0 ps; worst
+       bank-port setup +41.1 ps (``u_bank0`` ``fill_data``)
    * - flat timing, fast
      - routed DEFs of both levels
-     - 140 port groups met; design setup +177.6 ps, hold +6.4 ps; worst
-       bank-port hold +16.2 ps (``u_bank1`` ``scan_in``)
+     - 140 port groups met; design setup +191.6 ps, hold +6.6 ps; worst
+       bank-port hold +15.8 ps (``u_bank0`` ``scan_in``)
 
 Flat timing closes at both corners, but a few inputs reach the bank edge
 later than their budget, and the bank's own slack makes up for it. At the
-slow corner these are ``fill_data`` of ``u_bank0`` (582 ps against 530 ps),
-``inval_req`` of ``u_bank3`` (553 ps against 530 ps) and ``scan_in`` of all
-four banks (234 to 287 ps against 230 ps), and at the fast corner ``scan_in``
-of ``u_bank3`` (237 ps against 230 ps). A bank placement that used its whole
+slow corner these are ``fill_data`` of ``u_bank0`` (596 ps against 530 ps),
+``fill_entry`` of ``u_bank0`` (550 ps against 530 ps), ``inval_req`` of
+``u_bank3`` (568 ps against 530 ps) and ``scan_in`` of all four banks (266 to
+282 ps against 230 ps), and at the fast corner ``scan_in`` of ``u_bank1``
+(232 ps against 230 ps). A bank placement that used its whole
 budget on those paths would miss in the flat design.
 
 Every bad input of the table above was run on these inputs and was missed as
