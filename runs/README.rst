@@ -91,6 +91,16 @@ timing views and are estimates.
      - none
      - 0
      - 134,588 and four banks, 19,136 um2 of cells, 58.2%
+   * - mutants and coverage (`mutants_second.rst`, `coverage_first.rst`)
+     - both levels, b8a330c
+     - RTL only: mutants 28 of 30 at the bank and 27 of 30 at the top, lines
+       and branches 100% at both levels
+     -
+     -
+     -
+     -
+     -
+     -
 
 Records
 -------
@@ -100,3 +110,6 @@ Records
 - `top_strip_height.rst`: the strip height at the middle cut.
 - `mutants_first.rst`: the first mutant scores.
 - `ci_first.rst`: the first CI runs on a clean checkout.
+- `mutants_second.rst`: the mutant scores after the directed cases for the
+  survivors.
+- `coverage_first.rst`: the first coverage runs and the two exclusions.
