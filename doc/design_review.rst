@@ -153,7 +153,7 @@ First review
        raised to 150 um, so the outline is 627.3 x 317.5 um
        (Specification, Floorplan).
      - The top's global route with no overflow at the 150 um strip, where
-       2,869 nets use 59.6% of the free tracks at the middle cut, and the
+       2,938 nets use 60.5% of the free tracks at the middle cut, and the
        floorplan check of the placed top (``check-floorplan-basalt_ipf``),
        which passes with channels of 9.94 to 10.37 um and a ratio of 1.98.
    * - R10
@@ -353,3 +353,94 @@ invalidate, reset and retry. Every case below is fixed in the specification.
        rises during a core reset, each checked to complete after the walk,
        and a write cut by a core reset four core cycles after its request,
        with its outcome checked. Not every phase of an access is covered.
+
+Third review
+------------
+
+The design outgrew the plan. The bank is 147.7 x 155.5 um against the
+planned 128 x 155 um, the top has 2.4 times its estimated cells, and the die
+is 627 um wide against the planned 560 um. Once both levels had been routed
+and signed off in full, the grown floorplan and the full-size top were
+reviewed again, each finding with the run that showed it. The fixes are in
+the flow, the constraints' margins or the RTL's checks, and none changes the
+logic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 27 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - G1
+     - In the routed top, 128 of port 0's return registers behind their
+       clock gate arrive 74 ps after the mean of the port registers, against
+       the limit of 42.55 ps. Legalization after the repairs at global
+       routing moved the gate's branch buffers by a site, and the branch was
+       routed again after the signal nets, the long way round the crowded
+       band under the north pins (362 um for 76 um of pin span).
+     - high
+     - The clock tree's cells are fixed in place at the end of the tree
+       stage (Physical Flow).
+     - Sign-off clock check of the routed top: 0 of 2,807 port registers
+       over the limit, worst 20.9 ps at the slow corner.
+   * - G2
+     - A tag SRAM is 6 um tall, so the bank's M5 straps cross its M4 supply
+       bars only two or three times, and the static drop at the tag SRAMs
+       reads 1.49% against the bank's 1.0%.
+     - high
+     - M5 straps every 1.08 um over each tag SRAM, tied to the M6 straps.
+     - Sign-off IR drop check of the bank: 0.57% on VDD, 0.58% on VSS.
+   * - G3
+     - The top's M8 and M9 straps of 1.6 um every 25 um, fed from one point
+       a bump, drop 6.0% at the banks against the top's 1.5%, because M9 is
+       thin and the banks draw 183 mW of the top's 231 mW through few
+       straps.
+     - high
+     - M8 and M9 straps of 1.8 um every 6 um, near the deck's 2 um maximum,
+       and M7 every 5.4 um. Each bump is taken as a 16 um pad that feeds the
+       straps of its rail under it (Integration Notes, Power).
+     - Sign-off IR drop check of the top.
+   * - G4
+     - Port 0's and port 1's output registers are placed between x 212 and
+       330 um, while their pins lie west of x 166 um, because the return
+       crossbar in the middle of the strip pulls them. The outputs then
+       reach their pins through up to 370 ps of repeated wire, and flat
+       timing missed setup on ``fetch0_rsp_line`` by 5.3 ps.
+     - medium
+     - The repair after routing aims for 20 ps of setup at the top. The
+       registers stay where the placer puts them, which leaves the band
+       under the west pins crowded (Weaknesses in the Specification).
+     - Flat timing at the slow corner: design setup +35.3 ps.
+   * - G5
+     - With the new top grid, the fast corner's L2 fill inputs miss hold by
+       2.6 ps, since the east end's registers arrive early against the mean.
+     - medium
+     - The repair after routing aims for 15 ps of hold at the top.
+     - Sign-off slack check of the top at the fast corner.
+   * - G6
+     - In gate-level simulation every register, the reset register too,
+       starts at random, so the RTL's checks in the banks and the top ran
+       before the reset had acted and failed every run at time 0.
+     - medium
+     - Each module's checks are armed once the reset has been sampled.
+       The checks are not in the netlists, and no logic changed.
+     - Sign-off gate-level simulation at both levels, three random starts
+       and all ones, on the synthesized and final netlists.
+   * - G7
+     - The top synthesizes to 88,054 cells, against 111,000 for the size
+       check (1.5 times the planned 74,000), so a stream file grown by a
+       third would fail it.
+     - low
+     - None. The stream file holds about 65,000 of the cells, and its size
+       follows from the 64 waves and four taken targets each.
+     - Sign-off size check of the top.
+   * - G8
+     - The strip of 125 um overflowed in global route at the middle cut.
+     - high
+     - Strip of 150 um (Specification, Floorplan), where 2,938 nets cross
+       the middle cut and use 60.5% of the free horizontal tracks.
+     - The top's middle-cut report at placement, and global route with no
+       overflow.

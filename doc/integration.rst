@@ -223,17 +223,25 @@ self-test.
 Power
 -----
 
-The block has one supply pair, ``VDD`` and ``VSS``. The top's grid is on M8
-and M9, with its supply pins on M9, and reaches each bank's M6 supply pins
-through M7. The banks route nothing above M6, and the top routes signals up
-to M7.
+The block has one supply pair, ``VDD`` and ``VSS``. The top's grid has M8
+and M9 straps 1.8 um wide every 6 um for each rail, with its supply pins on
+M9, and reaches each bank's M6 supply pins through M7 straps every 5.4 um.
+The banks route nothing above M6, and the top routes signals up to M7.
+
+The block expects the chip's supply bumps on its M9 straps. The analysis
+takes each rail's bumps 50 um apart in both directions, the two rails'
+bumps staggered by 25 um, and each bump as a 16 um pad that feeds the M9
+straps of its own rail under it (78 bumps on ``VDD`` and 65 on ``VSS``). A
+chip whose bump map differs from this must run the drop analysis again with
+its own.
 
 The static IR-drop limit is 2.5% per rail, counted from the block's supply
 pins, and is shared out as 1.0% in the bank and 1.5% at the top. Any drop in
 the chip's grid above the block comes on top of it. The analysis assumes
 2.0 mW for each fakeram_256x128, 1.2 mW for each fakeram_256x64 and 0.4 mW
-for each fakeram7_64x28. The cell power follows from the activity of the
-testbench workload and is entered here from the first power analysis.
+for each fakeram7_64x28. With the activity of the testbench workload at
+851 ps and the typical corner, each bank takes 45.7 mW and the block 231 mW
+(sign-off power checks of both levels).
 
 Not signed off
 --------------

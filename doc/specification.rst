@@ -776,8 +776,8 @@ At 65% usable the two layers give 23.7 tracks per um, so 2,800 nets need
 22.2 tracks per um and 126 um, so the first floorplan had a strip of 125 um.
 Global route of that floorplan overflowed at the middle cut, where the
 placed cells' own pins and the clock and supply wiring take more of the
-tracks than this count allows. At 150 um the placed top has 2,869 nets across
-the middle cut, which use 59.6% of the free horizontal tracks there, and
+tracks than this count allows. At 150 um the placed top has 2,938 nets across
+the middle cut, which use 60.5% of the free horizontal tracks there, and
 global route has no overflow. The strip is therefore 150 um tall. At the bank's average of
 about 0.18 um² a cell (Bank outline), the top's 87,800 cells and the two
 hint SRAMs (16.72 x 42 um each) take about 17,000 um², under a quarter of
