@@ -14,12 +14,12 @@ TOP_THREADS ?= $(THREADS)
 
 all: test
 
-# function checks at both levels, side by side
+# function checks at both levels, side by side: testbench, coverage and mutants
 test:
 	@$(MAKE) --no-print-directory -j 2 test-level-ipf_bank test-level-basalt_ipf
 
 test-level-%:
-	signoff run signoff/$*.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/test/$*
+	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/test/$*
 
 # protocol models, outside CI
 model:
@@ -54,9 +54,12 @@ signoff-level-%:
 bumps: top-place
 	python3 scripts/bump_sources.py --def $(TOP)/place/basalt_ipf.def --output signoff/basalt_ipf.bumps.toml
 
-# the README's picture of the routed top, from its GDS; doc/images/basalt_ipf.png is made by this rule
+# the README's pictures of the routed top and bank, from their GDS; doc/images/basalt_ipf.png and
+# doc/images/ipf_bank.png are made by this rule
 picture: ci-flow
 	PICTURE_GDS=$(TOP_RESULTS)/6_final.gds PICTURE_PNG=doc/images/basalt_ipf.png PICTURE_WIDTH=900 \
+	  klayout -zz -r scripts/layout_picture.py
+	PICTURE_GDS=$(BANK_RESULTS)/6_final.gds PICTURE_PNG=doc/images/ipf_bank.png PICTURE_WIDTH=450 \
 	  klayout -zz -r scripts/layout_picture.py
 
 # views for chip integration
