@@ -2355,7 +2355,7 @@ module basalt_ipf_tb;
     end
   endtask
 
-  // each launch prefetches the four lines of its hint, which allocate; a
+  // each launch prefetches the four lines of its hint, which allocate. a
   // wave is launched again only after its hint has been read
   task automatic launch_runs(int hints [$], string label);
     longint earlier;
