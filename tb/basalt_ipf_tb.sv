@@ -2311,9 +2311,9 @@ module basalt_ipf_tb;
   // way 0, so the k-th entry allocated in a set takes way k. each hint is a
   // run of four lines, one line of one set in each bank, and the four hints
   // of a group fill that set in every bank. the fillers ahead of the groups
-  // move entries 3 to 51 through all four ways over the rounds, and a fifth
-  // prefetch into a full set must be dropped. prefetches cannot hold more
-  // than 55 entries, so entries above 54 are never in a full set here
+  // move the entries through the ways over the rounds, and a fifth prefetch
+  // into a full set must be dropped. prefetches hold at most 55 entries, so
+  // demands take entries 55 to 63 in sets 13 to 15
   localparam int SWEEP_HINTS = 300;
   localparam int SWEEP_GROUPS = 13;
   localparam int SWEEP_TAG = 26'h5a0;
@@ -2338,6 +2338,23 @@ module basalt_ipf_tb;
     return line_at(bank, group, SWEEP_TAG + member);
   endfunction
 
+  localparam int HIGH_DEMANDS = 9;
+
+  function automatic int high_member_hint(int member);
+    return SWEEP_HINTS + 4 + 5 * SWEEP_GROUPS + 6 + member;
+  endfunction
+
+  function automatic int high_probe_hint(int index);
+    return SWEEP_HINTS + 4 + 5 * SWEEP_GROUPS + 9 + index;
+  endfunction
+
+  // demand k of a round completes set 13, then fills set 14 and starts set 15
+  function automatic line_addr_t high_line(int bank, int index, int shift);
+    int set;
+    set = index <= shift ? SWEEP_GROUPS : index <= shift + 4 ? SWEEP_GROUPS + 1 : SWEEP_GROUPS + 2;
+    return line_at(bank, set, SWEEP_TAG + 4 + index);
+  endfunction
+
   task automatic load_sweep_hints();
     for (int f = 0; f < 4; f++) begin
       write_hint(filler_hint(f), hint_word(line_at(0, 60 + f, SWEEP_TAG + 15), 4, 0, 1'b0));
@@ -2352,6 +2369,10 @@ module basalt_ipf_tb;
     write_hint(prepare_hint(1), hint_word(line_at(0, 0, SWEEP_TAG + 12), 4, 0, 1'b0));
     for (int k = 0; k < 4; k++) begin
       write_hint(evictor_hint(k), hint_word(line_at(0, 40, SWEEP_TAG + 4 + k), 4, 0, 1'b0));
+    end
+    for (int k = 0; k < 3; k++) begin
+      write_hint(high_member_hint(k), hint_word(member_line(0, SWEEP_GROUPS, k), 4, 0, 1'b0));
+      write_hint(high_probe_hint(k), hint_word(line_at(0, SWEEP_GROUPS + k, SWEEP_TAG + 8), 4, 0, 1'b0));
     end
   endtask
 
@@ -2382,10 +2403,10 @@ module basalt_ipf_tb;
   endtask
 
   // with prefetch off, every line of the filled sets must hit
-  task automatic hit_filled_sets(int groups [$], string label);
+  task automatic hit_filled_sets(int groups [$], string label, line_addr_t more [$] = {});
     line_addr_t lines [$];
     longint earlier;
-    lines.delete();
+    lines = more;
     foreach (groups[i]) begin
       for (int m = 0; m < 4; m++) begin
         for (int b = 0; b < BANKS; b++) begin
@@ -2405,6 +2426,8 @@ module basalt_ipf_tb;
   task automatic reservation_round(int shift);
     int hints [$];
     int groups [$];
+    line_addr_t more [$];
+    longint earlier;
     string label;
     label = $sformatf("way reservation, shift %0d", shift);
     core_reset(3, 1'b0);
@@ -2425,10 +2448,55 @@ module basalt_ipf_tb;
       launch_runs(hints, label);
       groups.push_back(g);
     end
+    hints.delete();
+    more.delete();
+    for (int m = 0; m < 3 - shift; m++) begin
+      hints.push_back(high_member_hint(m));
+      for (int b = 0; b < BANKS; b++) begin
+        more.push_back(member_line(b, SWEEP_GROUPS, m));
+      end
+    end
+    launch_runs(hints, label);
     probe_full_sets(groups, label);
+
+    // the demands, with prefetch off so that their streams send nothing
+    reg_write(REG_CONTROL, 32'h40);
+    earlier = l2_requests;
+    @(negedge clk);
+    for (int k = 0; k < HIGH_DEMANDS; k++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        fetch(b, high_line(b, k, shift), BANKS * k + b);
+        more.push_back(high_line(b, k, shift));
+      end
+    end
+    wait_requests(earlier + BANKS * HIGH_DEMANDS, 300, label);
+
+    // groups 0 to 2 are filled and freed, so that a prefetch may allocate
+    // again. every demand wave is then launched at a probe of the full new
+    // sets, which also ends the stream that its demand started
+    for (int g = 0; g < 3; g++) begin
+      for (int m = 0; m < 4; m++) begin
+        for (int b = 0; b < BANKS; b++) begin
+          l2_release[member_line(b, g, m)] = 1'b1;
+        end
+      end
+    end
+    while (l2_release.size() > 0) begin
+      @(negedge clk);
+    end
+    repeat (20) @(negedge clk);
+    earlier = l2_requests;
+    for (int w = 0; w < BANKS * HIGH_DEMANDS; w++) begin
+      launch(w, high_probe_hint(shift == 0 ? w % 3 : w % 2));
+    end
+    reg_write(REG_CONTROL, 32'h41);
+    repeat (60) @(negedge clk);
+    if (l2_requests != earlier) begin
+      fail($sformatf("%s: %0d prefetches into the sets of the demands sent to L2", label, l2_requests - earlier));
+    end
     l2_fill_hold = 1'b0;
     wait_quiet(20, 3000, label);
-    hit_filled_sets(groups, label);
+    hit_filled_sets(groups, label, more);
   endtask
 
   // entry 0 is allocated first after a reset, so to take it later in a set
