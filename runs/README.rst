@@ -92,7 +92,7 @@ timing views and are estimates.
      - 0
      - 134,588 and four banks, 19,136 um2 of cells, 58.2%
    * - mutants and coverage (`mutants_second.rst`, `coverage_first.rst`)
-     - both levels, b8a330c
+     - bank 57a6a95, top b8a330c
      - RTL only: mutants 28 of 30 at the bank and 27 of 30 at the top, lines
        and branches 100% at both levels
      -

@@ -5,7 +5,9 @@ The mutant check of both levels was run with the sign-off command
 (``--only mutants``, four cores) before and after the testbench's directed
 cases for the survivors. The RTL did not change between the runs, so the
 draw is the same and the scores compare directly. The runs before used the
-testbench of commit ea02436, the runs after that of commit b8a330c.
+testbench of commit ea02436. The runs after used that of commit 57a6a95 for
+the bank and that of commit b8a330c for the top, which differs from it only
+in the way reservation rounds.
 
 .. list-table::
    :header-rows: 1
@@ -31,9 +33,10 @@ testbench of commit ea02436, the runs after that of commit b8a330c.
      - 17 of 20 (85%)
      - 70%
 
-The bank's runs took 521 s before and 343 s after, the top's 1,580 s with
+The bank's runs took 521 s before and 389 s after, the top's 1,580 s with
 three cores before and 1,072 s after. All twelve runs of the testbench take
-18.0 s of simulation together (the bank's bench check at commit be1b063).
+20.3 s of simulation together (the bank's bench check at commit 57a6a95, on a
+loaded machine).
 
 Directed cases
 --------------
@@ -43,14 +46,17 @@ way from the reservation of its set, for entries 6 and 34 with way 1 and for
 entry 0 with bit 0 of its way stuck at 1. No run held a set full with such an
 entry in it while another entry was free. ``+test=set_pressure`` now resets
 the core, so that every tree points at way 0, and fills sets four entries at
-a time with prefetches. Fillers ahead of the groups move entries 3 to 51
-through all four ways over four rounds. A fifth prefetch into each full set
-must be dropped, and every filled line must hit afterwards. Entry 0 is
-allocated first after a reset, so three more rounds free it after the first
-members of its set and let it take the set's later ways, with the tree first
-turned to another way by a fill of entry 1. The stuck bit of entry 0 is
-self-consistent as long as entry 0 takes the first free way, which is why the
-turned tree is needed.
+a time with prefetches. Fillers ahead of the groups move the entries through
+the ways over four rounds. Prefetches hold at most 55 entries, so in each
+round demands take entries 55 to 63 in three more sets, which are probed once
+a third of the prefetch entries has been filled and freed. A fifth prefetch
+into each full set must be dropped, and every filled line must hit
+afterwards. Entry 0 is allocated first after a reset, so three more rounds
+free it after the first members of its set and let it take the set's later
+ways, with the tree first turned to another way by a fill of entry 1. The
+stuck bit of entry 0 is self-consistent as long as entry 0 takes the first
+free way, which is why the turned tree is needed. Of the 256 pairs of entry
+and way, 248 are held in a full set in some round.
 
 Replay order (bank survivor 11, top survivor 10). Both mutants move bits of
 the replay scan's round-robin mask. Four rounds in bank 3 allocate a first
@@ -139,7 +145,7 @@ Survivors left
 
 Lines from the reports after the cases::
 
-  PASS  mutants      2 of 2 items passed, 343 s
+  PASS  mutants      2 of 2 items passed, 389 s
   all pass 93.333 % (at least 85), 28 of 30 caught
   control pass 90 % (at least 70), 18 of 20 caught
 
@@ -147,10 +153,9 @@ Lines from the reports after the cases::
   all pass 90 % (at least 85), 27 of 30 caught (1 others proved equivalent, 1 set aside)
   control pass 85 % (at least 70), 17 of 20 caught
 
-Not covered by the new cases: entries 55 to 63 are never in a full set in
-the way reservation rounds, because prefetches hold at most 55 entries and
-the rounds use no demands, and entries 0, 1, 2, 52, 53 and 54 take only
-some of the ways. The replay order is checked in bank 3 only and the victim
-order in bank 0 only. Survivor 101 of the bank would show if the top granted
+Not covered by the new cases: the way reservation rounds never hold entry 0
+in way 2, entry 1 in way 3, entry 61 in way 0, entry 62 in ways 0 and 1 or
+entry 63 in ways 0 to 2 in a full set. The replay order is checked in bank 3
+only and the victim order in bank 0 only. Survivor 101 of the bank would show if the top granted
 a staged fill late, which the interface forbids, and survivor 95 of the top
 if a fill's two beats named two entries, which the interface also forbids.
