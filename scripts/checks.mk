@@ -38,7 +38,8 @@ endef
 checks: check-floorplan-ipf_bank check-floorplan-basalt_ipf check-pins check-vt-ipf_bank check-vt-basalt_ipf \
   check-xprop check-scan-ipf_bank check-scan-basalt_ipf check-flat-timing
 
-ci-checks: check-floorplan-ipf_bank check-floorplan-basalt_ipf check-pins check-vt-ipf_bank check-vt-basalt_ipf
+ci-checks: check-floorplan-ipf_bank check-floorplan-basalt_ipf check-pins check-vt-ipf_bank check-vt-basalt_ipf \
+  check-flat-timing
 
 # floorplan and scan targets of a placed level
 check-floorplan-ipf_bank:
