@@ -128,8 +128,11 @@ of every row piece, which keeps every cell well within 30 um of a tap.
 
 The power grid has M1 rails with M2 over them, M5 straps of 0.12 um and M6
 straps of 0.288 um at a pitch of 5.4 um, and supply pins on the M6 straps.
-Nothing is routed above M6. The SRAMs' M4 supply bars are joined to the M5
-straps that pass over them.
+Nothing is routed above M6. The data SRAMs' M4 supply bars are joined to the
+M5 straps that pass over them. A tag SRAM is only 6 um tall, so the bank's
+straps would cross its bars two or three times. Each tag SRAM therefore gets
+M5 straps of its own every 1.08 um, tied to the M6 straps above, which took
+its static drop from 1.49% to 0.58%.
 
 The pins are placed after the grid, on M5 tracks at least one pitch clear of
 the M5 straps, in the order of the Port Budgets document (North-edge pin
@@ -239,6 +242,32 @@ The top uses the same synthesis script, the scan, clock tree, report and
 post-route hooks of ``flow/common`` and the stamp rules of the tool layer.
 Its floorplan, macro and pin placement and power grid are its own, in
 ``flow/basalt_ipf``, and its targets are in its own make include.
+
+The top's grid has M1 rails with M2 over them, M5 and M6 straps in the strip,
+M7 straps of 0.544 um every 5.4 um over the whole die, and M8 and M9 straps of
+1.8 um every 6 um for each rail, with the supply pins on M9. M8 and M9 carry
+nothing else. Their straps stand close to the deck's 2 um maximum width,
+because M9 is thin and the banks draw most of the block's current through
+them. The M7 straps meet each bank's M6 supply pins. The IR drop analysis
+takes its feed points from ``signoff/basalt_ipf.bumps.toml``, which ``make
+bumps`` writes from the placed top's M9 straps, so it must be made again
+whenever the grid changes.
+
+The core clock enters at the south ``clk`` pin and climbs the channel
+between banks 1 and 2 to the middle of the strip on two BUFx16f buffers, with
+twice the width and spacing on M5 to M7. The tree builder takes the clock
+from there, gated branches and the banks' clock pins too, and balances the
+banks by the insertion delay of their timing views. The hint SRAMs' clock
+pins join the register tree afterwards, as in the bank. At the end of the
+tree stage every cell that drives a clock net is fixed in place. Without
+that, legalization after the repairs at global routing moved a branch buffer
+of port 0's output gate by a site, its net was routed again after the signal
+nets, and 128 port registers came 74 ps late against the mean.
+
+After detailed routing the top's repair aims for 20 ps of setup and 15 ps of
+hold, against 0 and 5 ps in the bank, because flat timing read the top's port
+paths 7 ps worse in setup and 8 ps worse in hold than the flow's own
+extraction.
 
 Equivalence
 -----------
