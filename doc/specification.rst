@@ -469,9 +469,12 @@ Replays of an entry may be offered from the edge of its fill's data write,
 when every waiter bit that an older lookup sets at its own edge 4 is in
 place. The RTL offers the first replay three edges after the data write.
 
-A bank replays one entry at a time. It takes the next entry with waiters in
-round-robin order once the last waiter of the current entry has been
-granted, and leaves two cycles without offers between entries. Within an
+A bank replays one entry at a time and holds the next one in a register of
+its own. It fills that register in round-robin order from the entries whose
+replays are ready at the time, so an entry that becomes ready while another
+replays is chosen at once, ahead of any that become ready later. The held
+entry starts once the last waiter of the current entry has been granted, and
+the bank leaves two cycles without offers between entries. Within an
 entry it offers, for each port, the lowest-numbered wave that still waits on
 that port. The offer registers leave a granted wave out at the grant edge,
 and the wave's bit is cleared in the bank's record of the entry one edge
