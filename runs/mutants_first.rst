@@ -2,8 +2,8 @@ First mutant runs
 =================
 
 The first landing whose testbench passes brings mutants into CI. Both levels
-were run with the sign-off command (``--only mutants``, four cores each) on
-the RTL of this session, the top at commit c78f9b6 and the bank at commit
+were run with the sign-off command (``--only mutants``, four cores each),
+the top at commit c78f9b6 and the bank at commit
 adfb49a.
 
 .. list-table::
@@ -30,6 +30,8 @@ restart and target-queue terms, and the hint walker's SRAM enable. At the
 bank they are the way reservation of the fill buffer, the prefetch filter
 compare, the round-robin prefix and a clock gate's reset term.
 
-Both scores stand in signoff/pending. Each survivor needs a directed test
-that makes its change visible at the ports. The design is not changed to
-remove any of them.
+Both scores were listed in signoff/pending. Each survivor needs a directed
+test that makes its change visible at the ports. The design is not changed
+to remove any of them. The directed cases of the second mutant runs
+(``mutants_second.rst``) brought both levels over the bars, and the rows were
+removed.
