@@ -241,8 +241,10 @@ received requests.
      - zero
 
 The L2 side answers each request with one fill: two beats on consecutive
-cycles, beat 0 first, both with the request's fill ID. Fills are not
-interleaved. Fills may come in any order and at any rate up to one beat
+cycles, beat 0 first, both with the request's fill ID. A beat 1 whose ID
+differs from that of its beat 0 is outside the protocol: the block does not
+check it, and only the RTL's own checks report it in simulation. Fills are
+not interleaved. Fills may come in any order and at any rate up to one beat
 per cycle.
 
 An entry waits for a fill from its L2 request until its fill is taken. A fill
