@@ -243,13 +243,12 @@ for each fakeram7_64x28. With the activity of the testbench workload at
 851 ps and the typical corner, each bank takes 45.7 mW and the block 231 mW
 (sign-off power checks of both levels).
 
-Not signed off
---------------
+Sign-off
+--------
 
-The full sign-off has not yet been run at either level, so no row of the
-table has passed. The table is filled from the sign-off results of both
-levels, with the figure and the reason for every check that is unmet, waived
-or skipped.
+Both levels were run through every check of the sign-off command, the bank
+first, on the layouts built from commit 979f2a0 (Runs, First whole sign-off
+of both levels). The table gives each level's result and its main figure.
 
 .. list-table::
    :header-rows: 1
@@ -257,30 +256,53 @@ or skipped.
    * - Check
      - ``ipf_bank``
      - ``basalt_ipf``
-   * - Testbench on RTL and netlists, coverage, mutants
-     - not run
-     - not run
-   * - Equivalence
-     - not run
-     - not run
+   * - Testbench on the RTL
+     - 15 items passed
+     - 16 items passed
+   * - Gate-level simulation, synthesized and final netlists
+     - passed from three random starts and all ones
+     - passed from three random starts and all ones
+   * - Coverage, lines and branches
+     - 100% and 100%
+     - 100% and 100%, two unreachable arms excluded with their reasons
+   * - Mutants, all modules and control logic
+     - 28 of 30 and 18 of 20
+     - 27 of 30 and 17 of 20
+   * - Equivalence of the final netlist to the synthesized one and the RTL
+     - passed
+     - passed
    * - Clock-domain crossings
-     - not run
-     - not run
-   * - Setup and hold, both modes, slow and fast corners
-     - not run
-     - not run
-   * - Port budgets and flat timing
-     - not run
-     - not run
+     - passed (one clock)
+     - passed, four listed crossings of the register port
+   * - Setup and hold, both modes, every corner
+     - +10.9 and +6.9 ps
+     - +30.8 and +6.4 ps
+   * - Port-register clock skew
+     - 20.0 ps against 42.55 ps
+     - 18.9 ps against 42.55 ps
    * - Slew, capacitance and fanout
-     - not run
-     - not run
-   * - Placement, routing, antennas, power grid and static IR drop
-     - not run
-     - not run
-   * - DRC and LVS
-     - not run
-     - not run
-   * - North-edge pin order
+     - passed
+     - passed
+   * - Placement, routing and power grid
+     - passed, no router violation
+     - passed, no router violation
+   * - Static IR drop, worse rail
+     - 0.58% against 1.0%
+     - 1.35% against 1.5%
+   * - DRC and LVS (the command draws the windows that the deck runs on and
+       leaves out markers in rules that the kit's own blocks break; LVS
+       traces metal to the cells' pins, since the kit has no LVS deck)
+     - passed, the deck on 48 of the die's 240 windows
+     - passed, the deck on 404 of the die's 2,016 windows
+   * - Antennas
+     - not applicable, the kit has no antenna rules
+     - not applicable, the kit has no antenna rules
+   * - Hardened block at its own level
      - not applicable
-     - not run
+     - passed, the bank's whole run says PASS
+   * - North-edge pin order (own check)
+     - not applicable
+     - 2,576 of 2,576 pins in order
+   * - Flat timing across both levels (own check)
+     - slow +35.3 and +13.0 ps, fast +191.6 and +6.6 ps
+     - the same run

@@ -101,6 +101,24 @@ timing views and are estimates.
      -
      -
      -
+   * - whole sign-off, bank (`signoff_full.rst`)
+     - bank, layouts of 979f2a0
+     - SIGNOFF PASS, 27 checks
+     - +10.9
+     - 0
+     - +6.9
+     - none
+     - 0
+     - 57,141, 9,000 um2 of cells, 67.5%
+   * - whole sign-off, top (`signoff_full.rst`)
+     - top, layouts of 979f2a0
+     - SIGNOFF PASS, 29 checks
+     - +30.8
+     - 0
+     - +6.4
+     - none
+     - 0
+     - 136,735 and four banks (267,403 in all), 58.2%
 
 Records
 -------
@@ -113,3 +131,7 @@ Records
 - `mutants_second.rst`: the mutant scores after the directed cases for the
   survivors.
 - `coverage_first.rst`: the first coverage runs and the two exclusions.
+- `signoff_full.rst`: the first whole sign-off of both levels, its fixes and
+  the final runs.
+- `signoff.csv`: the main figures of the final whole runs, written by the
+  sign-off command's ``--record``.
