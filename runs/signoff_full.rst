@@ -158,3 +158,7 @@ The DRC deck ran on the windows that the command drew (404 of the top's
 kit's own blocks break. ASAP7 has no LVS deck, so LVS traced the metal and
 vias of the GDS to the cells' pins and extracted no device. The kit has no
 antenna rules. The figures of both final runs stand in ``signoff.csv``.
+
+A CI run on a clean clone at commit a3168e7, whose flow inputs are those of
+979f2a0, rebuilt both levels' routed DEFs byte for byte equal to the signed-off
+ones, and passed all 8 of its steps in 59 minutes.
