@@ -53,6 +53,9 @@ simulator are in ``tools/checks.mk``, which it includes. Logs go to
      - final DEFs of both levels, both levels' constraints
      - setup and hold slack through every port of every bank copy, at the
        slow and the fast corner
+   * - ``scripts/check_disk.sh``
+     - free space on the build's file system
+     - at least 40 GB (``CI_MIN_FREE_GB``) before CI starts
    * - ``check-selftest``
      - bad inputs made from the good ones
      - every check misses its bad input
@@ -366,6 +369,9 @@ input and passes only when the check exits with 1 and misses the named item.
    * - flat timing
      - the bank's parasitics with every capacitance 50 times larger
      - setup, whole design
+   * - free disk space
+     - a bar of 1,000,000 GB
+     - disk space
 
 Results
 -------

@@ -126,7 +126,7 @@ check_flat_environment = FLAT_CORNER=$(1) FLAT_BANK_SDC=constraints/ipf_bank.sdc
 CHECK_BAD_DEF = $(CHECK_ODB) scripts/make_bad_def.py --config $(CHECK_$(1)_CONFIG) --input $(CHECK_$(1)_PLACED)
 
 check-selftest: selftest-floorplan-ipf_bank selftest-floorplan-basalt_ipf selftest-wires-ipf_bank selftest-wires-basalt_ipf selftest-pins selftest-vt-ipf_bank \
-  selftest-vt-basalt_ipf selftest-xprop selftest-scan-ipf_bank selftest-scan-basalt_ipf selftest-flat-timing
+  selftest-vt-basalt_ipf selftest-xprop selftest-scan-ipf_bank selftest-scan-basalt_ipf selftest-flat-timing selftest-disk
 
 .PHONY: selftest-floorplan-ipf_bank selftest-floorplan-basalt_ipf selftest-wires-ipf_bank selftest-wires-basalt_ipf selftest-pins selftest-vt-ipf_bank selftest-vt-basalt_ipf
 
@@ -184,5 +184,10 @@ selftest-pins:
 	  --output $(CHECK_BAD)/pins_swapped.def --swap-pins 'fetch1_rsp_line[7]' 'fetch1_rsp_line[8]' > $(CHECK_BAD)/pins_swapped.make.log 2>&1
 	scripts/expect_miss.sh $(CHECK_BAD)/pins_swapped.log 'north-edge order' $(CHECK_PYTHON) scripts/check_pin_order.py \
 	  --def $(CHECK_BAD)/pins_swapped.def --order $(CHECK_PIN_ORDER)
+
+# a bar above any disk's size
+.PHONY: selftest-disk
+selftest-disk:
+	scripts/expect_miss.sh $(CHECK_BAD)/disk.log 'disk space' env CI_MIN_FREE_GB=1000000 scripts/check_disk.sh build
 
 include tools/checks.mk
