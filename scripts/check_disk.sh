@@ -1,8 +1,8 @@
 #!/usr/bin/env bash
 # free space on the file system that holds the build, ahead of a run that fills it
 # usage: check_disk.sh [FOLDER]; the bar in GB is CI_MIN_FREE_GB (default 40)
-# A clean build of both levels with CI's layout checks ends near 15 GB, and one whole sign-off of the
-# top adds about 10 GB, so 40 GB leaves room for both. Exit 0 when met, 1 when missed, 2 when the
+# CI's build on a clean clone of 6e20d8c ended at 11 GB, and make signoff's at 18 GB (Runs, Whole
+# sign-off from a clean checkout), so 40 GB leaves room for either with a margin. Exit 0 when met, 1 when missed, 2 when the
 # free space can't be read.
 set -uo pipefail
 
