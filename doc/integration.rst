@@ -26,7 +26,7 @@ Hand-off views
      - outline, pins and routing blockages up to M6
    * - Liberty
      - ``ipf_bank``
-     - port timing at the slow and fast corners, one file per corner
+     - port timing at the slow, typical and fast corners, one file per corner, each written in a session of its own
    * - Netlist
      - ``basalt_ipf``, ``ipf_bank``
      - final Verilog netlist after routing
@@ -248,7 +248,9 @@ Sign-off
 
 Both levels were run through every check of the sign-off command, the bank
 first, on the layouts built from commit 979f2a0 (Runs, First whole sign-off
-of both levels). The table gives each level's result and its main figure.
+of both levels), and again by ``make signoff`` on a clean checkout of commit
+230341e, which rebuilt the same layouts (Runs, Whole sign-off from a clean
+checkout). The table gives each level's result and its main figure.
 
 .. list-table::
    :header-rows: 1

@@ -119,6 +119,24 @@ timing views and are estimates.
      - none
      - 0
      - 136,735 and four banks (267,403 in all), 58.2%
+   * - ``make signoff`` on a clean checkout (`signoff_clean.rst`)
+     - both levels, 230341e (layouts of 979f2a0, rebuilt)
+     - SIGNOFF PASS at both levels, every project check passed
+     - +10.9 and +30.8
+     - 0
+     - +6.9 and +6.4
+     - none
+     - 0
+     - as in the whole runs above
+   * - CI on a clean clone (`signoff_clean.rst`)
+     - both levels, 6e20d8c
+     - 9 of 9 steps passed in 3,181 s
+     -
+     -
+     -
+     -
+     -
+     -
 
 Records
 -------
@@ -133,5 +151,7 @@ Records
 - `coverage_first.rst`: the first coverage runs and the two exclusions.
 - `signoff_full.rst`: the first whole sign-off of both levels, its fixes and
   the final runs.
+- `signoff_clean.rst`: the whole sign-off from ``make signoff`` on a clean
+  checkout, and CI after a full disk.
 - `signoff.csv`: the main figures of the final whole runs, written by the
   sign-off command's ``--record``.

@@ -4,7 +4,8 @@ First whole sign-off of both levels
 Every check of the sign-off command was run at both levels, the bank first,
 on the layouts that the flow built in ``build/``. The runs called the
 command directly in that working build, not through ``make signoff`` on a
-clean checkout. Each level's first whole
+clean checkout; that was done later, on the same layouts (Whole sign-off from
+a clean checkout). Each level's first whole
 run found a few classes of violation. Each class was fixed in the RTL's
 checks, the flow or the sign-off configuration, and the levels were then run
 whole again.

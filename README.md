@@ -15,7 +15,10 @@ copies of one hardened cache-bank partition, `ipf_bank`.
 Both levels are signed off. The sign-off command's whole run ends in
 SIGNOFF PASS for `ipf_bank` (27 checks passed) and for `basalt_ipf` (29
 checks passed, the bank's own whole run among them), on the layouts built
-from commit 979f2a0 (`runs/signoff_full.rst`). Antennas are not judged,
+from commit 979f2a0 (`runs/signoff_full.rst`). `make signoff` on a clean
+checkout of commit 230341e rebuilt both levels from committed files, with
+routed DEFs byte for byte equal to those, and ended with SIGNOFF PASS at
+both levels and every project check passed (`runs/signoff_clean.rst`). Antennas are not judged,
 since the kit has no antenna rules. The DRC deck ran on the windows that
 the command drew, 48 of the bank's 240 and 404 of the top's 2,016, without
 the rules that the kit's own blocks break, and ASAP7 has no LVS deck,
