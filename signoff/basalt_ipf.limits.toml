@@ -61,3 +61,8 @@ min = 300.0
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max = 8
+
+# outline at RTL freeze: 627.264 x 317.52 um, from the banks at 63% starting utilization, 10 um channels and the 150 um strip
+[[goal]]
+figure = "die_area_um2"
+max = 199170

@@ -24,3 +24,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.025]
+
+# outline at RTL freeze: 147.744 x 155.52 um, 63% starting utilization of the 64-entry bank
+[[goal]]
+figure = "die_area_um2"
+max = 22978
