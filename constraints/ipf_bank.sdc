@@ -41,10 +41,15 @@ if {$ipf_mode eq "func"} {
 }
 
 # interface groups
-set slot_inputs [get_ports {slot_valid slot_kind* slot_port* slot_wave* slot_line*}]
+set slot_inputs [get_ports {slot_valid slot_kind* slot_port* slot_wave*}]
+set slot_line_inputs [get_ports slot_line*]
 set offer_outputs [get_ports {offer_fill offer_replay*}]
 set response_outputs [get_ports {rsp_valid rsp_retry rsp_port* rsp_wave* rsp_line*}]
-set registered_inputs [get_ports {prefetch_valid prefetch_line* inval_req miss_credit fill_valid fill_beat fill_entry* fill_data*}]
+set prefetch_inputs [get_ports {prefetch_valid prefetch_line*}]
+set invalidate_input [get_ports inval_req]
+set fill_control_inputs [get_ports {fill_valid fill_beat miss_credit}]
+set fill_entry_inputs [get_ports fill_entry*]
+set fill_data_inputs [get_ports fill_data*]
 set registered_outputs [get_ports {entry_freed walking inval_done miss_valid miss_line* miss_entry* miss_prefetch event_*}]
 set reset_input [get_ports rst_n]
 set scan_outputs [get_ports scan_out*]
@@ -78,6 +83,10 @@ if {$ipf_mode eq "flow" && !([info exists ::clock_tree_built] && $::clock_tree_b
 set_input_delay {*}$outside -max [expr {660 + $tree_charge_in}] $slot_inputs
 set_input_delay {*}$outside -min 40 $slot_inputs
 
+# the line address takes no part in the grant decode, so it may come later through the request crossbar
+set_input_delay {*}$outside -max [expr {700 + $tree_charge_in}] $slot_line_inputs
+set_input_delay {*}$outside -min 40 $slot_line_inputs
+
 # offers, from registers at the north pins to the slot arbiter, which closes the loop back to slot_*
 set_output_delay {*}$outside -max [expr {700 + $tree_charge_out}] $offer_outputs
 set_output_delay {*}$outside -min 0 $offer_outputs
@@ -86,9 +95,18 @@ set_output_delay {*}$outside -min 0 $offer_outputs
 set_output_delay {*}$outside -max [expr {600 + $tree_charge_out}] $response_outputs
 set_output_delay {*}$outside -min 0 $response_outputs
 
-# prefetch, fill, credit and invalidate, registered at both ends across the strip
-set_input_delay {*}$outside -max [expr {500 + $tree_charge_in}] $registered_inputs
-set_input_delay {*}$outside -min 0 $registered_inputs
+# prefetch, invalidate, fill and credit, registered at both ends across the strip
+# each budget is the latest flat arrival at the farthest copy with 30 to 50 ps to spare
+set_input_delay {*}$outside -max [expr {560 + $tree_charge_in}] $prefetch_inputs
+set_input_delay {*}$outside -min 0 $prefetch_inputs
+set_input_delay {*}$outside -max [expr {600 + $tree_charge_in}] $invalidate_input
+set_input_delay {*}$outside -min 0 $invalidate_input
+set_input_delay {*}$outside -max [expr {530 + $tree_charge_in}] $fill_control_inputs
+set_input_delay {*}$outside -min 0 $fill_control_inputs
+set_input_delay {*}$outside -max [expr {600 + $tree_charge_in}] $fill_entry_inputs
+set_input_delay {*}$outside -min 0 $fill_entry_inputs
+set_input_delay {*}$outside -max [expr {630 + $tree_charge_in}] $fill_data_inputs
+set_input_delay {*}$outside -min 0 $fill_data_inputs
 set_output_delay {*}$outside -max [expr {600 + $tree_charge_out}] $registered_outputs
 set_output_delay {*}$outside -min 0 $registered_outputs
 
@@ -98,7 +116,7 @@ set_input_delay {*}$outside -min 0 $reset_input
 
 # scan
 # scan_in and scan_out keep their delays in functional mode, where the stitched chain is still a timed path
-set_input_delay {*}$outside -max [expr {200 + $tree_charge_in}] [get_ports scan_in*]
+set_input_delay {*}$outside -max [expr {320 + $tree_charge_in}] [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max [expr {200 + $tree_charge_out}] $scan_outputs
 set_output_delay {*}$outside -min 0 $scan_outputs

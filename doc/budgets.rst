@@ -78,12 +78,17 @@ Budgets
      - Budget (min)
      - Left in the bank
    * - slot grant
-     - ``slot_valid``, ``slot_kind``, ``slot_port``, ``slot_wave``,
-       ``slot_line``
+     - ``slot_valid``, ``slot_kind``, ``slot_port``, ``slot_wave``
      - in
      - 660 ps
      - 40 ps
      - 166 ps
+   * - slot line
+     - ``slot_line``
+     - in
+     - 700 ps
+     - 40 ps
+     - 126 ps
    * - offers
      - ``offer_fill``, ``offer_replay``
      - out
@@ -97,12 +102,36 @@ Budgets
      - 600 ps
      - 0
      - 226 ps
-   * - prefetch, fill, credit, invalidate
-     - ``prefetch_*``, ``fill_*``, ``miss_credit``, ``inval_req``
+   * - prefetch
+     - ``prefetch_valid``, ``prefetch_line``
      - in
-     - 500 ps
+     - 560 ps
      - 0
-     - 326 ps
+     - 266 ps
+   * - invalidate
+     - ``inval_req``
+     - in
+     - 600 ps
+     - 0
+     - 226 ps
+   * - fill control and credit
+     - ``fill_valid``, ``fill_beat``, ``miss_credit``
+     - in
+     - 530 ps
+     - 0
+     - 296 ps
+   * - fill entry
+     - ``fill_entry``
+     - in
+     - 600 ps
+     - 0
+     - 226 ps
+   * - fill data
+     - ``fill_data``
+     - in
+     - 630 ps
+     - 0
+     - 196 ps
    * - misses, events, status
      - ``miss_*``, ``event_*``, ``entry_freed``, ``walking``,
        ``inval_done``
@@ -116,9 +145,15 @@ Budgets
      - 450 ps
      - 0
      - 376 ps
-   * - scan
-     - ``scan_in``, ``scan_out``; ``scan_en`` in shift mode
-     - in, out
+   * - scan input
+     - ``scan_in``
+     - in
+     - 320 ps
+     - 0
+     - 506 ps at 851 ps
+   * - scan output and enable
+     - ``scan_out``; ``scan_en`` in shift mode
+     - out, in
      - 200 ps
      - 0
      - 626 ps at 851 ps
@@ -186,12 +221,77 @@ the top's repeater at the pin gets a sharp edge. The top has 600 ps for
 about 250 um of wire (175 ps), the select decode and the fan-out to 519 bits
 into the return register.
 
-Prefetch, fill, credit and invalidate are registered at both ends. The
-farthest copy sees about 500 um of wire and a clock-to-output, about 410 ps,
-within the 500 ps budget. The bank's 326 ps cover the fan-out of the fill
-beat to the three staging lines. The outgoing misses, events and status bits
-have the same distance the other way, about 370 ps with the top's setup,
-within 600 ps.
+Prefetch, fill, credit and invalidate are registered at both ends. They were
+first given one budget of 500 ps, from about 500 um of wire at the estimated
+0.7 ps per um and a clock-to-output. The flat timing of the levels signed
+off at commit 230341e (slow corner, in the run record Whole sign-off from a
+clean checkout) showed the farthest copies later than that, because the wide
+buses take more than the estimated wire delay across the strip. The budgets
+were then set apart for each group from the latest flat arrival at its
+farthest copy, with 30 to 50 ps to spare, and each was checked against the
+time that the bank's own paths from those pins took in the same run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Farthest copy
+     - Latest flat arrival
+     - Bank path from the pin
+     - Budget
+     - Left in the bank
+   * - prefetch
+     - ``u_bank3``
+     - 514 ps
+     - 169 ps
+     - 560 ps
+     - 266 ps
+   * - invalidate
+     - ``u_bank3``
+     - 568 ps
+     - 172 ps
+     - 600 ps
+     - 226 ps
+   * - fill control and credit
+     - ``u_bank0``
+     - 495 ps
+     - 281 ps
+     - 530 ps
+     - 296 ps
+   * - fill entry
+     - ``u_bank0``
+     - 550 ps
+     - 218 ps
+     - 600 ps
+     - 226 ps
+   * - fill data
+     - ``u_bank0``
+     - 596 ps
+     - 189 ps
+     - 630 ps
+     - 196 ps
+   * - slot line
+     - ``u_bank3``
+     - 677 ps
+     - 105 ps
+     - 700 ps
+     - 126 ps
+   * - scan input
+     - every copy
+     - 282 ps
+     - 190 ps
+     - 320 ps
+     - 506 ps
+
+The fill control bits keep the nearer budget because the fill beat fans out
+to the three staging lines inside the bank and needs the time that is left.
+The line address of the slot grant takes no part in the grant decode, so it
+can come later than the other slot inputs, through the request crossbar. The
+scan inputs come from the previous segment of the top's chains, whose last
+flop can stand anywhere along the strip.
+
+The outgoing misses, events and status bits have the same distance the
+other way, about 370 ps with the top's setup, within 600 ps.
 
 The reset comes from the top's reset register by its west pins. The farthest
 copy sees about 375 ps, and the bank keeps 376 ps for its reset tree.
