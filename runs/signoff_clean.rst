@@ -91,8 +91,8 @@ simulations and the equivalence of both routed netlists. Every one passed:
   145 register-port cycles)
 - flat timing, 142 items at each corner, none missed: slow setup +35.3 ps and
   hold +13.0 ps, fast setup +191.6 ps and hold +6.6 ps
-- equivalence of each level's routed netlist to the RTL: eqcheck found both
-  equivalent, in 10 s at the bank and 18 s at the top
+- equivalence of each level's routed netlist to the RTL: the equivalence
+  check found both equivalent, in 10 s at the bank and 18 s at the top
 
 CI after a full disk
 --------------------

@@ -86,7 +86,7 @@ Top
 The first whole run (RTL of commit acb1503, 72 minutes at eight jobs) ended
 in SIGNOFF FAIL with 25 checks passed. The mutant and clock checks failed only
 because their rows in the open items had nothing left failing under them.
-The rest:
+The rest, with the path in the levels line cut to the bank run's own folder:
 
 .. code-block:: text
 
@@ -94,7 +94,7 @@ The rest:
            fail drop/VDD: 5.9816 % (at most 1.5), 41.9 mV at u_bank0 (76.896, 86.217)
            fail drop/VSS: 5.8759 % (at most 1.5), 41.1 mV at u_bank1 (234.576, 85.833)
    FAIL  levels       0 of 1 items passed
-           fail ipf_bank: /var/cache/basalt-ipf/so/bank_ir/report.json says PARTIAL
+           fail ipf_bank: .../bank_ir/report.json says PARTIAL
    ERROR record       0 of 1 items passed
 
 - IR drop. M9 is thin, and its 1.6 um straps every 25 um, fed from one
