@@ -54,13 +54,21 @@ signoff-level-%:
 bumps: top-place
 	python3 scripts/bump_sources.py --def $(TOP)/place/basalt_ipf.def --output signoff/basalt_ipf.bumps.toml
 
-# the README's pictures of the routed top and bank, from their GDS; doc/images/basalt_ipf.png and
-# doc/images/ipf_bank.png are made by this rule
+# the README's pictures of the routed top and bank, each cell coloured by its unit; doc/images/basalt_ipf.png
+# and doc/images/ipf_bank.png are made by this rule
+PICTURE_DIR ?= doc/images
+
+# $(call picture,LEVEL,RESULTS,WIDTH)
+define picture
+	PICTURE_DEF=$(2)/6_final.def PICTURE_NETLIST=$(2)/6_final.v PICTURE_PNG=$(PICTURE_DIR)/$(1).png PICTURE_WIDTH=$(3) \
+	  PICTURE_LEFS="$$(python3 scripts/flow_value.py --config flow/$(1)/config.mk --lefs)" \
+	  klayout -zz -r scripts/layout_picture.py
+endef
+
 picture: ci-flow
-	PICTURE_GDS=$(TOP_RESULTS)/6_final.gds PICTURE_PNG=doc/images/basalt_ipf.png PICTURE_WIDTH=900 \
-	  klayout -zz -r scripts/layout_picture.py
-	PICTURE_GDS=$(BANK_RESULTS)/6_final.gds PICTURE_PNG=doc/images/ipf_bank.png PICTURE_WIDTH=450 \
-	  klayout -zz -r scripts/layout_picture.py
+	@mkdir -p $(PICTURE_DIR)
+	$(call picture,basalt_ipf,$(TOP_RESULTS),900)
+	$(call picture,ipf_bank,$(BANK_RESULTS),600)
 
 -include tools/tools.mk
 include scripts/checks.mk
