@@ -11,6 +11,7 @@ module basalt_ipf_tb;
   localparam int GROUP_HELD = 4;
   localparam int GROUP_BURST = 5;
   localparam int GROUP_ORDER = 6;
+  localparam int GROUP_RULE = 7;
 
   localparam int GEN_OFF = 0;
   localparam int GEN_ROTATE = 1;
@@ -170,6 +171,10 @@ module basalt_ipf_tb;
   bit wave_fast [WAVES];
   int wave_group [WAVES];
   bit wave_filled [WAVES];
+  bit wave_double [WAVES];
+  line_addr_t wave_other [WAVES];
+  int wave_answers [WAVES];
+  int wave_other_answers [WAVES];
   int line_waiters [line_addr_t];
   int wave_pointer;
   int busy_total;
@@ -280,6 +285,8 @@ module basalt_ipf_tb;
   int hints_loaded;
   bit registers_paused;
   int random_resets;
+  bit random_invalidates;
+  int invalidates;
 
   // register port
   typedef struct packed {
@@ -332,6 +339,10 @@ module basalt_ipf_tb;
       wave_fast[w] = 1'b0;
       wave_group[w] = 0;
       wave_filled[w] = 1'b0;
+      wave_double[w] = 1'b0;
+      wave_other[w] = '0;
+      wave_answers[w] = 0;
+      wave_other_answers[w] = 0;
     end
     for (int p = 0; p < PORTS; p++) begin
       port_queue[p].delete();
@@ -429,6 +440,8 @@ module basalt_ipf_tb;
     hints_loaded = 0;
     registers_paused = 1'b0;
     random_resets = 0;
+    random_invalidates = 1'b0;
+    invalidates = 0;
     traffic_on = 1'b0;
     traffic_threads = 0;
     for (int i = 0; i < 64; i++) begin
@@ -546,6 +559,17 @@ module basalt_ipf_tb;
     item.wave = 6'(wave);
     item.fast = fast;
     item.group = 8'(group);
+    port_queue[port].push_back(item);
+  endfunction
+
+  // a second fetch of a wave whose first is still outstanding, which the
+  // interface calls a rule violation; both are answered from wave_double
+  function automatic void fetch_again(int port, line_addr_t addr, int wave);
+    fetch_item_t item;
+    item.addr = addr;
+    item.wave = 6'(wave);
+    item.fast = 1'b0;
+    item.group = 8'(GROUP_RULE);
     port_queue[port].push_back(item);
   endfunction
 
@@ -696,6 +720,10 @@ module basalt_ipf_tb;
       fail($sformatf("port %0d returned wave %0d, which has no fetch outstanding on that port", p, w));
       return;
     end
+    if (wave_double[w]) begin
+      check_double_response(p, w);
+      return;
+    end
     matched = 1'b0;
     for (int unsigned e = accept_epoch; e <= data_epoch; e++) begin
       if (rsp_line[p] === line_data(wave_addr[w], e)) begin
@@ -741,6 +769,52 @@ module basalt_ipf_tb;
     retire(w);
   endtask
 
+  // a wave with two fetches stays out until its case closes it; each
+  // response must carry one of its two lines
+  function automatic void check_double_response(int p, int w);
+    bit first;
+    bit other;
+    first = 1'b0;
+    other = 1'b0;
+    for (int unsigned e = accept_epoch; e <= data_epoch; e++) begin
+      first |= rsp_line[p] === line_data(wave_addr[w], e);
+      other |= rsp_line[p] === line_data(wave_other[w], e);
+    end
+    if (first) begin
+      wave_answers[w]++;
+    end else if (other) begin
+      wave_other_answers[w]++;
+    end else begin
+      fail($sformatf("port %0d wave %0d: a line that neither of its fetches (%h, %h) named", p, w, wave_addr[w],
+                     wave_other[w]));
+    end
+    if (tracing()) begin
+      $display("trace %0d: port %0d answers wave %0d with its %s fetch", cycle, p, w, first ? "first" : "second");
+    end
+    responses++;
+    last_response = cycle;
+  endfunction
+
+  function automatic void drop_waiter(line_addr_t line);
+    if (line_waiters.exists(line)) begin
+      line_waiters[line]--;
+      if (line_waiters[line] <= 0) begin
+        line_waiters.delete(line);
+      end
+    end
+  endfunction
+
+  function automatic void close_double(int w);
+    drop_waiter(wave_addr[w]);
+    if (wave_other[w] != wave_addr[w]) begin
+      drop_waiter(wave_other[w]);
+    end
+    wave_double[w] = 1'b0;
+    wave_out[w] = 1'b0;
+    set_busy(w, 1'b0);
+    wave_filled[w] = 1'b0;
+  endfunction
+
   function automatic void retire(int w);
     line_addr_t line;
     line = wave_addr[w];
@@ -764,6 +838,7 @@ module basalt_ipf_tb;
         wave_out[w] = 1'b0;
         set_busy(w, 1'b0);
         wave_filled[w] = 1'b0;
+        wave_double[w] = 1'b0;
         discards++;
       end
     end
@@ -822,6 +897,22 @@ module basalt_ipf_tb;
           if (!clean) begin
             port_dirty_until[p] = cycle + 4;
           end
+          if (int'(item.group) == GROUP_RULE && wave_out[w] && wave_double[w]) begin
+            if (tracing()) begin
+              $display("trace %0d: port %0d takes a second fetch of wave %0d, line %h", cycle, p, w, item.addr);
+            end
+            wave_other[w] = item.addr;
+            if (item.addr != wave_addr[w]) begin
+              if (line_waiters.exists(item.addr)) begin
+                line_waiters[item.addr]++;
+              end else begin
+                line_waiters[item.addr] = 1;
+              end
+            end
+            transfers++;
+            port_transfers[p]++;
+            continue;
+          end
           if (wave_out[w]) begin
             fail($sformatf("testbench: wave %0d taken twice", w));
           end
@@ -836,6 +927,10 @@ module basalt_ipf_tb;
           wave_fast[w] = item.fast && clean;
           wave_group[w] = int'(item.group);
           wave_filled[w] = 1'b0;
+          wave_double[w] = int'(item.group) == GROUP_RULE;
+          wave_other[w] = item.addr;
+          wave_answers[w] = 0;
+          wave_other_answers[w] = 0;
           if (line_waiters.exists(item.addr)) begin
             line_waiters[item.addr]++;
           end else begin
@@ -1664,6 +1759,9 @@ module basalt_ipf_tb;
         @(negedge clk);
       end
       choice = rand_below(6);
+      if (random_invalidates && rand_below(30) == 0) begin
+        choice = 6;
+      end
       case (choice)
         0: reg_read(REG_CONTROL, value);
         1: reg_read(12'(rand_below(2 * hints_loaded + 1)), value);
@@ -1683,7 +1781,12 @@ module basalt_ipf_tb;
           counter_last[b][k] = int'(value);
         end
         4: reg_write(REG_CONTROL, {25'd0, 3'(rand_below(8)), 3'd0, rand_below(4) != 0});
-        default: reg_read(12'h403 + 12'(rand_below(12)), value);
+        5: reg_read(12'h403 + 12'(rand_below(12)), value);
+        default: begin
+          invalidate_start();
+          invalidate_wait("invalidate in random traffic");
+          invalidates++;
+        end
       endcase
     end
     traffic_threads--;
@@ -1961,6 +2064,66 @@ module basalt_ipf_tb;
     @(negedge clk);
     fetch(2, line, free_wave(), 1'b1, GROUP_PROBE);
     wait_quiet(10, 200, "line after a dropped fill");
+
+    // waves that break the one-fetch rule
+    rule_case(line_at(3, 60, 26'h170), line_at(3, 60, 26'h170), 1'b0, 1, 1, "two fetches of one wave to one missing line");
+    rule_case(line_at(0, 61, 26'h171), line_at(1, 3, 26'h101), 1'b0, 1, 2, "a waiting wave fetches a cached line");
+    rule_case(line_at(2, 62, 26'h172), line_at(2, 62, 26'h173), 1'b0, 1, 2, "a waiting wave fetches another missing line");
+    rule_case(line_at(2, 63, 26'h178), line_at(3, 5, 26'h101), 1'b1, 1, 1, "a held fetch replaced by the wave's later fetch");
+  endtask
+
+  // the first fetch misses with its fill held, or is held itself behind a
+  // full set, and the same wave then fetches again on the same port. the
+  // interface allows one or two responses in either order, one for two
+  // fetches of one missing line, and none for a held fetch once it is replaced
+  task automatic rule_case(line_addr_t first, line_addr_t second, bit held, int least, int most, string label);
+    line_addr_t fillers [$];
+    longint earlier;
+    int w;
+    int answers;
+    l2_fill_hold = 1'b1;
+    l2_timing(0, 0, 0, 1'b0);
+    earlier = l2_requests;
+    if (held) begin
+      fillers.delete();
+      for (int i = 0; i < WAYS; i++) begin
+        fillers.push_back(line_at(bank_of(first), int'(first[7:2]), 26'h179 + i));
+      end
+      fetch_lines(fillers, 32, 47, 1'b0, GROUP_NONE, 2);
+      wait_requests(earlier + WAYS, 100, label);
+      earlier = l2_requests;
+    end
+    w = free_wave(48, 63);
+    @(negedge clk);
+    fetch(0, first, w, 1'b0, GROUP_RULE);
+    if (held) begin
+      repeat (30) @(negedge clk);
+      if (l2_requests != earlier) begin
+        fail($sformatf("%s: the fifth line of a full set was sent to L2", label));
+      end
+    end else begin
+      wait_requests(earlier + 1, 100, label);
+      repeat (4) @(negedge clk);
+    end
+    fetch_again(0, second, w);
+    wait_ports_empty(100, label);
+    set_busy(w, 1'b0);
+    repeat (10) @(negedge clk);
+    l2_fill_hold = 1'b0;
+    wait_quiet(30, 1000, label);
+    answers = wave_answers[w] + wave_other_answers[w];
+    if (answers < least || answers > most) begin
+      fail($sformatf("%s: %0d responses for wave %0d, expected %0d to %0d", label, answers, w, least, most));
+    end
+    if (held && (wave_answers[w] != 0 || line_requests(first) != 0)) begin
+      fail($sformatf("%s: the replaced fetch was answered %0d times and sent to L2 %0d times", label, wave_answers[w],
+                     line_requests(first)));
+    end
+    if (first == second && line_requests(first) != 1) begin
+      fail($sformatf("%s: %0d L2 requests for line %h", label, line_requests(first), first));
+    end
+    $display("%s: %0d responses, %0d for the first fetch", label, answers, wave_answers[w]);
+    close_double(w);
   endtask
 
   function automatic void fill_inject(logic [7:0] id, line_addr_t line);
@@ -2122,6 +2285,212 @@ module basalt_ipf_tb;
     replay_order_round(3, 30, 50);
     replay_order_round(3, 39, 45);
     filter_depth_round();
+    high_entry_round('{20, 21, 22, 23, 24, 30, 31, 31}, '{31, 31, 30, 30, 30}, '{30, 31});
+    high_entry_round('{20, 21, 22, 23, 24, 32, 32, 32}, '{32}, '{32});
+    high_entry_round('{20, 21, 22, 23, 24, 25, 26, 33}, '{33, 33, 33}, '{33});
+    short_reset_round();
+  endtask
+
+  // the entries that the other rounds leave out of a full set. after a
+  // reset prefetches take entries 0 to 55 and demands 56 to 63, one set each
+  // in high_sets; then the lowest prefetch entries are filled and freed, and
+  // demands into later_sets take them in turn. every set in full_sets then
+  // holds four entries, and its fifth line must be held, not sent to L2
+  localparam int HIGH_TAG = 26'h5e0;
+  localparam int PREFETCH_ENTRIES = MISS_ENTRIES - PREFETCH_FREE_MIN;
+
+  function automatic bit entry_line(int bank, int entry, output line_addr_t line);
+    logic [7:0] id;
+    id = {2'(bank), 6'(entry)};
+    line = '0;
+    foreach (l2_pending[i]) begin
+      if (l2_pending[i].id == id) begin
+        line = l2_pending[i].line;
+        return 1'b1;
+      end
+    end
+    foreach (l2_queue[i]) begin
+      if (l2_queue[i].id == id) begin
+        line = l2_queue[i].line;
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // every bank at once, entries from first on: demands in the order given,
+  // each checked against the entry that its L2 request names
+  task automatic demand_entries(int sets [$], int first, ref int members [SETS], input string label);
+    line_addr_t lines [BANKS][$];
+    longint earlier;
+    int w;
+    earlier = l2_requests;
+    @(negedge clk);
+    foreach (sets[i]) begin
+      for (int b = 0; b < BANKS; b++) begin
+        lines[b].push_back(line_at(b, sets[i], HIGH_TAG + members[sets[i]]));
+        w = free_wave();
+        fetch(b, lines[b][i], w);
+      end
+      members[sets[i]]++;
+    end
+    wait_requests(earlier + BANKS * sets.size(), 300, label);
+    for (int b = 0; b < BANKS; b++) begin
+      foreach (lines[b][i]) begin
+        if (!l2_line_id.exists(lines[b][i]) || l2_line_id[lines[b][i]] != {2'(b), 6'(first + i)}) begin
+          fail($sformatf("%s: line %h of set %0d took fill ID %h, expected bank %0d entry %0d", label, lines[b][i],
+                         sets[i], l2_line_id.exists(lines[b][i]) ? l2_line_id[lines[b][i]] : 8'hff, b, first + i));
+        end
+      end
+    end
+  endtask
+
+  task automatic release_entries(int first, int count, string label);
+    line_addr_t line;
+    for (int b = 0; b < BANKS; b++) begin
+      for (int e = first; e < first + count; e++) begin
+        if (entry_line(b, e, line)) begin
+          l2_release[line] = 1'b1;
+        end else begin
+          fail($sformatf("%s: no fill waits for entry %0d of bank %0d", label, e, b));
+        end
+      end
+    end
+    while (l2_release.size() > 0) begin
+      @(negedge clk);
+    end
+    repeat (20) @(negedge clk);
+  endtask
+
+  task automatic high_entry_round(int high_sets [8], int later_sets [$], int full_sets [$]);
+    int hints [$];
+    int members [SETS];
+    int sets [$];
+    line_addr_t probes [$];
+    longint earlier;
+    line_addr_t line;
+    string label;
+    label = $sformatf("entries 61 to 63 in sets %0d, %0d and %0d", high_sets[5], high_sets[6], high_sets[7]);
+    core_reset(3, 1'b0);
+    wait_ready(WALK_CYCLES + 100, label);
+    l2_fill_hold = 1'b1;
+    l2_timing(0, 0, 0, 1'b0);
+    for (int i = 0; i < SETS; i++) begin
+      members[i] = 0;
+    end
+    hints.delete();
+    for (int g = 0; g < SWEEP_GROUPS; g++) begin
+      for (int m = 0; m < 4; m++) begin
+        hints.push_back(member_hint(g, m));
+      end
+    end
+    for (int f = 0; f < 4; f++) begin
+      hints.push_back(filler_hint(f));
+    end
+    launch_runs(hints, label);
+    repeat (20) @(negedge clk);
+    for (int b = 0; b < BANKS; b++) begin
+      for (int e = 0; e < MISS_ENTRIES; e++) begin
+        if (entry_line(b, e, line) != (e < PREFETCH_ENTRIES)) begin
+          fail($sformatf("%s: after the prefetches entry %0d of bank %0d %s", label, e, b,
+                         e < PREFETCH_ENTRIES ? "is free" : "is taken"));
+        end
+      end
+    end
+    reg_write(REG_CONTROL, 32'h40);
+    sets.delete();
+    foreach (high_sets[i]) begin
+      sets.push_back(high_sets[i]);
+    end
+    demand_entries(sets, PREFETCH_ENTRIES, members, label);
+    release_entries(0, later_sets.size(), label);
+    demand_entries(later_sets, 0, members, label);
+
+    // with twelve entries free, only the way reservation refuses the fifth lines
+    release_entries(later_sets.size(), 12, label);
+    earlier = l2_requests;
+    probes.delete();
+    @(negedge clk);
+    foreach (full_sets[i]) begin
+      for (int b = 0; b < BANKS; b++) begin
+        probes.push_back(line_at(b, full_sets[i], HIGH_TAG + 8));
+        fetch(b, probes[probes.size() - 1], free_wave());
+      end
+    end
+    repeat (40) @(negedge clk);
+    foreach (probes[i]) begin
+      if (line_requests(probes[i]) != 0) begin
+        fail($sformatf("%s: line %h, the fifth of a full set, was sent to L2", label, probes[i]));
+      end
+    end
+    l2_fill_hold = 1'b0;
+    wait_quiet(20, 3000, label);
+  endtask
+
+  // a core reset of one cycle while bank 0 replays one entry to every port.
+  // prefetches into every bank then take exactly the entries that they may
+  // take, which holds only if the cut replays left the free count as it was
+  localparam int SHORT_RESET_WAITERS = 32;
+
+  task automatic short_reset_round();
+    int hints [$];
+    line_addr_t line;
+    longint earlier;
+    string label;
+    label = "replays cut by a reset of one cycle";
+    core_reset(3, 1'b0);
+    wait_ready(WALK_CYCLES + 100, label);
+    reg_write(REG_CONTROL, 32'h40);
+    l2_fill_hold = 1'b1;
+    l2_timing(0, 0, 0, 1'b0);
+    line = line_at(0, 45, 26'h5f0);
+    clear_group(GROUP_WAITER);
+    earlier = l2_requests;
+    @(negedge clk);
+    for (int w = 0; w < SHORT_RESET_WAITERS; w++) begin
+      fetch(w % PORTS, line, w, 1'b0, GROUP_WAITER);
+    end
+    wait_ports_empty(200, label);
+    wait_requests(earlier + 1, 100, label);
+    repeat (10) @(negedge clk);
+    l2_fill_hold = 1'b0;
+    for (int i = 0; i < 200 && group_responses[GROUP_WAITER] == 0; i++) begin
+      @(negedge clk);
+    end
+    repeat (4) @(negedge clk);
+    core_reset(1, 1'b0);
+    if (group_responses[GROUP_WAITER] >= SHORT_RESET_WAITERS - 4) begin
+      fail($sformatf("testbench: %s: %0d of %0d replays answered before the reset", label,
+                     group_responses[GROUP_WAITER], SHORT_RESET_WAITERS));
+    end
+    wait_ready(WALK_CYCLES + 100, label);
+    reg_expect(REG_CONTROL, CONTROL_RESET);
+    l2_fill_hold = 1'b1;
+    hints.delete();
+    for (int g = 0; g < SWEEP_GROUPS - 1; g++) begin
+      for (int m = 0; m < 4; m++) begin
+        hints.push_back(member_hint(g, m));
+      end
+    end
+    launch_runs(hints, label);
+    for (int k = 0; k < 3; k++) begin
+      launch(48 + k, high_probe_hint(k));
+    end
+    for (int m = 0; m < 4; m++) begin
+      launch(51 + m, member_hint(SWEEP_GROUPS - 1, m));
+    end
+    for (int f = 0; f < 4; f++) begin
+      launch(55 + f, filler_hint(f));
+    end
+    wait_prefetch_settled(600);
+    for (int b = 0; b < BANKS; b++) begin
+      if (kind_requests(b, 1) != PREFETCH_ENTRIES) begin
+        fail($sformatf("%s: bank %0d took %0d prefetches with its fills held, expected %0d", label, b,
+                       kind_requests(b, 1), PREFETCH_ENTRIES));
+      end
+    end
+    l2_fill_hold = 1'b0;
+    wait_quiet(20, 3000, label);
   endtask
 
   // the prefetch filter holds exactly the last MISS_ENTRIES lines queued. L
@@ -3996,6 +4365,7 @@ module basalt_ipf_tb;
       pool.push_back(pool[rand_below(pool.size())]);
     end
     l2_timing(2, 40, 3, 1'b1);
+    random_invalidates = 1'b1;
     parts = random_resets + 1;
     for (int part = 0; part < parts; part++) begin
       random_traffic(3000 / parts, 35 + rand_below(30), 1'b1, 1'b1);
@@ -4011,7 +4381,12 @@ module basalt_ipf_tb;
       end
     end
     random_traffic(1500, 90, 1'b1, 1'b1);
+    random_invalidates = 1'b0;
     wait_quiet(40, 4000, "random traffic");
+    $display("random traffic: %0d invalidates", invalidates);
+    if (invalidates == 0) begin
+      fail("testbench: no invalidate in the random traffic");
+    end
     // every allocation sends one request; bit 42 of a prefetch's request that a
     // demand joined before it went out may read 0
     read_counters(15);
