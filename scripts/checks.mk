@@ -115,6 +115,9 @@ $(CHECKS)/flat/basalt_ipf.spef: $(CHECK_basalt_ipf_FINAL) scripts/extract_spef.t
 
 CHECK_FLAT_INPUTS := $(addprefix $(CHECKS)/flat/,ipf_bank.v basalt_ipf.v ipf_bank.spef basalt_ipf.spef)
 
+# the flat timing logs and the self-test's bad inputs
+FLAT_OUT ?= $(CHECKS)/flat
+
 # the environment of one flat timing session; $(call check_flat_environment,CORNER,LIBRARY VARIABLE)
 check_flat_environment = FLAT_CORNER=$(1) FLAT_BANK_SDC=constraints/ipf_bank.sdc FLAT_TOP_SDC=constraints/basalt_ipf.sdc \
   FLAT_BANK_NETLIST=$(CHECKS)/flat/ipf_bank.v FLAT_TOP_NETLIST=$(CHECKS)/flat/basalt_ipf.v \

@@ -14,11 +14,18 @@ proc need {name} {
   return $::env($name)
 }
 
-# the bank's constraints run in a child interpreter that records only the port delays
+# The bank's constraints run in a child interpreter that records the port delays in their order,
+# the clock ports, the ports held constant and the clock uncertainty. IPF_MODE is set inside the
+# child, because the layout tool does not pass a variable set in the parent's environment on to it.
 proc read_budgets {sdc} {
   set reader [interp create]
+  $reader eval [list set ::env(IPF_MODE) func]
   $reader eval {
-    set ::budgets {}
+    unset -nocomplain ::clock_tree_built
+    set ::delays {}
+    set ::clock_ports {}
+    set ::constant_ports {}
+    set ::uncertainty {}
     proc get_ports {patterns} {
       return [list ports {*}$patterns]
     }
@@ -33,8 +40,14 @@ proc read_budgets {sdc} {
     }
     proc source {args} {
     }
+    proc port_list {ports command} {
+      if {[lindex $ports 0] ne "ports"} {
+        error "unread port list in $command"
+      }
+      return [lrange $ports 1 end]
+    }
     proc record {direction arguments} {
-      set bound max
+      set bound ""
       set positional {}
       for {set index 0} {$index < [llength $arguments]} {incr index} {
         set word [lindex $arguments $index]
@@ -42,16 +55,22 @@ proc read_budgets {sdc} {
           -max { set bound max }
           -min { set bound min }
           -clock - -reference_pin { incr index }
-          -add_delay - -clock_fall - -network_latency_included - -source_latency_included {}
-          default { lappend positional $word }
+          -network_latency_included - -source_latency_included {}
+          default {
+            if {[string match -* $word]} {
+              error "unread option $word in set_${direction}_delay $arguments"
+            }
+            lappend positional $word
+          }
         }
       }
       lassign $positional delay ports
-      if {[lindex $ports 0] ne "ports"} {
-        error "unread port list in set_${direction}_delay $arguments"
+      if {![string is double -strict $delay]} {
+        error "unread delay '$delay' in set_${direction}_delay $arguments"
       }
-      foreach pattern [lrange $ports 1 end] {
-        dict set ::budgets $pattern $direction $bound $delay
+      set bounds [expr {$bound eq "" ? {max min} : $bound}]
+      foreach one $bounds {
+        lappend ::delays [list $direction $one $delay [port_list $ports "set_${direction}_delay $arguments"]]
       }
     }
     proc set_input_delay {args} {
@@ -60,31 +79,102 @@ proc read_budgets {sdc} {
     proc set_output_delay {args} {
       record output $args
     }
+    proc create_clock {args} {
+      lappend ::clock_ports {*}[port_list [lindex $args end] "create_clock $args"]
+    }
+    proc set_case_analysis {value ports} {
+      lappend ::constant_ports {*}[port_list $ports "set_case_analysis $value"]
+    }
+    proc set_clock_uncertainty {args} {
+      set side [lsearch -inline -regexp $args {^-(setup|hold)$}]
+      set value [lsearch -inline -regexp $args {^[0-9.]+$}]
+      if {$side eq "" || $value eq ""} {
+        error "unread set_clock_uncertainty $args"
+      }
+      dict set ::uncertainty [string range $side 1 end] $value
+    }
     proc unknown {args} {
       return ""
     }
   }
-  set ::env(IPF_MODE) func
   set file [open $sdc]
   set text [read $file]
   close $file
-  $reader eval $text
-  set budgets [$reader eval {set ::budgets}]
+  if {[catch {$reader eval $text} message]} {
+    puts "ERROR  cannot run: the bank's constraints did not read: $message"
+    exit 2
+  }
+  if {[$reader eval {info exists ipf_mode}] && [$reader eval {set ipf_mode}] ne "func"} {
+    puts "ERROR  cannot run: the bank's constraints took the mode [$reader eval {set ipf_mode}], not func"
+    exit 2
+  }
+  set budgets [dict create]
+  foreach name {delays clock_ports constant_ports uncertainty} {
+    dict set budgets $name [$reader eval [list set ::$name]]
+  }
   interp delete $reader
-  if {[dict size $budgets] == 0} {
+  if {[llength [dict get $budgets delays]] == 0} {
     puts "ERROR  cannot run: no port delay read from $sdc"
     exit 2
+  }
+  foreach side {setup hold} {
+    if {![dict exists $budgets uncertainty $side]} {
+      puts "ERROR  cannot run: no $side uncertainty read from $sdc"
+      exit 2
+    }
   }
   return $budgets
 }
 
-proc budget_of {budgets port} {
-  dict for {pattern entry} $budgets {
-    if {[string match $pattern $port] || [string match $pattern "$port\[0\]"]} {
-      return $entry
+# brackets in a port pattern are literal, as get_ports takes them
+proc port_matches {pattern port} {
+  string match [string map {\[ \\\[ \] \\\]} $pattern] $port
+}
+
+# the last delay set on a port wins, as in the timer
+proc budget_of {budgets direction bound port} {
+  set found ""
+  foreach delay [dict get $budgets delays] {
+    lassign $delay delay_direction delay_bound value patterns
+    if {$delay_direction ne $direction || $delay_bound ne $bound} continue
+    foreach pattern $patterns {
+      if {[port_matches $pattern $port]} {
+        set found $value
+      }
     }
   }
-  return {}
+  return $found
+}
+
+proc named_in {patterns port} {
+  foreach pattern $patterns {
+    if {[port_matches $pattern $port]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# a property as a number, or empty where no path reaches the pin
+proc timed {value} {
+  if {![string is double -strict $value] || abs($value) > 1e20} {
+    return ""
+  }
+  return $value
+}
+
+proc extreme {function values} {
+  set values [lsearch -all -inline -not $values ""]
+  if {[llength $values] == 0} {
+    return ""
+  }
+  return [tcl::mathfunc::$function {*}$values]
+}
+
+# no LEF is read, so an SRAM is known by its library cell, not as a macro
+proc sram {pin} {
+  set cell [get_lib_cells -quiet -of_objects [$pin instance]]
+  expr {$cell ne "" && [get_property $cell is_memory]}
 }
 
 # the top register nearest the mean clock arrival of the top's own registers
@@ -95,7 +185,7 @@ proc top_mean_arrival {clock} {
   set arrivals {}
   foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
     set name [get_full_name $pin]
-    if {[string match u_bank* $name] || [get_property [$pin instance] is_macro]} continue
+    if {[string match u_bank* $name] || [sram $pin]} continue
     set early [get_property $pin arrival_min_rise]
     set late [get_property $pin arrival_max_rise]
     if {$early eq "" || $late eq ""} continue
@@ -118,33 +208,49 @@ proc top_reference {command code result operation} {
   }
 }
 
-# worst path and its arrival at the bank edge
-proc worst {pins delay bank direction} {
-  set ends [find_timing_paths -through $pins -path_delay $delay -group_path_count 1]
-  if {[llength $ends] == 0} {
-    return {}
-  }
-  set end [lindex $ends 0]
-  set edge ""
-  set inside 0
-  foreach point [get_property $end points] {
-    set name [get_full_name [get_property $point pin]]
-    set here [string match "u_bank$bank/*" $name]
-    if {$direction eq "input" && $here && !$inside} {
-      set edge [get_property $point arrival]
+# leaf pins on the nets of a bank port, split at the bank edge
+proc edge_pins {pin bank} {
+  set inside {}
+  set outside {}
+  set pins [$pin connected_pin_iterator]
+  while {[$pins has_next]} {
+    set other [$pins next]
+    if {[$other is_hierarchical]} continue
+    if {[string match "u_bank$bank/*" [get_full_name $other]]} {
+      lappend inside $other
+    } else {
+      lappend outside $other
     }
-    if {$direction eq "output" && $inside && !$here && $edge eq ""} {
-      set edge [get_property $point arrival]
-    }
-    set inside $here
   }
-  return [list [get_property $end slack] $edge]
+  $pins finish
+  return [list $inside $outside]
+}
+
+proc loads {pins} {
+  lsearch -all -inline -exact -not [lmap pin $pins { expr {[get_property $pin direction] eq "input" ? $pin : ""} }] ""
+}
+
+proc figure {value} {
+  expr {$value eq "" ? "-" : [format "%.1f" $value]}
 }
 
 # a Tcl error anywhere is a check that could not run, exit 2, not a miss
 if {[catch {
   set corner [need FLAT_CORNER]
-  set budgets [read_budgets [need FLAT_BANK_SDC]]
+  set bank_sdc [need FLAT_BANK_SDC]
+  set budgets [read_budgets $bank_sdc]
+  set setup_uncertainty [dict get $budgets uncertainty setup]
+  set hold_uncertainty [dict get $budgets uncertainty hold]
+
+  # a self-test lowers one group's max budget
+  set cut_group ""
+  if {[info exists ::env(FLAT_BUDGET_CUT)] && $::env(FLAT_BUDGET_CUT) ne ""} {
+    lassign $::env(FLAT_BUDGET_CUT) cut_group cut_amount
+    if {![string is double -strict $cut_amount]} {
+      puts "ERROR  cannot run: FLAT_BUDGET_CUT must be a port group and a time in ps, not $::env(FLAT_BUDGET_CUT)"
+      exit 2
+    }
+  }
 
   # cell and SRAM libraries; the bank's own views would hide its insides
   foreach lib [lsort -unique [need FLAT_LIBS]] {
@@ -165,6 +271,7 @@ if {[catch {
   # 70 ps earlier, so the reference is taken from the top's registers alone once the
   # constraints have loaded their helpers.
   trace add execution source leave top_reference
+  set ::env(IPF_MODE) func
   set ::env(SIGNOFF_MODE) func
   set ::clock_tree_built 1
   read_sdc [need FLAT_TOP_SDC]
@@ -179,91 +286,164 @@ if {[catch {
   set_propagated_clock [all_clocks]
   set period [get_property [get_clocks clk] period]
 
-  # mean clock arrival at each bank's registers
+  # late and early mean clock arrival at each bank's registers, without its SRAMs
   foreach bank {0 1 2 3} {
     set count($bank) 0
-    set total($bank) 0.0
+    set late_total($bank) 0.0
+    set early_total($bank) 0.0
   }
   foreach pin [all_registers -clock_pins] {
-    if {[regexp {^u_bank([0-3])/} [get_full_name $pin] -> bank]} {
+    if {[regexp {^u_bank([0-3])/} [get_full_name $pin] -> bank] && ![sram $pin]} {
       incr count($bank)
-      set total($bank) [expr {$total($bank) + [get_property $pin arrival_max_rise]}]
+      set late_total($bank) [expr {$late_total($bank) + [get_property $pin arrival_max_rise]}]
+      set early_total($bank) [expr {$early_total($bank) + [get_property $pin arrival_min_rise]}]
     }
   }
-
-  # ports of a bank, by bus
-  set groups {}
-  foreach pin [get_pins u_bank0/*] {
-    set name [regsub {^u_bank0/} [get_full_name $pin] ""]
-    set bus [regsub {\[[0-9]+\]$} $name ""]
-    if {$bus ni $groups} {
-      lappend groups $bus
-    }
-  }
-  if {[llength $groups] == 0} {
-    puts "ERROR  cannot run: u_bank0 has no pins"
-    exit 2
-  }
-
-  set misses 0
-  set items 0
-  puts [format "corner %s, mean clock arrival at the bank registers: %s" $corner \
-    [join [lmap bank {0 1 2 3} {format "u_bank%d %.1f ps (%d)" $bank [expr {$count($bank) ? $total($bank) / $count($bank) : 0}] $count($bank)}] ", "]]
   foreach bank {0 1 2 3} {
     if {$count($bank) == 0} {
       puts "ERROR  cannot run: no register found in u_bank$bank"
       exit 2
     }
-    set mean [expr {$total($bank) / $count($bank)}]
-    foreach group $groups {
-      set pins [get_pins -quiet "u_bank$bank/$group u_bank$bank/$group\\\[*\\\]"]
-      set direction [expr {[get_property [lindex $pins 0] direction] eq "output" ? "output" : "input"}]
-      # an input's budget is its latest arrival at the bank edge, an output's the period less its output delay
-      set budget [budget_of $budgets $group]
-      if {[dict exists $budget $direction max]} {
-        set bound [dict get $budget $direction max]
-        if {$direction eq "output"} {
-          set bound [expr {$period - $bound}]
-        }
-        set shown [format "%.0f" $bound]
-      } else {
-        set shown "none"
+    set late_mean($bank) [expr {$late_total($bank) / $count($bank)}]
+    set early_mean($bank) [expr {$early_total($bank) / $count($bank)}]
+  }
+  puts [format "corner %s, clock period %.0f ps, uncertainty %s and %s ps, bank mean clock arrival late and early: %s" $corner \
+    $period $setup_uncertainty $hold_uncertainty \
+    [join [lmap bank {0 1 2 3} {format "u_bank%d %.1f and %.1f ps (%d)" $bank $late_mean($bank) $early_mean($bank) $count($bank)}] ", "]]
+
+  # port groups of a bank: each bus, split where its bits have different budgets
+  set groups {}
+  foreach pin [get_pins u_bank0/*] {
+    set port [regsub {^u_bank0/} [get_full_name $pin] ""]
+    set bus [regsub {\[[0-9]+\]$} $port ""]
+    set direction [expr {[get_property $pin direction] eq "output" ? "output" : "input"}]
+    set maximum [budget_of $budgets $direction max $port]
+    set minimum [budget_of $budgets $direction min $port]
+    if {$bus eq $cut_group && $maximum ne ""} {
+      set maximum [expr {$maximum - $cut_amount}]
+    }
+    dict lappend groups [list $bus $direction $maximum $minimum] $port
+  }
+  if {[dict size $groups] == 0} {
+    puts "ERROR  cannot run: u_bank0 has no pins"
+    exit 2
+  }
+  if {$cut_group ne ""} {
+    if {[llength [lsearch -all -index 0 [dict keys $groups] $cut_group]] == 0} {
+      puts "ERROR  cannot run: FLAT_BUDGET_CUT names $cut_group, which is no port group of the bank"
+      exit 2
+    }
+    puts "info  max budget of $cut_group cut by $cut_amount ps"
+  }
+  set buses [lmap key [dict keys $groups] { lindex $key 0 }]
+
+  set misses 0
+  set items 0
+  set judged 0
+  puts "info  columns: latest and earliest arrival at the bank edge (outputs: outside delay) against the max and min budget, then setup and hold slack"
+  foreach bank {0 1 2 3} {
+    foreach pin [get_pins u_bank$bank/*] {
+      set bank_pin($bank/[regsub "^u_bank$bank/" [get_full_name $pin] ""]) $pin
+    }
+  }
+  foreach bank {0 1 2 3} {
+    dict for {key ports} $groups {
+      lassign $key bus direction maximum minimum
+      set name $bus
+      if {[llength [lsearch -all -exact $buses $bus]] > 1} {
+        set name "$bus\[[join [lmap port $ports { regsub {^.*\[([0-9]+)\]$} $port {\1} }] ,]\]"
       }
-      if {$group in {clk scan_en}} {
-        puts [format "info  u_bank%d %-22s  %s, not a data path in func" $bank $group $direction]
+      if {[named_in [dict get $budgets clock_ports] $bus] || ([named_in [dict get $budgets constant_ports] $bus] && $maximum eq "")} {
+        puts [format "info  u_bank%d %-6s %-22s  no data path in func" $bank $direction $name]
         continue
       }
-      set setup [worst $pins max $bank $direction]
-      set hold [worst $pins min $bank $direction]
-      incr items
-      if {$setup eq {} || $hold eq {}} {
-        # a port whose top-level nets join nothing else is unused at the top, not untimed
-        set joined 0
-        foreach pin $pins {
-          set net [get_nets -quiet -of_objects $pin]
-          if {$net ne "" && ([llength [get_pins -quiet -of_objects $net]] > 1 || [llength [get_ports -quiet -of_objects $net]] > 0)} {
-            incr joined
+
+      # figures of each bit at its edge pins
+      set late {}
+      set early {}
+      set setup_required {}
+      set hold_required {}
+      set setup_slack {}
+      set hold_slack {}
+      set joined 0
+      foreach port $ports {
+        lassign [edge_pins $bank_pin($bank/$port) $bank] inside outside
+        set edge [loads [expr {$direction eq "input" ? $inside : $outside}]]
+        if {[llength $edge] > 0 && [llength [expr {$direction eq "input" ? $outside : $inside}]] > 0} {
+          incr joined
+        }
+        foreach pin $edge {
+          foreach rise_fall {rise fall} {
+            set late_arrival [timed [get_property $pin arrival_max_$rise_fall]]
+            set early_arrival [timed [get_property $pin arrival_min_$rise_fall]]
+            set late_slack [timed [get_property $pin slack_max_$rise_fall]]
+            set early_slack [timed [get_property $pin slack_min_$rise_fall]]
+            lappend late $late_arrival
+            lappend early $early_arrival
+            if {$late_slack ne "" && $late_arrival ne ""} {
+              lappend setup_slack $late_slack
+              lappend setup_required [expr {$late_arrival + $late_slack}]
+            }
+            if {$early_slack ne "" && $early_arrival ne ""} {
+              lappend hold_slack $early_slack
+              lappend hold_required [expr {$early_arrival - $early_slack}]
+            }
           }
         }
-        if {$joined == 0} {
-          incr items -1
-          puts [format "info  u_bank%d %-6s %-22s  joins nothing at the top" $bank $direction $group]
-          continue
-        }
-        puts [format "MISS  u_bank%d %-6s %-22s  no path through %d joined pins  limit a timed path" $bank $direction $group $joined]
+      }
+      if {$joined == 0} {
+        puts [format "info  u_bank%d %-6s %-22s  joins nothing at the top" $bank $direction $name]
+        continue
+      }
+      incr items
+      incr judged
+      if {[llength $setup_slack] == 0 || [llength $hold_slack] == 0} {
+        puts [format "MISS  u_bank%d %-6s %-22s  no timed path through %d joined pins" $bank $direction $name $joined]
         incr misses
         continue
       }
-      lassign $setup setup_slack edge
-      set hold_slack [lindex $hold 0]
-      set ok [expr {$setup_slack >= 0 && $hold_slack >= 0}]
-      if {!$ok} {
+
+      # the four figures, each from the bank's mean clock arrival on its own side
+      if {$direction eq "input"} {
+        set latest [expr {[extreme max $late] - $late_mean($bank)}]
+        set earliest [expr {[extreme min $early] - $early_mean($bank)}]
+      } else {
+        set latest [expr {$late_mean($bank) + $period - $setup_uncertainty - [extreme min $setup_required]}]
+        set earliest [expr {$early_mean($bank) + $hold_uncertainty - [extreme max $hold_required]}]
+      }
+      set worst_setup [extreme min $setup_slack]
+      set worst_hold [extreme min $hold_slack]
+
+      set reasons {}
+      if {$maximum eq ""} {
+        lappend reasons "no max budget"
+      } elseif {$latest > $maximum} {
+        lappend reasons [format "%.1f ps above the max budget" [expr {$latest - $maximum}]]
+      }
+      if {$minimum eq ""} {
+        lappend reasons "no min budget"
+      } elseif {$earliest < $minimum} {
+        lappend reasons [format "%.1f ps below the min budget" [expr {$minimum - $earliest}]]
+      }
+      if {$worst_setup < 0} {
+        lappend reasons "negative setup slack"
+      }
+      if {$worst_hold < 0} {
+        lappend reasons "negative hold slack"
+      }
+      if {[llength $reasons] > 0} {
         incr misses
       }
-      set seen [expr {$edge eq "" ? "-" : [format "%.0f" [expr {$edge - $mean}]]}]
-      puts [format "%-4s  u_bank%d %-6s %-22s  setup %7.1f, hold %7.1f ps  edge at %5s of %5s ps  limit >= 0 ps" \
-        [expr {$ok ? "ok" : "MISS"}] $bank $direction $group $setup_slack $hold_slack $seen $shown]
+      puts [format "%-4s  u_bank%d %-6s %-22s  %7s of %4s  %7s of %4s  setup %6.1f  hold %6.1f ps%s" \
+        [expr {[llength $reasons] ? "MISS" : "ok"}] $bank $direction $name \
+        [figure $latest] [expr {$maximum eq "" ? "-" : $maximum}] [figure $earliest] [expr {$minimum eq "" ? "-" : $minimum}] \
+        $worst_setup $worst_hold [expr {[llength $reasons] ? "  [join $reasons {, }]" : ""}]]
     }
+  }
+
+  if {$judged == 0} {
+    puts "ERROR  cannot run: no port group of any bank joins the top"
+    exit 2
   }
 
   # whole design, with its worst paths in the log
