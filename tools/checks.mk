@@ -76,11 +76,11 @@ check-flat-timing: check-flat-timing-slow check-flat-timing-fast
 
 # $(call flat_timing,CORNER,LIBRARY VARIABLE)
 define flat_timing
-	@mkdir -p $(CHECKS)/flat
+	@mkdir -p $(FLAT_OUT)
 	@$(call check_flat_environment,$(1),$(2)) $(LAYPNR) -exit -no_init -threads 2 scripts/flat_timing.tcl \
-	  > $(CHECKS)/flat/$(1).log 2>&1; status=$$?; \
-	  grep -E '^(ok|MISS|info|ERROR|corner|flat timing)' $(CHECKS)/flat/$(1).log; \
-	  if ! grep -q '^flat timing $(1):' $(CHECKS)/flat/$(1).log; then status=2; fi; \
+	  > $(FLAT_OUT)/$(1).log 2>&1; status=$$?; \
+	  grep -E '^(ok|MISS|info|ERROR|corner|flat timing)' $(FLAT_OUT)/$(1).log; \
+	  if ! grep -q '^flat timing $(1):' $(FLAT_OUT)/$(1).log; then status=2; fi; \
 	  echo "$(1).log: exit $$status"; exit $$status
 endef
 
@@ -90,11 +90,27 @@ check-flat-timing-slow: $(CHECK_FLAT_INPUTS)
 check-flat-timing-fast: $(CHECK_FLAT_INPUTS)
 	$(call flat_timing,fast,FAST_LIB_FILES)
 
+# heavy bank parasitics must miss on the design's setup slack, and a fill_beat max budget cut by 100 ps
+# on that budget alone, told apart from the layout's own misses by a run without the cut
+FLAT_BAD = $(FLAT_OUT)/bad
 .PHONY: selftest-flat-timing
 selftest-flat-timing: $(CHECK_FLAT_INPUTS)
-	@mkdir -p $(CHECKS)/bad
-	$(CHECK_PYTHON) scripts/make_bad_spef.py --input $(CHECKS)/flat/ipf_bank.spef --output $(CHECKS)/bad/ipf_bank_heavy.spef \
+	@mkdir -p $(FLAT_BAD)
+	$(CHECK_PYTHON) scripts/make_bad_spef.py --input $(CHECKS)/flat/ipf_bank.spef --output $(FLAT_BAD)/ipf_bank_heavy.spef \
 	  --scale 50
-	$(call check_flat_environment,slow,SLOW_LIB_FILES) FLAT_BANK_SPEF=$(CHECKS)/bad/ipf_bank_heavy.spef \
-	  scripts/expect_miss.sh $(CHECKS)/bad/flat_heavy.log 'setup, whole design' \
+	$(call check_flat_environment,slow,SLOW_LIB_FILES) FLAT_BANK_SPEF=$(FLAT_BAD)/ipf_bank_heavy.spef \
+	  scripts/expect_miss.sh $(FLAT_BAD)/flat_heavy.log 'setup, whole design' \
 	  $(LAYPNR) -exit -no_init -threads 2 scripts/flat_timing.tcl
+	@rm -f $(FLAT_BAD)/ipf_bank_heavy.spef
+	@$(call check_flat_environment,slow,SLOW_LIB_FILES) $(LAYPNR) -exit -no_init -threads 2 scripts/flat_timing.tcl \
+	  > $(FLAT_BAD)/flat_uncut.log 2>&1; status=$$?; \
+	  if [ $$status -gt 1 ] || ! grep -q '^flat timing slow:' $(FLAT_BAD)/flat_uncut.log; then \
+	    echo "selftest FAIL: flat_uncut.log: the check did not run (exit $$status)"; exit 1; fi
+	$(call check_flat_environment,slow,SLOW_LIB_FILES) FLAT_BUDGET_CUT='fill_beat 100' \
+	  scripts/expect_miss.sh $(FLAT_BAD)/flat_cut.log 'u_bank[0-3] input +fill_beat .*[0-9] ps above the max budget$$' \
+	  $(LAYPNR) -exit -no_init -threads 2 scripts/flat_timing.tcl
+	@grep '^MISS' $(FLAT_BAD)/flat_uncut.log > $(FLAT_BAD)/flat_uncut.miss; \
+	  grep '^MISS' $(FLAT_BAD)/flat_cut.log | grep -v ' fill_beat ' > $(FLAT_BAD)/flat_cut.miss; \
+	  if grep -q ' fill_beat ' $(FLAT_BAD)/flat_uncut.miss || ! cmp -s $(FLAT_BAD)/flat_uncut.miss $(FLAT_BAD)/flat_cut.miss; then \
+	    echo "selftest FAIL: flat_cut.log: the cut budget changed more than the fill_beat rows"; exit 1; fi; \
+	  echo "selftest ok: flat_cut.log: every other miss as in flat_uncut.log"
