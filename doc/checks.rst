@@ -286,26 +286,90 @@ design the banks' 51,000 registers would pull it about 70 ps earlier, and the
 top's output budgets would then be judged against a reference that no level
 uses.
 
-For every port group of each bank copy (``slot_line`` stands for all its
-bits), the session finds the worst setup path and the worst hold path through
-those pins and prints both slacks. Beside them stand the arrival at the bank
-edge, taken at the first point of the worst setup path inside the bank for an
-input and the first point outside it for an output, counted from the mean
-clock arrival at that bank's registers, and the budget for it. An input's
-budget is its maximum input delay in ``constraints/ipf_bank.sdc``, and an
-output's is the clock period less its maximum output delay. The budgets are
-read from the bank's constraints by recording their ``set_input_delay`` and
-``set_output_delay`` commands, with every other command ignored, and the
-check cannot run when none is found. ``clk`` and ``scan_en`` carry no
-functional data path and are only listed, and so is a port group whose nets
-join nothing else at the top (``rsp_port``, which the top does not read). A
-port group misses on a negative setup or hold slack, or when no path passes
-through pins that are joined at the top. The design's worst setup and hold
-slack close the list, and the three worst paths of each kind are in the log.
+Each bank copy is then held to the port budgets of
+``constraints/ipf_bank.sdc`` in functional mode. For every port group and
+copy the check gives four figures at the bank edge, two for the setup side
+and two for the hold side, and judges them against the group's maximum and
+minimum budget at both corners. The edge is taken at the far end of the net
+that crosses the bank boundary: the bank's own input pins on that net for an
+input, and the pins outside the bank on that net for an output.
 
-The session runs in the layout tool's timer, which takes OpenSTA's
-commands, and the script runs unchanged in OpenSTA. ``tools/README.rst``
-names the tool.
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Formula
+     - Must be
+   * - latest arrival, input
+     - max A\ :sub:`late`\ (p) - C\ :sub:`late`
+     - at most the max budget
+   * - earliest arrival, input
+     - min A\ :sub:`early`\ (p) - C\ :sub:`early`
+     - at least the min budget
+   * - outside delay, output
+     - C\ :sub:`late` + T - U\ :sub:`setup` - min R\ :sub:`setup`\ (q)
+     - at most the max budget
+   * - earliest outside delay, output
+     - C\ :sub:`early` + U\ :sub:`hold` - max R\ :sub:`hold`\ (q)
+     - at least the min budget
+
+Here p runs over the bank's pins on the nets of the group's ports and q over
+the pins outside the bank on them. A\ :sub:`late` and A\ :sub:`early` are
+the latest and earliest arrival at a pin over rise and fall, from every path
+that reaches it. R\ :sub:`setup`\ (q) is the latest time at which the signal
+may reach q, its late arrival plus its setup slack, and R\ :sub:`hold`\ (q)
+the earliest, its early arrival less its hold slack. C\ :sub:`late` and
+C\ :sub:`early` are the means of the late and early clock arrival over the
+copy's registers, without its SRAMs. T is the clock period (851 ps) and U
+the clock uncertainty of the bank's constraints (25 and 8 ps).
+
+The outside delay therefore holds the wires and cells from the bank edge to
+the capturing register, its setup time, and the offset of its clock from the
+bank's mean, as the output budget does. The bank's own sign-off needs an
+output at its pin by C\ :sub:`late` + T - U\ :sub:`setup` less the max
+budget, and the flat design needs it by R\ :sub:`setup`, so the bank's
+budget holds in the flat design exactly when the outside delay is within it.
+The same holds for the other three figures. The setup figures count from the
+late mean and the hold figures from the early mean, because the bank's
+constraints count each budget from a reference register, and the timer takes
+that register's late clock arrival in a setup check and its early arrival in
+a hold check.
+
+A port group is a bus of the bank (``slot_line`` stands for all its bits).
+A bus whose bits carry different budgets is split, and the row names its
+bits. Each row gives the verdict, the copy, the direction, the group, the
+latest arrival (for an output the outside delay) against the max budget, the
+earliest against the min budget, and the worst setup and hold slack through
+the group's pins. A row misses when a figure lies outside its budget, when a
+slack is negative, when the group has no budget, or when no path passes
+through pins that are joined at the top, and it then names each reason.
+``clk``, and ``scan_en``, which the functional mode holds at 0, carry no data
+path and are only listed, and so is a port group whose nets join nothing
+else at the top (``rsp_port``, which the top does not read). The design's
+worst setup and hold slack close the list, and the three worst paths of each
+kind are in the log.
+
+The budgets are read by running the bank's constraints in a child
+interpreter, which records the port delays in their order, the clock ports,
+the ports held by case analysis and the clock uncertainty, and ignores every
+other command. For each port the last delay that matches it counts, as in
+the timer, so the check follows however the constraints group the ports.
+``IPF_MODE`` is set to ``func`` inside the child, because the
+layout tool's child interpreters do not see an environment variable set in
+the parent, and would read the layout mode's budgets with their tree charge.
+A delay that is not a number, an option other than ``-max``, ``-min``,
+``-clock``, ``-reference_pin`` and the latency flags, a mode other than
+``func`` or constraints without a port delay or uncertainty end the check
+as one that cannot run.
+
+The logs go to ``FLAT_OUT`` (``build/checks/flat`` unless it is given), and
+the self-test's bad inputs to its ``bad`` folder. The session runs in the
+layout tool's timer, which takes OpenSTA's commands, and ``tools/README.rst``
+names the tool. The script also ran unchanged in OpenSTA on the inputs of
+the results below at the slow corner, in about 9 minutes against 20 seconds.
+Every row had the same verdict there, but some output figures differed by
+up to 46 ps (``scan_out``, ``offer_fill``), and the design's setup slack was
+40.4 ps against 35.5 ps.
 
 Bad inputs
 ----------
@@ -369,6 +433,10 @@ input and passes only when the check exits with 1 and misses the named item.
    * - flat timing
      - the bank's parasitics with every capacitance 50 times larger
      - setup, whole design
+   * - flat timing
+     - the max budget of ``fill_beat`` cut by 100 ps
+       (``FLAT_BUDGET_CUT='fill_beat 100'``), beside a run without the cut
+     - ``fill_beat`` above its max budget, with every other miss unchanged
    * - free disk space
      - a bar of 1,000,000 GB
      - disk space
@@ -379,8 +447,9 @@ Results
 The checks below were run on the RTL of commit a4ed79e and on the layouts
 that the flow built from it in ``build/``, both levels from one bank layout.
 The bank's and the top's routed DEFs are the flow's final stage outputs.
-The flat timing rows were run again on the layouts of commit ae0d94e, after the
-top's power grid and the margins of its repair after routing had changed.
+The flat timing rows were run with the budget check of the section above on
+the signed-off layouts of commit fefdaab, against the budgets of commit
+b8ba085.
 
 .. list-table::
    :header-rows: 1
@@ -432,24 +501,84 @@ top's power grid and the margins of its repair after routing had changed.
      - 21 chains, 72,815 stages, 128 bits each, polarity as expected
    * - flat timing, slow
      - routed DEFs of both levels
-     - 140 port groups met; design setup +35.3 ps, hold +13.0 ps; worst
-       bank-port setup +41.1 ps (``u_bank0`` ``fill_data``)
+     - 140 port group rows, 26 missed, every slack positive; design setup
+       +35.5 ps, hold +14.2 ps
    * - flat timing, fast
      - routed DEFs of both levels
-     - 140 port groups met; design setup +191.6 ps, hold +6.6 ps; worst
-       bank-port hold +15.8 ps (``u_bank0`` ``scan_in``)
+     - 140 port group rows, 23 missed, every slack positive; design setup
+       +191.7 ps, hold +6.7 ps
 
-Flat timing closes at both corners, but a few inputs reach the bank edge
-later than their budget, and the bank's own slack makes up for it. At the
-slow corner these are ``fill_data`` of ``u_bank0`` (596 ps against 530 ps),
-``fill_entry`` of ``u_bank0`` (550 ps against 530 ps), ``inval_req`` of
-``u_bank3`` (568 ps against 530 ps) and ``scan_in`` of all four banks (266 to
-282 ps against 230 ps), and at the fast corner ``scan_in`` of ``u_bank1``
-(232 ps against 230 ps). A bank placement that used its whole
-budget on those paths would miss in the flat design.
+Every bank input lies within both of its budgets in all four copies at both
+corners. The latest arrivals closest to their budgets are ``fill_data`` of
+``u_bank0`` (614.6 of 630 ps), ``inval_req`` of ``u_bank3`` (567.7 of
+600 ps) and ``slot_line`` of ``u_bank3`` (676.6 of 700 ps) at the slow
+corner. The earliest arrivals closest to theirs are ``scan_in`` (15.7 to
+21.4 ps against 0) and ``slot_kind`` of ``u_bank1`` (50.8 against 40 ps) at
+the fast corner. Every miss is on an output, and the bank's slack makes up
+for each of them, so flat timing still closes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Figure
+     - Copies
+     - Slow
+     - Fast
+     - Budget
+   * - ``rsp_line``
+     - outside delay
+     - ``u_bank0``, ``u_bank1``
+     - 651.4, 636.8 ps
+     - met
+     - 600 ps
+   * - ``inval_done``
+     - outside delay
+     - ``u_bank3``
+     - 625.2 ps
+     - met
+     - 600 ps
+   * - ``scan_out``
+     - outside delay
+     - all four
+     - 391.9 to 403.4 ps
+     - 309.2 to 313.8 ps
+     - 200 ps
+   * - ``entry_freed``
+     - earliest outside delay
+     - ``u_bank0``, ``u_bank2``, ``u_bank3``
+     - -13.9, -27.1, -14.4 ps
+     - -7.0, -11.2, -0.8 ps
+     - 0
+   * - ``event_*``
+     - earliest outside delay
+     - ``u_bank0`` (all seven), ``u_bank1`` (``event_hit``,
+       ``event_fill_dropped`` and both prefetch events)
+     - -14.2 to -21.5 ps
+     - -5.1 to -11.6 ps
+     - 0
+   * - ``rsp_valid``, ``rsp_retry``
+     - earliest outside delay
+     - ``u_bank1``
+     - -12.7, -15.8 ps
+     - -7.2, -8.7 ps
+     - 0
+   * - ``miss_valid``, ``miss_prefetch``, ``miss_entry``, ``miss_line``
+     - earliest outside delay
+     - ``u_bank2``
+     - -28.7 to -40.8 ps
+     - -14.2 to -20.4 ps
+     - 0
+
+The outside delay of ``scan_out`` holds the top's own 200 ps budget on its
+scan output ports, so it cannot meet a bank budget of 200 ps. The earliest
+outside delays fall below 0 where the capturing register of the top clocks
+later than the bank's early mean by more than the path to it, less its hold
+time.
 
 Every bad input of the table above was run on these inputs and was missed as
-it should be. The lines below are the self-test's own.
+it should be, the flat timing ones on the layouts of commit fefdaab. The
+lines below are the self-test's own.
 
 .. code-block:: text
 
@@ -470,7 +599,9 @@ it should be. The lines below are the self-test's own.
    xprop_inject.log: MISS launch_ready 1 unknown cycles
    ipf_bank_scan.log: MISS chain 2 212 stages, 62 of 128 bits wrong
    basalt_ipf_scan.log: MISS chain 0 715 stages, 62 of 128 bits wrong
-   flat_heavy.log: MISS setup, whole design -21102.8 ps
+   flat_heavy.log: MISS setup, whole design -20128.2 ps limit >= 0 ps
+   flat_cut.log: MISS u_bank0 input fill_beat 495.0 of 430 432.9 of 0 setup 52.6 hold 474.6 ps 65.0 ps above the max budget
+   flat_cut.log: every other miss as in flat_uncut.log
 
 Limits and weaknesses
 ---------------------
@@ -501,8 +632,18 @@ Flat timing runs in functional mode only, since shift-mode timing and each
 level's own modes are sign-off's. Its parasitics come from OpenROAD's
 extractor with the platform's single set of extraction rules, so both
 corners use the same wire values, and they are not sign-off's own
-extraction. The arrival at the bank edge is read from the worst setup path
-through each port group, which need not be the latest arrival. The budgets
-are read by running the bank's constraints with every command but the port
-delays ignored, so a budget set in another way would be missed, and the
-check cannot run when it finds none.
+extraction. The bank edge is taken at the far end of the net that crosses
+it, so the bank's stub of that net counts outside the bank for an input and
+inside it for an output, where the bank's own sign-off draws the line at its
+pin. A required time is read as a pin's arrival plus its slack, the worst
+over every path through the pin, which can differ by the spread of clock
+reconvergence credit between the launching registers. The figures count from
+the mean clock arrival of the bank's registers, while the bank's sign-off
+counts from the register nearest that mean. The budgets are read by running
+the bank's constraints with every command but the port delays, the clocks,
+the case analysis and the uncertainty ignored, so a budget set in another
+way would be missed. A port without a budget then misses, and the check
+cannot run when it finds no port delay at all. The self-test cuts a max
+budget only, so the judgement against a min budget is seen to miss on the
+layout itself (the earliest outside delays of the table above) and not on a
+bad input.
