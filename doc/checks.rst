@@ -552,7 +552,7 @@ for each of them, so flat timing still closes.
      - 0
    * - ``event_*``
      - earliest outside delay
-     - ``u_bank0`` (all seven), ``u_bank1`` (``event_hit``,
+     - ``u_bank0`` (all six), ``u_bank1`` (``event_hit``,
        ``event_fill_dropped`` and both prefetch events)
      - -14.2 to -21.5 ps
      - -5.1 to -11.6 ps
