@@ -92,7 +92,7 @@ set_output_delay {*}$outside -max [expr {700 + $tree_charge_out}] $offer_outputs
 set_output_delay {*}$outside -min 0 $offer_outputs
 
 # responses, from the output register to the top's return crossbar
-set_output_delay {*}$outside -max [expr {600 + $tree_charge_out}] $response_outputs
+set_output_delay {*}$outside -max [expr {670 + $tree_charge_out}] $response_outputs
 set_output_delay {*}$outside -min 0 $response_outputs
 
 # prefetch, invalidate, fill and credit, registered at both ends across the strip
@@ -107,7 +107,7 @@ set_input_delay {*}$outside -max [expr {600 + $tree_charge_in}] $fill_entry_inpu
 set_input_delay {*}$outside -min 0 $fill_entry_inputs
 set_input_delay {*}$outside -max [expr {630 + $tree_charge_in}] $fill_data_inputs
 set_input_delay {*}$outside -min 0 $fill_data_inputs
-set_output_delay {*}$outside -max [expr {600 + $tree_charge_out}] $registered_outputs
+set_output_delay {*}$outside -max [expr {650 + $tree_charge_out}] $registered_outputs
 set_output_delay {*}$outside -min 0 $registered_outputs
 
 # reset, from the top's reset register near its west pins
@@ -118,7 +118,8 @@ set_input_delay {*}$outside -min 0 $reset_input
 # scan_in and scan_out keep their delays in functional mode, where the stitched chain is still a timed path
 set_input_delay {*}$outside -max [expr {320 + $tree_charge_in}] [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$outside -max [expr {200 + $tree_charge_out}] $scan_outputs
+# the chain ends run across the strip to the next segment or the top's scan outputs
+set_output_delay {*}$outside -max [expr {450 + $tree_charge_out}] $scan_outputs
 set_output_delay {*}$outside -min 0 $scan_outputs
 if {$ipf_mode ne "func"} {
   set_input_delay {*}$outside -max [expr {200 + $tree_charge_in}] [get_ports scan_en]

@@ -99,9 +99,9 @@ Budgets
      - ``rsp_valid``, ``rsp_retry``, ``rsp_port``, ``rsp_wave``,
        ``rsp_line``
      - out
-     - 600 ps
+     - 670 ps
      - 0
-     - 226 ps
+     - 156 ps
    * - prefetch
      - ``prefetch_valid``, ``prefetch_line``
      - in
@@ -136,9 +136,9 @@ Budgets
      - ``miss_*``, ``event_*``, ``entry_freed``, ``walking``,
        ``inval_done``
      - out
-     - 600 ps
+     - 650 ps
      - 0
-     - 226 ps
+     - 176 ps
    * - reset
      - ``rst_n``
      - in
@@ -151,12 +151,18 @@ Budgets
      - 320 ps
      - 0
      - 506 ps at 851 ps
-   * - scan output and enable
-     - ``scan_out``; ``scan_en`` in shift mode
-     - out, in
+   * - scan output
+     - ``scan_out``
+     - out
+     - 450 ps
+     - 0
+     - 376 ps at 851 ps
+   * - scan enable
+     - ``scan_en`` in shift mode
+     - in
      - 200 ps
      - 0
-     - 626 ps at 851 ps
+     - 9,775 ps at 10 ns
 
 Every input is driven by a BUFx4_ASAP7_75t_L, the repeater that the strip
 wiring ends in, and every output is loaded by 4.5 fF, a repeater input and
@@ -215,11 +221,14 @@ Responses and registered interfaces
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The responses leave the bank's output register, which sits behind a clock
-gate and so arrives late against the mean. The 226 ps left in the bank
-cover that offset. Every output is held to a transition of 80 ps, so that
-the top's repeater at the pin gets a sharp edge. The top has 600 ps for
-about 250 um of wire (175 ps), the select decode and the fan-out to 519 bits
-into the return register.
+gate and so arrives late against the mean. The 156 ps left in the bank
+cover that offset, since the registers drive their pins at 117 to 129 ps in
+the flat timing at the slow corner. Every output is held to a transition of
+80 ps, so that the top's repeater at the pin gets a sharp edge. The top has
+670 ps for about 250 um of wire, the select decode and the fan-out to 519
+bits into the return register. The first budget of 600 ps had been
+estimated with 175 ps for the wire, and the flat timing showed the return
+crossbar of ``u_bank0`` and ``u_bank1`` taking 651 ps.
 
 Prefetch, fill, credit and invalidate are registered at both ends. They were
 first given one budget of 500 ps, from about 500 um of wire at the estimated
@@ -291,7 +300,10 @@ scan inputs come from the previous segment of the top's chains, whose last
 flop can stand anywhere along the strip.
 
 The outgoing misses, events and status bits have the same distance the
-other way, about 370 ps with the top's setup, within 600 ps.
+other way. The flat timing found ``inval_done`` of ``u_bank3`` taking 625
+ps to the top's invalidate unit, so their budget is 650 ps. The scan
+outputs run across the strip to the next segment of the top's chains or to
+its scan outputs, which took up to 403 ps, so their budget is 450 ps.
 
 The reset comes from the top's reset register by its west pins. The farthest
 copy sees about 375 ps, and the bank keeps 376 ps for its reset tree.

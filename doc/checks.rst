@@ -311,7 +311,7 @@ input, and the pins outside the bank on that net for an output.
      - at most the max budget
    * - earliest outside delay, output
      - C\ :sub:`early` + U\ :sub:`hold` - max R\ :sub:`hold`\ (q)
-     - at least the min budget
+     - shown, not judged
 
 Here p runs over the bank's pins on the nets of the group's ports and q over
 the pins outside the bank on them. A\ :sub:`late` and A\ :sub:`early` are
@@ -329,7 +329,18 @@ bank's mean, as the output budget does. The bank's own sign-off needs an
 output at its pin by C\ :sub:`late` + T - U\ :sub:`setup` less the max
 budget, and the flat design needs it by R\ :sub:`setup`, so the bank's
 budget holds in the flat design exactly when the outside delay is within it.
-The same holds for the other three figures. The setup figures count from the
+The same holds for the latest and earliest arrival of an input.
+
+The earliest outside delay of an output is shown and not judged. Some of
+the top's registers that take the responses, misses and events clock up to
+41 ps later than the bank's early mean at the slow corner and 20 ps at the
+fast one, so those outputs need a negative min budget. One value can't
+serve both corners, because the bank's outputs leave only 28 ps after its
+mean at the fast corner, and a min budget of -45 ps left 20 ps of hold
+violations on 500 bank outputs there. The hold of these paths is judged in
+the flat design by their hold slack instead.
+
+The setup figures count from the
 late mean and the hold figures from the early mean, because the bank's
 constraints count each budget from a reference register, and the timer takes
 that register's late clock arrival in a setup check and its early arrival in

@@ -420,10 +420,16 @@ if {[catch {
       } elseif {$latest > $maximum} {
         lappend reasons [format "%.1f ps above the max budget" [expr {$latest - $maximum}]]
       }
+      # An output's earliest outside delay is shown but not judged. One min budget can't serve both
+      # corners, because the top's capturing registers clock up to 41 ps after the bank at the slow
+      # corner and 20 ps at the fast one, while the bank's outputs leave 28 ps after it at the fast corner.
+      set notes {}
       if {$minimum eq ""} {
         lappend reasons "no min budget"
-      } elseif {$earliest < $minimum} {
+      } elseif {$earliest < $minimum && $direction eq "input"} {
         lappend reasons [format "%.1f ps below the min budget" [expr {$minimum - $earliest}]]
+      } elseif {$earliest < $minimum} {
+        lappend notes [format "earliest %.1f ps below the min budget, not judged" [expr {$minimum - $earliest}]]
       }
       if {$worst_setup < 0} {
         lappend reasons "negative setup slack"
@@ -437,7 +443,7 @@ if {[catch {
       puts [format "%-4s  u_bank%d %-6s %-22s  %7s of %4s  %7s of %4s  setup %6.1f  hold %6.1f ps%s" \
         [expr {[llength $reasons] ? "MISS" : "ok"}] $bank $direction $name \
         [figure $latest] [expr {$maximum eq "" ? "-" : $maximum}] [figure $earliest] [expr {$minimum eq "" ? "-" : $minimum}] \
-        $worst_setup $worst_hold [expr {[llength $reasons] ? "  [join $reasons {, }]" : ""}]]
+        $worst_setup $worst_hold [expr {[llength $reasons] || [llength $notes] ? "  [join [concat $reasons $notes] {, }]" : ""}]]
     }
   }
 
