@@ -10,7 +10,7 @@ THREADS ?= 6
 BANK_THREADS ?= $(THREADS)
 TOP_THREADS ?= $(THREADS)
 
-.PHONY: all test test-level-% model ci-flow ci-early ci-layout signoff signoff-level-% picture bumps handoff clean
+.PHONY: all test test-level-% model ci-flow ci-early ci-layout ci-early-% ci-layout-% ci-routing-% signoff signoff-level-% picture bumps handoff clean
 
 all: test
 
@@ -34,11 +34,27 @@ ci-flow:
 ci-early:
 	$(MAKE) --no-print-directory bank-early top-early
 
-# placement, macros, grid, routing and slack of each routed level, judged by the sign-off command
+# placement, macros, grid, routing and slack of each routed level, judged by the sign-off command, the bank first
 ci-layout:
-	@for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --only placement,macros,grid,routing,slack -j $(SIGNOFF_CORES) --out $(BUILD)/layout/$$level || exit 1; \
-	done
+	@status=0; \
+	for level in $(LEVELS); do \
+	  $(MAKE) --no-print-directory -k ci-routing-$$level ci-layout-$$level || status=1; \
+	done; \
+	exit $$status
+
+# the flow's outputs are no prerequisites of these, so that CI can run them beside the flow without
+# a second make judging the same stamps
+ci-early-%:
+	signoff run signoff/$*.toml --early $(BUILD)/$*/place/$*.def --out $(BUILD)/$*/signoff/early
+
+ci-layout-%:
+	signoff run signoff/$*.toml --only placement,macros,grid,slack -j $(SIGNOFF_CORES) --out $(BUILD)/layout/$*
+
+# the router's checker goes through the die in strips, one at a time on at most four threads, so more
+# cores than four do not shorten it
+ROUTING_CORES ?= 4
+ci-routing-%:
+	signoff run signoff/$*.toml --only routing -j $(ROUTING_CORES) --out $(BUILD)/routing/$*
 
 # every check of every level from a clean checkout, the bank first, one level at a time
 signoff: ci-flow
