@@ -151,6 +151,8 @@ pins are on its east side and the east macro's on its west side.
      - all on the south edge
    * - any other signal pin
      - none
+   * - fetch port registers (input, return and output of each port)
+     - within 60 um of every pin that each serves
    * - ``MAX_ROUTING_LAYER``
      - M7
    * - signal pins and routed signal wires above M7
@@ -171,6 +173,16 @@ port that ends the chain. No end is a broken chain, and more than one is a
 fork. The trace counts the flops and the inversions on the way, so the
 chain's length and polarity are printed. A clock is traced back from each
 flop's clock pin through clock buffers and clock gates to a port.
+
+The port registers are found from each fetch port's pins as the
+specification defines them (Specification, Port registers): forward from each
+request pin through gates to the data inputs of flops, back from each return
+and ready pin through buffers and inverters to the flop that drives it, and
+back from that flop's data input to the return register. The distance is
+taken from each register's centre to the centre of each pin that it serves,
+along x and y, and the item gives the farthest register of each port with the
+farthest of each kind. A pin with no register misses, and a port with no
+register of one kind stops the check.
 
 Wires above the routing limit can only be seen once the level is routed.
 Sign-off's routing check judges them on the final database, and this check

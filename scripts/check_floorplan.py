@@ -17,6 +17,8 @@ UTILIZATION_BAND_PCT = 1.0
 SOUTH_EDGE_UM = 10.0
 ASPECT = (1.8, 2.2)
 CHANNEL_UM = 12.0
+PORT_REGISTER_UM = 60.0
+PORTS = 4
 MIRRORED = {"R0": "MY", "MY": "R0", "MX": "R180", "R180": "MX"}
 
 SETTINGS = ["MAX_ROUTING_LAYER", "CORE_UTILIZATION", "TECH_LEF", "SC_LEF", "ADDITIONAL_LEFS"]
@@ -249,6 +251,114 @@ def check_top_outline(report, block):
     report.item("strip above the banks", strip > 0, f"{strip:.1f} um", "> 0 um")
 
 
+def driving_register(net):
+    # back through repeaters to the flop that drives the net
+    seen = set()
+    while net is not None and net.getId() not in seen:
+        seen.add(net.getId())
+        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if len(drivers) != 1:
+            return None
+        inst = drivers[0].getInst()
+        name = inst.getMaster().getName()
+        if layout.SCAN_FLOP.match(name) or layout.PLAIN_FLOP.match(name):
+            return inst
+        if not (layout.BUFFER.match(name) or layout.INVERTER.match(name)):
+            return None
+        net = inst.findITerm("A").getNet()
+    return None
+
+
+def loaded_registers(net, depth=16):
+    # forward through gates to the flops whose data input the net reaches
+    found = {}
+    front = [net]
+    seen = set()
+    for _ in range(depth):
+        following = []
+        for current in front:
+            for iterm in current.getITerms():
+                if not iterm.isInputSignal():
+                    continue
+                inst = iterm.getInst()
+                master = inst.getMaster()
+                name = master.getName()
+                if layout.SCAN_FLOP.match(name) or layout.PLAIN_FLOP.match(name):
+                    if iterm.getMTerm().getName() == "D":
+                        found[inst.getId()] = inst
+                    continue
+                if master.isBlock() or layout.CLOCK_GATE.match(name) or layout.LATCH.match(name):
+                    continue
+                if inst.getId() in seen:
+                    continue
+                seen.add(inst.getId())
+                for output in layout.output_iterms(inst):
+                    if output.getNet() is not None:
+                        following.append(output.getNet())
+        front = following
+        if not front:
+            return list(found.values())
+    raise CannotRun(f"the input cone of {net.getName()} is deeper than {depth} gates")
+
+
+def port_register_groups(block, port):
+    # input, return and output registers of one fetch port, each with the pins that it serves
+    pins = [bterm for bterm in layout.signal_bterms(block) if bterm.getName().startswith(f"fetch{port}_")]
+    if not pins:
+        raise CannotRun(f"the design has no pin of fetch port {port}")
+    groups = {"input": {}, "return": {}, "output": {}}
+    unregistered = []
+    for bterm in pins:
+        net = bterm.getNet()
+        if net is None:
+            raise CannotRun(f"pin {bterm.getName()} is not connected")
+        if bterm.getIoType() == "INPUT":
+            registers = loaded_registers(net)
+        else:
+            registers = [inst for inst in [driving_register(net)] if inst is not None]
+        if not registers:
+            unregistered.append(bterm.getName())
+        kind = "input" if bterm.getIoType() == "INPUT" else "output"
+        for inst in registers:
+            groups[kind].setdefault(inst.getId(), (inst, []))[1].append(bterm)
+    for inst, served in list(groups["output"].values()):
+        source = driving_register(inst.findITerm("D").getNet())
+        if source is not None:
+            groups["return"].setdefault(source.getId(), (source, []))[1].extend(served)
+    return pins, groups, unregistered
+
+
+def check_port_registers(report, block):
+    # each register against the farthest of the pins that it serves
+    scale = block.getDbUnitsPerMicron()
+    for port in range(PORTS):
+        pins, groups, unregistered = port_register_groups(block, port)
+        report.item(f"fetch port {port} pins without a register", not unregistered,
+                    f"{len(unregistered)} of {len(pins)}", "0")
+        for name in unregistered[:5]:
+            report.detail(name)
+        worst = {}
+        for kind, registers in groups.items():
+            if not registers:
+                raise CannotRun(f"fetch port {port} has no {kind} register")
+            worst[kind] = (-1.0, None, None)
+            for inst, served in registers.values():
+                box = inst.getBBox()
+                x = (box.xMin() + box.xMax()) / 2
+                y = (box.yMin() + box.yMax()) / 2
+                for bterm in served:
+                    pin = bterm.getBBox()
+                    distance = abs(x - (pin.xMin() + pin.xMax()) / 2) + abs(y - (pin.yMin() + pin.yMax()) / 2)
+                    if distance / scale > worst[kind][0]:
+                        worst[kind] = (distance / scale, inst, bterm)
+        kind = max(worst, key=lambda name: worst[name][0])
+        distance, inst, bterm = worst[kind]
+        report.item(f"fetch port {port} registers from their pins", distance <= PORT_REGISTER_UM,
+                    f"{distance:.1f} um", f"{PORT_REGISTER_UM:g} um")
+        report.detail(", ".join(f"{len(groups[name])} {name} registers within {worst[name][0]:.1f} um" for name in groups))
+        report.detail(f"farthest: {kind} register {inst.getName()} from {bterm.getName()}")
+
+
 def check_chains(report, block, chains):
     flops = [inst for inst in block.getInsts() if layout.SCAN_FLOP.match(inst.getMaster().getName())]
     plain = [inst for inst in block.getInsts() if layout.PLAIN_FLOP.match(inst.getMaster().getName())]
@@ -320,6 +430,7 @@ def main():
         west = lambda name: name.startswith(("launch_", "cfg_")) or name == "rst_n"
         south = lambda name: name == "clk" or name.startswith("scan_")
         check_pins(report, block, [("north", north), ("west", west), ("south", south)])
+        check_port_registers(report, block)
         check_layers(report, database, block, settings, "M7")
         chains = [(f"{index}", f"scan_in[{index}]", f"scan_out[{index}]", "clk") for index in range(4)]
         chains.append(("4", "scan_in[4]", "scan_out[4]", "cfg_clk"))

@@ -1,4 +1,5 @@
 import argparse
+import fnmatch
 import os
 import sys
 
@@ -85,6 +86,24 @@ def move_inst(block, name, dx, dy):
     print(f"moved {name} by {dx} um, {dy} um")
 
 
+def move_group(block, pattern, dx, dy):
+    # every instance whose name matches the pattern
+    scale = block.getDbUnitsPerMicron()
+    moved = 0
+    for inst in block.getInsts():
+        if not fnmatch.fnmatchcase(inst.getName(), pattern):
+            continue
+        x, y = inst.getLocation()
+        status = inst.getPlacementStatus()
+        inst.setPlacementStatus("PLACED")
+        inst.setLocation(x + int(dx * scale), y + int(dy * scale))
+        inst.setPlacementStatus(status)
+        moved += 1
+    if not moved:
+        raise CannotRun(f"no instance matches {pattern}")
+    print(f"moved {moved} instances matching {pattern} by {dx} um, {dy} um")
+
+
 def cut_chain(block, start, finish):
     result = layout.walk_chain(block, start, finish)
     if result["fault"] or len(result["flops"]) < 2:
@@ -139,6 +158,7 @@ def main():
     parser.add_argument("--swap-pins", nargs=2, metavar=("PIN", "PIN"))
     parser.add_argument("--mirror", nargs=2, metavar=("MASTER", "INDEX"))
     parser.add_argument("--move-inst", nargs=3, metavar=("INST", "DX_UM", "DY_UM"))
+    parser.add_argument("--move-group", nargs=3, metavar=("PATTERN", "DX_UM", "DY_UM"))
     parser.add_argument("--cut-chain", nargs=2, metavar=("FROM", "TO"))
     parser.add_argument("--disconnect", metavar="INST/PIN")
     parser.add_argument("--raise-wire", metavar="LAYER")
@@ -154,6 +174,8 @@ def main():
         mirror(block, arguments.mirror[0], int(arguments.mirror[1]))
     if arguments.move_inst:
         move_inst(block, arguments.move_inst[0], float(arguments.move_inst[1]), float(arguments.move_inst[2]))
+    if arguments.move_group:
+        move_group(block, arguments.move_group[0], float(arguments.move_group[1]), float(arguments.move_group[2]))
     if arguments.cut_chain:
         cut_chain(block, *arguments.cut_chain)
     if arguments.disconnect:
