@@ -828,10 +828,9 @@ Every bank faces the strip with its north edge, so no bank is away from the
 pin edge, no bank needs a feedthrough, and one set of bank port budgets holds
 in all four places.
 
-The fetch request pins of each port stand over its own bank and run to the
-port's input register in the middle of the strip, beside the slot arbiter.
-The return register of each port stands between the banks and the port's
-pins, and its output register under its pins. The west end of the strip holds
+The fetch request pins of each port stand over its own bank, and the port's
+input, return and output registers must stand under the port's own pins
+(Port registers). The west end of the strip holds
 the register port, the hint SRAMs, the hint walker and the stream file, next
 to the launch and register pins. The east end holds the L2 interface, the
 credit counter, the four miss queues and the fill input registers under the
@@ -845,6 +844,63 @@ the fill buffer in the middle, and the output and fill staging registers
 along the north edge. The platform's default macro halo of 10 um does not fit
 the bank, so the floorplan script sets its own halos. All bank signal pins
 are on the north edge and the scan pins on the south edge.
+
+Port registers
+~~~~~~~~~~~~~~
+
+The registers of each fetch port are found from its pins by the nets that
+join them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Found as
+     - Pins they serve
+   * - input
+     - every register whose data input a request pin reaches through gates
+       (the skid buffer, ``fetchP_req_ready`` and the snoop valid)
+     - the request pins that reach it
+   * - output
+     - the register that drives a return pin or ``fetchP_req_ready``, back
+       through buffers and inverters
+     - the pin that it drives
+   * - return
+     - the register that drives an output register's data input, back through
+       buffers and inverters
+     - the pins of that output register
+
+Every port register must lie within 60 um of each pin that it serves,
+counted along x and y from the cell's centre to the pin's centre. At the slow
+corner a repeated wire takes about 0.7 ps per um (Port Budgets, Distances and
+delays), so 60 um take about 42 ps. That is no more than the 42.55 ps (5% of
+the period) by which sign-off lets the clock at a port register stand from
+the mean, so the wire between a register and its pin adds no more to the
+port's timing than its clock may, and the timing at each fetch pin follows
+from its register wherever the rest of the strip is placed. The budgets leave
+ample room at that distance.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Left in the block
+     - Register and cells
+     - Clock derates and offset
+     - 60 um of wire
+     - Spare
+   * - fetch input to the skid buffer
+     - 526 ps
+     - about 75 ps (port buffer, select, setup)
+     - 25 to 40 ps
+     - 42 ps
+     - about 370 ps
+   * - output register to a fetch output
+     - 486 ps
+     - about 95 ps (clock to output, port buffer)
+     - about 20 ps
+     - 42 ps
+     - about 330 ps
 
 Pins
 ~~~~
@@ -1045,6 +1101,11 @@ Weaknesses
 
 The following weaknesses are known from reasoning about the design as built.
 
+- The placed top does not meet the port register limit (Port registers).
+  Its input registers stand beside the slot arbiter and the return and
+  output registers of ports 0 and 1 beside the return crossbar, up to 280 um
+  from their pins in the layout signed off at commit fefdaab, and the
+  floorplan check misses on every port.
 - The outline's ratio of 1.98 rests on the strip of 150 um. A wider bank
   moves it towards the check's limit of 2.2, and a bank grown by more than
   about 12% in width would need height instead.
