@@ -6,56 +6,220 @@ four placed copies of the hardened bank partition ``ipf_bank``. It is built in
 ASAP7 for a core clock of 851 ps at the SS corner. The block serves the four
 wave schedulers of a shader cluster on its north edge and reaches L2 on the
 same edge. Its ports and registers are given in the Interface document and
-its design in the Specification. These notes list the views handed to the
-chip team and what the block expects of its neighbors.
+its design in the Specification. These notes give the views handed to the
+chip team, how each was checked, and what the block expects of the chip.
+
+Outline and pins
+----------------
+
+The block is a rectangle of 627.264 x 317.52 um with its long edge north,
+and the bank is 147.744 x 155.52 um. The four banks stand in one row under
+the top's strip, ``u_bank0`` to ``u_bank3`` from west to east, all in the
+same orientation. Every signal pin is 0.024 x 0.084 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+   * - north
+     - M5
+     - every wide interface, 2,576 pins in the order given below
+   * - west
+     - M4
+     - wave launch, the register port, ``cfg_clk``, ``cfg_rst_n`` and ``rst_n``
+   * - south
+     - M5
+     - ``clk`` at x = 313.644 um, ``scan_en`` and the 21 scan pins
+   * - all
+     - M8, M9
+     - ``VDD`` and ``VSS`` straps
 
 Hand-off views
 --------------
+
+``make handoff`` builds every view into ``build/handoff`` from the final
+databases of both levels, and reads each back with the tool that will use
+it. It first runs the flow of both levels and the flat timing check.
+``build/handoff/manifest.tsv`` lists every file with its size, its SHA-256
+and the commit that built it, marked ``-modified`` when tracked files
+differed from that commit. The logs of the read-back checks are in
+``build/handoff/checks`` and those of the views in ``build/handoff/logs``.
+None of these files is committed.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Level
+     - Files in ``build/handoff/LEVEL``
      - Contents
    * - GDS
-     - ``basalt_ipf``, ``ipf_bank``
-     - final layout, the top merged with its banks and SRAM macros
-   * - Abstract (LEF)
-     - ``ipf_bank``
-     - outline, pins and routing blockages up to M6
+     - ``ipf_bank.gds``, ``basalt_ipf.gds``
+     - final layout, the top merged with the bank layout
+   * - Abstract
+     - ``ipf_bank.lef``, ``basalt_ipf.lef``
+     - outline, pins, obstructions over the whole outline up to M6 (bank)
+       or M7 (top), supply pins on M6 (bank) or on the M8 and M9 straps
+       (top)
    * - Liberty
-     - ``ipf_bank``
-     - port timing at the slow, typical and fast corners, one file per corner, each written in a session of its own
+     - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - port timing at the SS, TT and FF corners
    * - Netlist
-     - ``basalt_ipf``, ``ipf_bank``
-     - final Verilog netlist after routing
+     - ``ipf_bank.v``, ``basalt_ipf.v``
+     - final Verilog netlist after routing, the top with the bank as a cell
    * - SPEF
-     - ``basalt_ipf``, ``ipf_bank``
-     - extracted parasitics, one file per corner
+     - ``ipf_bank.spef``, ``basalt_ipf.spef``
+     - extracted parasitics
    * - SDC
-     - ``basalt_ipf``, ``ipf_bank``
-     - constraints for each mode (``func`` and ``shift``)
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - constraints of each mode
    * - Port budgets
-     - ``ipf_bank``
-     - the Port Budgets document
+     - ``ipf_bank_budgets.csv``
+     - each bank port or bus with its direction, width and budgets, from
+       the functional SDC (``scan_en`` has its budget in the shift SDC)
    * - Pin order
-     - ``basalt_ipf``
-     - North-edge pin order below
-   * - Flat timing report
-     - ``basalt_ipf``
-     - setup and hold across both levels with extracted parasitics, with each
-       partition port's flat slack beside its budget
+     - ``basalt_ipf_pin_order.txt``
+     - the written north-edge order, the list that the flow places from
+   * - Flat timing
+     - ``basalt_ipf_flat_timing_slow.log``, ``basalt_ipf_flat_timing_fast.log``
+     - setup and hold across both levels with extracted parasitics, with
+       every bank port's arrival and slack beside its budget for all four
+       copies
 
-Every view is built from the repository and the installed tools, and none is
-committed. The Makefile is planned to build them all with ``make handoff``,
-which first runs the targets of the two levels (``make ipf_bank`` and
-``make basalt_ipf``). These target names, and the folder under ``build/``
-that receives the views, follow from the flow and are confirmed here when it
-builds them.
+The bank's abstract and timing views are the ones that the top was built
+and signed off with. They are written from the routed bank one corner a
+session, because with several corners loaded the fast view would take the
+slow corner's clock-to-output, and from the constraints without their
+driving cells, because the timing model would otherwise count the clock
+port's driver into every arc. The top's views are written the same way
+from the routed top and its hand-off parasitics, with the bank's view of
+each corner. The constraints of the top name no switch for their driving
+cells, so the command is set aside while they are read, and the log counts
+the lines left out. The LEF writer blocks every used layer and gives the
+supplies their M9 pins only. The script then opens M8 and M9 and adds the M8
+straps to the supply pins, so that the chip's grid can meet the block on
+either layer.
 
-The SRAM macros have a typical Liberty view only, so the SRAM timing in every
-view is an estimate.
+The SPEF of each level is extracted from its final DEF with the kit's
+extraction rules and the platform's via resistances, as sign-off extracts
+it. The rules have one corner, so the one file serves the SS, TT and FF
+corners, as it does in sign-off. The SDC of each mode is written back by
+the timer from the final netlist and these parasitics at the slow corner,
+after the constraints have placed their port budgets. Every port delay then
+counts from the clock arrival at one named register, the register nearest
+the mean arrival at the slow corner, so the file needs none of the build
+machine's scripts. Times are in ps and capacitances in fF, the units of the
+kit's libraries.
+
+Checks of the views
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Check
+     - Tool
+   * - SDC
+     - read on the final netlist and SPEF of the level in each mode at the
+       slow and fast corners: no object that the file names is missing, no
+       other warning, no unconstrained endpoint and no other setup warning
+       of the timer. The worst setup and hold slack over the four sessions
+       must lie within 10 ps of the level's sign-off figures.
+     - OpenSTA
+   * - LEF and GDS
+     - cell name, outline against the die of the final DEF, pin count, no
+       DEF pin without a label and no label that is not a DEF pin, every
+       signal pin on its DEF layer and inside its DEF shape, the supply pin
+       layers, and for the abstract the highest blocked metal. In the top's
+       GDS the bank cell must hold its layout.
+     - KLayout
+   * - Liberty
+     - each view read without warnings in a netlist of its own, with every
+       port bit of the final netlist and its direction. At the slow and fast
+       corners the view is timed with the level's functional SDC, each port
+       delay moved from the reference register to the clock pin by that
+       register's arrival from the SDC check at the same corner. Every
+       non-constant port must be timed. The worst setup and hold slack of
+       the input ports must lie within 10 ps of the final netlist's at that
+       corner, and that of the output ports may be up to 10 ps better or,
+       by the reference register's spread between early and late arrival
+       and 10 ps, worse. The latest output arrival of the fast and typical
+       views must be below 90% of the slow view's.
+     - OpenSTA
+
+The tolerance of the SDC check covers a reference register chosen at the
+slow corner, where sign-off chooses one at each corner, and the libraries
+of sign-off's own timing sessions. An output's check in the netlist removes the
+pessimism of the clock path that its register shares with the reference
+register, which a timing model cannot do, so the views read the output
+ports worse by up to the spread of the reference register's arrival
+(68.3 ps at the top's slow corner). The views are therefore safe on the
+outputs and exact to a few ps on the inputs. A fast view that kept the slow
+corner's clock-to-output would miss the fast netlist by more than 100 ps. ``make handoff-selftest``
+runs each check once on a bad input and passes only when the check misses
+the named item: a port name changed in the bank's SDC, the bank's SDC
+without output delays, a sign-off record with the bank's setup figure
+raised by 50 ps, a pin renamed in the bank's LEF, the bank's GDS against
+the top's DEF, and the bank's slow view given as its fast one.
+
+Read-back figures
+~~~~~~~~~~~~~~~~~
+
+The figures below come from the views and checks of ``make handoff`` on
+the layouts signed off at commit fefdaab. The SPEF of each level equals the
+one that sign-off extracted from the same layout, apart from its header.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ``ipf_bank``
+     - ``basalt_ipf``
+   * - SDC read-back, worst setup (func, SS) against sign-off
+     - +11.5 against +10.9 ps
+     - +30.8 against +30.8 ps
+   * - SDC read-back, worst hold (func, FF) against sign-off
+     - +6.9 against +6.9 ps
+     - +6.8 against +6.4 ps
+   * - SDC read-back, unmatched objects and unconstrained endpoints
+     - none in either mode at either corner
+     - none in either mode at either corner
+   * - LEF and GDS against the DEF
+     - 931 pins (929 signal pins on M5), outline 147.744 x 155.52 um,
+       obstructions up to M6, supply pins on M6
+     - 2,721 pins (2,719 signal pins on M4 and M5), outline 627.264 x
+       317.52 um, obstructions up to M7, supply pins on M8 and M9, the bank
+       cell merged
+   * - Timing view at SS, input setup and hold against the netlist
+     - +14.1 and +13.2 against +11.5 and +17.0 ps
+     - +68.5 and +13.9 against +68.4 and +13.8 ps
+   * - Timing view at SS, output setup and hold against the netlist
+     - +13.2 and +50.7 against +33.4 and +62.5 ps
+     - +37.9 and +61.7 against +61.7 and +101.2 ps
+   * - Timing view at FF, input setup and hold against the netlist
+     - +74.0 and +8.2 against +72.2 and +9.1 ps
+     - +204.5 and +6.7 against +204.3 and +6.8 ps
+   * - Timing view at FF, output setup and hold against the netlist
+     - +63.1 and +22.6 against +75.0 and +29.4 ps
+     - +198.6 and +25.3 against +218.4 and +49.3 ps
+   * - Latest output arrival, SS, TT and FF views
+     - 330.2, 242.9 and 195.0 ps
+     - 897.4, 674.8 and 548.8 ps
+
+What is estimated
+~~~~~~~~~~~~~~~~~
+
+The SRAM macros have a typical Liberty view only, and their timing in every
+view and in sign-off is an estimate, derated by twice the on-chip variation
+of the cells. Their power in the IR-drop analysis is the figure that the
+specification assumes for each macro. The kit ships no layout for the
+SRAMs, so ``fakeram_256x128``, ``fakeram7_64x28`` and ``fakeram_256x64``
+are empty cells in both GDS files and the chip must merge their layout
+itself. The top's timing views are written from the banks' own timing
+views, not from the banks' netlists, so the flat timing report is the
+reference for every path that crosses a bank edge.
 
 Clocks and resets
 -----------------
@@ -76,15 +240,43 @@ Clocks and resets
      - 5 ns
      - 10 ns
 
-The two clocks are asynchronous to each other. The port budgets count from
-the mean clock arrival at the block's port registers, so the chip's clock tree
-must deliver the neighbors' clocks at the same mean time. The block's clock
-insertion delay follows from the clock tree of the first routed top and is
-entered here from that run.
+The two clocks are asynchronous to each other. ``clk`` enters at the south
+pin and climbs the channel between banks 1 and 2 to the middle of the strip,
+where the tree starts. ``cfg_clk`` enters on the west edge beside the
+register port. The port budgets count from the mean clock arrival at the
+block's port registers.
+
+The insertion delay from the clock pin to the port registers, the mean of
+their clock arrivals, is given below at each corner (the top's whole
+sign-off on the layouts signed off at commit fefdaab, clock check). Those
+layouts are rebuilt for the release, and the release record gives the
+figures of that run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - ``clk``
+     - 484.7 ps
+     - 372.7 ps
+     - 308.8 ps
+   * - ``cfg_clk``
+     - 82.3 ps
+     - 62.3 ps
+     - 51.2 ps
+
+The port registers of ``clk`` lie within 18.9 ps of that mean at every
+corner in the same run, against the limit of 42.55 ps. The chip's tree must
+deliver the neighbors' clocks at the same mean time for the port budgets to
+hold, and the hand-off SDC names the reference register of each clock.
 
 ``rst_n`` and ``cfg_rst_n`` are active low and must be synchronous to their
 own clocks at the pins. The block registers each once but does not
-synchronize it. Either domain can be reset alone. Every ready and
+synchronize it. Either domain can be reset alone, and no order between the
+two is required. Every ready and
 acknowledge of a domain falls at the edge at which its reset input is first
 sampled low and stays low while the reset is low. A transfer that completes
 at that edge is discarded without a response.
@@ -216,8 +408,12 @@ enable from ``scan_en``.
    * - 5 + 4b to 8 + 4b
      - bank b (``u_bank0`` to ``u_bank3``), chains 0 to 3
 
-The chain lengths follow from scan insertion and are entered here from that
-run. The SRAMs are not on any chain, and the block has no memory built-in
+The chains of the current layouts (the flow's chain list of each level, on
+the layouts signed off at commit fefdaab) hold 5,323, 5,323, 5,323 and 5,324
+flops on chains 0 to 3, 82 on chain 4 and 3,215 on every bank chain, 72,815
+in all. The scan flop has only an inverted output, so a chain inverts at
+every flop and a chain of odd length returns the complement of its input.
+The SRAMs are not on any chain, and the block has no memory built-in
 self-test.
 
 Power
@@ -228,7 +424,9 @@ and M9 straps 1.8 um wide every 6 um for each rail, with its supply pins on
 M9, and reaches each bank's M6 supply pins through M7 straps every 5.4 um.
 The banks route nothing above M6, and the top routes signals up to M7.
 
-The block expects the chip's supply bumps on its M9 straps. The analysis
+The M9 straps run north to south and the M8 straps east to west, and the
+abstract gives both as supply pins. The block expects the chip's supply
+bumps on its M9 straps. The analysis
 takes each rail's bumps 50 um apart in both directions, the two rails'
 bumps staggered by 25 um, and each bump as a 16 um pad that feeds the M9
 straps of its own rail under it (78 bumps on ``VDD`` and 65 on ``VSS``). A
@@ -308,3 +506,19 @@ checkout). The table gives each level's result and its main figure.
    * - Flat timing across both levels (own check)
      - slow +35.3 and +13.0 ps, fast +191.6 and +6.6 ps
      - the same run
+
+Limits of the checks
+--------------------
+
+- DRC runs the deck on the windows that the sign-off command draws, 48 of
+  the bank's 240 and 404 of the top's 2,016, not on the whole die.
+- The kit has no LVS deck. The sign-off command traces metal to the cells'
+  pins instead, and the SRAM cells are empty.
+- The kit has no antenna rules, so no antenna check was made at either
+  level or across the bank edge.
+- The SRAM timing and power are estimates from typical-only views.
+- The hand-off SPEF is one extraction at the kit's single corner.
+- The typical timing views are read and checked for their arcs, and not
+  timed against a netlist.
+- The timing views were checked in the functional mode only. The shift
+  mode's SDC was read back on the netlists.
