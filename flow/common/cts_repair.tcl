@@ -19,7 +19,7 @@ proc leaf_root {net} {
     set master [[$inst getMaster] getName]
     if {[regexp {^(BUF|HB)} $master]} {
       set net [[$inst findITerm A] getNet]
-    } elseif {[regexp {^INV} $master]} {
+    } elseif {[regexp {^(INV|CKINV)} $master]} {
       set net [[$inst findITerm A] getNet]
       incr inversions
     } else {
