@@ -302,11 +302,13 @@ def loaded_registers(net, depth=16):
 
 
 def port_register_groups(block, port):
-    # input, return and output registers of one fetch port, each with the pins that it serves
-    pins = [bterm for bterm in layout.signal_bterms(block) if bterm.getName().startswith(f"fetch{port}_")]
+    # input and return registers of one fetch port, each with the pins that it serves
+    # The ready register is not held, because the reset pin on the west edge clears it directly.
+    pins = [bterm for bterm in layout.signal_bterms(block)
+            if bterm.getName().startswith(f"fetch{port}_") and bterm.getName() != f"fetch{port}_req_ready"]
     if not pins:
         raise CannotRun(f"the design has no pin of fetch port {port}")
-    groups = {"input": {}, "return": {}, "output": {}}
+    groups = {"input": {}, "return": {}}
     unregistered = []
     for bterm in pins:
         net = bterm.getNet()
@@ -318,13 +320,9 @@ def port_register_groups(block, port):
             registers = [inst for inst in [driving_register(net)] if inst is not None]
         if not registers:
             unregistered.append(bterm.getName())
-        kind = "input" if bterm.getIoType() == "INPUT" else "output"
+        kind = "input" if bterm.getIoType() == "INPUT" else "return"
         for inst in registers:
             groups[kind].setdefault(inst.getId(), (inst, []))[1].append(bterm)
-    for inst, served in list(groups["output"].values()):
-        source = driving_register(inst.findITerm("D").getNet())
-        if source is not None:
-            groups["return"].setdefault(source.getId(), (source, []))[1].extend(served)
     return pins, groups, unregistered
 
 

@@ -155,6 +155,7 @@ selftest-floorplan-basalt_ipf:
 	$(call CHECK_BAD_DEF,basalt_ipf) --output $(CHECK_BAD)/top_orient.def --mirror ipf_bank 2 > $(CHECK_BAD)/top_orient.make.log 2>&1
 	$(call CHECK_BAD_DEF,basalt_ipf) --output $(CHECK_BAD)/top_chain.def --cut-chain 'scan_in[4]' 'scan_out[4]' > $(CHECK_BAD)/top_chain.make.log 2>&1
 	$(call CHECK_BAD_DEF,basalt_ipf) --output $(CHECK_BAD)/top_bank_chain.def --disconnect 'u_bank1/scan_in[0]' > $(CHECK_BAD)/top_bank_chain.make.log 2>&1
+	$(call CHECK_BAD_DEF,basalt_ipf) --output $(CHECK_BAD)/top_port_registers.def --move-group 'g_port*2*.u_input.*' -150 0 > $(CHECK_BAD)/top_port_registers.make.log 2>&1
 	scripts/expect_miss.sh $(CHECK_BAD)/top_channel.log 'channel u_bank2 u_bank3' $(CHECK_ODB) scripts/check_floorplan.py \
 	  --level basalt_ipf --config $(CHECK_basalt_ipf_CONFIG) --placed $(CHECK_BAD)/top_channel.def
 	scripts/expect_miss.sh $(CHECK_BAD)/top_pin.log 'pins on the west edge' $(CHECK_ODB) scripts/check_floorplan.py \
@@ -165,6 +166,8 @@ selftest-floorplan-basalt_ipf:
 	  --level basalt_ipf --config $(CHECK_basalt_ipf_CONFIG) --placed $(CHECK_BAD)/top_chain.def
 	scripts/expect_miss.sh $(CHECK_BAD)/top_bank_chain.log 'chain 9 in' $(CHECK_ODB) scripts/check_floorplan.py \
 	  --level basalt_ipf --config $(CHECK_basalt_ipf_CONFIG) --placed $(CHECK_BAD)/top_bank_chain.def
+	scripts/expect_miss.sh $(CHECK_BAD)/top_port_registers.log 'fetch port 2 registers from their pins' $(CHECK_ODB) scripts/check_floorplan.py \
+	  --level basalt_ipf --config $(CHECK_basalt_ipf_CONFIG) --placed $(CHECK_BAD)/top_port_registers.def
 
 # wires above the limit show only once a level is routed
 selftest-wires-ipf_bank:
@@ -194,3 +197,32 @@ selftest-disk:
 	scripts/expect_miss.sh $(CHECK_BAD)/disk.log 'disk space' env CI_MIN_FREE_GB=1000000 scripts/check_disk.sh build
 
 include tools/checks.mk
+
+# cells by kind at each stage of both levels, for the record of cell growth
+CELL_KINDS_STAGES := synth place cts route
+.PHONY: cells selftest-cells
+
+# $(call cell_kinds_source,LEVEL,STAGE)
+cell_kinds_source = $(if $(filter synth,$(2)),CELL_KINDS_VERILOG=build/$(1)/synth/$(1).v CELL_KINDS_TOP=$(1),CELL_KINDS_DEF=build/$(1)/$(2)/$(1).def)
+
+define cell_kinds_rules
+cells-$(1)-$(2):
+	@mkdir -p $$(CHECKS)/cells
+	@CELL_KINDS_LEFS="$$$$($$(CHECK_PYTHON) scripts/flow_value.py --config $$(CHECK_$(1)_CONFIG) --lefs)" $$(call cell_kinds_source,$(1),$(2)) \
+	  CELL_KINDS_OUT=$$(CHECKS)/cells/$(1)-$(2).txt $$(CHECK_TCL) scripts/cell_kinds.tcl > $$(CHECKS)/cells/$(1)-$(2).log 2>&1; \
+	  status=$$$$?; grep -E '^(cells|ERROR)' $$(CHECKS)/cells/$(1)-$(2).log | sed 's/^/$(1) $(2): /'; exit $$$$status
+
+cells: cells-$(1)-$(2)
+endef
+$(foreach level,ipf_bank basalt_ipf,$(foreach stage,$(CELL_KINDS_STAGES),$(eval $(call cell_kinds_rules,$(level),$(stage)))))
+
+# a bank DEF with one buffer under a name that no rule knows; the count must stop with exit 2
+selftest-cells:
+	@mkdir -p $(CHECK_BAD)
+	sed 's/scan_out_buffer_0 /scan_out_spare_0 /g' $(CHECK_ipf_bank_PLACED) > $(CHECK_BAD)/bank_cells.def
+	@CELL_KINDS_LEFS="$$($(CHECK_PYTHON) scripts/flow_value.py --config $(CHECK_ipf_bank_CONFIG) --lefs)" \
+	  CELL_KINDS_DEF=$(CHECK_BAD)/bank_cells.def $(CHECK_TCL) scripts/cell_kinds.tcl > $(CHECK_BAD)/bank_cells.log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -eq 2 ] && grep -q '^ERROR unclassified scan_out_spare_0 ' $(CHECK_BAD)/bank_cells.log; then \
+	    echo "selftest ok: bank_cells.log: $$(grep -m1 '^ERROR unclassified' $(CHECK_BAD)/bank_cells.log)"; \
+	  else echo "selftest FAIL: bank_cells.log: exit $$status"; tail -3 $(CHECK_BAD)/bank_cells.log; exit 1; fi
