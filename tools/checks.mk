@@ -114,3 +114,20 @@ selftest-flat-timing: $(CHECK_FLAT_INPUTS)
 	  if grep -q ' fill_beat ' $(FLAT_BAD)/flat_uncut.miss || ! cmp -s $(FLAT_BAD)/flat_uncut.miss $(FLAT_BAD)/flat_cut.miss; then \
 	    echo "selftest FAIL: flat_cut.log: the cut budget changed more than the fill_beat rows"; exit 1; fi; \
 	  echo "selftest ok: flat_cut.log: every other miss as in flat_uncut.log"
+
+# the hold buffers of each routed level by the path they delay, timed in the layout tool
+.PHONY: cells-hold
+define cell_hold_rules
+cells-hold-$(1):
+	@mkdir -p $$(CHECKS)/cells
+	@CELL_KINDS_LEFS="$$$$($$(CHECK_PYTHON) scripts/flow_value.py --config $$(CHECK_$(1)_CONFIG) --lefs)" \
+	  CELL_KINDS_SLOW_LIBS="$$$$($$(CHECK_PYTHON) scripts/flow_value.py --config $$(CHECK_$(1)_CONFIG) SLOW_LIB_FILES)" \
+	  CELL_KINDS_FAST_LIBS="$$$$($$(CHECK_PYTHON) scripts/flow_value.py --config $$(CHECK_$(1)_CONFIG) FAST_LIB_FILES)" \
+	  CELL_KINDS_SDC=build/$(1)/orfs/results/asap7/$(1)/base/6_final.sdc CELL_KINDS_SPEF=build/$(1)/route/$(1).spef \
+	  CELL_KINDS_DEF=build/$(1)/route/$(1).def CELL_KINDS_OUT=$$(CHECKS)/cells/$(1)-hold.txt \
+	  $$(LAYPNR) -exit -no_init -threads 2 scripts/cell_kinds.tcl > $$(CHECKS)/cells/$(1)-hold.log 2>&1; \
+	  status=$$$$?; grep -E '^(hold_timed|ERROR)' $$(CHECKS)/cells/$(1)-hold.log | sed 's/^/$(1): /'; exit $$$$status
+
+cells-hold: cells-hold-$(1)
+endef
+$(foreach level,ipf_bank basalt_ipf,$(eval $(call cell_hold_rules,$(level))))
