@@ -31,6 +31,8 @@ def parse_arguments():
     parser.add_argument("--placed", required=True, help="DEF of the placed design, after scan stitching")
     parser.add_argument("--synthesized", help="synthesized netlist, for the starting utilization")
     parser.add_argument("--lef", action="append", default=[], help="LEF read after the flow's own")
+    parser.add_argument("--open-items", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "open_items.txt"),
+                        help="known misses that stay open, each held to its recorded value")
     return parser.parse_args(sys.argv[1:])
 
 
@@ -302,13 +304,13 @@ def loaded_registers(net, depth=16):
 
 
 def port_register_groups(block, port):
-    # input and return registers of one fetch port, each with the pins that it serves
-    # The ready register is not held, because the reset pin on the west edge clears it directly.
-    pins = [bterm for bterm in layout.signal_bterms(block)
-            if bterm.getName().startswith(f"fetch{port}_") and bterm.getName() != f"fetch{port}_req_ready"]
+    # input, return and output registers of one fetch port, each with the pins that it serves: the
+    # registers that its request pins load, those that drive its return pins, and the one that drives
+    # fetchP_req_ready; the crossbar stage behind the return registers serves all four ports and is none
+    pins = [bterm for bterm in layout.signal_bterms(block) if bterm.getName().startswith(f"fetch{port}_")]
     if not pins:
         raise CannotRun(f"the design has no pin of fetch port {port}")
-    groups = {"input": {}, "return": {}}
+    groups = {"input": {}, "return": {}, "output": {}}
     unregistered = []
     for bterm in pins:
         net = bterm.getNet()
@@ -320,7 +322,10 @@ def port_register_groups(block, port):
             registers = [inst for inst in [driving_register(net)] if inst is not None]
         if not registers:
             unregistered.append(bterm.getName())
-        kind = "input" if bterm.getIoType() == "INPUT" else "return"
+        if bterm.getIoType() == "INPUT":
+            kind = "input"
+        else:
+            kind = "output" if bterm.getName() == f"fetch{port}_req_ready" else "return"
         for inst in registers:
             groups[kind].setdefault(inst.getId(), (inst, []))[1].append(bterm)
     return pins, groups, unregistered
@@ -352,7 +357,7 @@ def check_port_registers(report, block):
         kind = max(worst, key=lambda name: worst[name][0])
         distance, inst, bterm = worst[kind]
         report.item(f"fetch port {port} registers from their pins", distance <= PORT_REGISTER_UM,
-                    f"{distance:.1f} um", f"{PORT_REGISTER_UM:g} um")
+                    f"{distance:.1f} um", f"{PORT_REGISTER_UM:g} um", value=round(distance, 1))
         report.detail(", ".join(f"{len(groups[name])} {name} registers within {worst[name][0]:.1f} um" for name in groups))
         report.detail(f"farthest: {kind} register {inst.getName()} from {bterm.getName()}")
 
@@ -409,7 +414,7 @@ def main():
     arguments = parse_arguments()
     settings = checklib.flow_settings(arguments.config, SETTINGS)
     lefs = checklib.lef_list(settings) + arguments.lef
-    report = checklib.Report(f"floorplan {arguments.level}")
+    report = checklib.Report(f"floorplan {arguments.level}", arguments.open_items)
     database, block = layout.load_def(arguments.placed, lefs)
     if block.getName() != arguments.level:
         raise CannotRun(f"{arguments.placed} holds {block.getName()}, not {arguments.level}")

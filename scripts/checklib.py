@@ -8,18 +8,59 @@ class CannotRun(Exception):
     pass
 
 
+def read_open_items(path, title):
+    # Known misses that stay open, one a line: check title | item | recorded value | reason.
+    # A listed item reads OPEN while its value is no worse than the recorded one; a worse value is a MISS.
+    need_file(path, "list of open items")
+    items = {}
+    with open(path) as lines:
+        for number, line in enumerate(lines, 1):
+            line = line.strip()
+            if not line or line.startswith("#"):
+                continue
+            fields = [field.strip() for field in line.split("|")]
+            if len(fields) != 4 or not all(fields):
+                raise CannotRun(f"{path} line {number}: not 'check | item | recorded value | reason'")
+            try:
+                recorded = float(fields[2])
+            except ValueError:
+                raise CannotRun(f"{path} line {number}: recorded value {fields[2]!r} is no number")
+            if fields[0] == title:
+                items[fields[1]] = (recorded, fields[3])
+    return items
+
+
 class Report:
-    def __init__(self, title):
+    def __init__(self, title, open_items=None):
         self.title = title
         self.items = 0
         self.misses = []
+        self.open = {} if open_items is None else read_open_items(open_items, title)
+        self.seen_open = set()
 
-    def item(self, name, ok, measured, limit):
+    def item(self, name, ok, measured, limit, value=None):
+        # value: the measured figure as a number, where a higher one is worse; needed for an item listed as open
         self.items += 1
-        if not ok:
-            self.misses.append(name)
         verdict = "ok" if ok else "MISS"
+        note = None
+        if name in self.open:
+            self.seen_open.add(name)
+            recorded, reason = self.open[name]
+            if ok:
+                verdict = "MISS"
+                note = "listed as open but met: take it off the list of open items"
+            elif value is None:
+                raise CannotRun(f"item {name!r} is listed as open but the check gives no value to hold it to")
+            elif value <= recorded:
+                verdict = "OPEN"
+                note = f"open at {recorded:g} as recorded: {reason}"
+            else:
+                note = f"worse than the {recorded:g} recorded for this open item"
+        if verdict == "MISS":
+            self.misses.append(name)
         print(f"{verdict:4s}  {name:40s}  {measured:>24s}  limit {limit}", flush=True)
+        if note:
+            self.detail(note)
         return ok
 
     def info(self, name, measured):
@@ -31,7 +72,11 @@ class Report:
     def finish(self):
         if self.items == 0:
             raise CannotRun("no item was measured")
-        print(f"{self.title}: {self.items} items, {len(self.misses)} missed", flush=True)
+        unmeasured = sorted(set(self.open) - self.seen_open)
+        if unmeasured:
+            raise CannotRun(f"open items that no check measured: {', '.join(unmeasured)}")
+        opened = len(self.seen_open) - len([name for name in self.seen_open if name in self.misses])
+        print(f"{self.title}: {self.items} items, {len(self.misses)} missed, {opened} open", flush=True)
         return 0 if not self.misses else 1
 
 

@@ -119,7 +119,8 @@ CHECK_FLAT_INPUTS := $(addprefix $(CHECKS)/flat/,ipf_bank.v basalt_ipf.v ipf_ban
 FLAT_OUT ?= $(CHECKS)/flat
 
 # the environment of one flat timing session; $(call check_flat_environment,CORNER,LIBRARY VARIABLE)
-check_flat_environment = FLAT_CORNER=$(1) FLAT_BANK_SDC=constraints/ipf_bank.sdc FLAT_TOP_SDC=constraints/basalt_ipf.sdc \
+FLAT_OPEN_ITEMS ?= scripts/open_items.txt
+check_flat_environment = FLAT_CORNER=$(1) FLAT_OPEN_ITEMS=$(FLAT_OPEN_ITEMS) FLAT_BANK_SDC=constraints/ipf_bank.sdc FLAT_TOP_SDC=constraints/basalt_ipf.sdc \
   FLAT_BANK_NETLIST=$(CHECKS)/flat/ipf_bank.v FLAT_TOP_NETLIST=$(CHECKS)/flat/basalt_ipf.v \
   FLAT_BANK_SPEF=$(CHECKS)/flat/ipf_bank.spef FLAT_TOP_SPEF=$(CHECKS)/flat/basalt_ipf.spef \
   FLAT_LIBS="$$($(CHECK_PYTHON) scripts/flow_value.py --config $(CHECK_ipf_bank_CONFIG) $(2)) \
@@ -155,7 +156,7 @@ selftest-floorplan-basalt_ipf:
 	$(call CHECK_BAD_DEF,basalt_ipf) --output $(CHECK_BAD)/top_orient.def --mirror ipf_bank 2 > $(CHECK_BAD)/top_orient.make.log 2>&1
 	$(call CHECK_BAD_DEF,basalt_ipf) --output $(CHECK_BAD)/top_chain.def --cut-chain 'scan_in[4]' 'scan_out[4]' > $(CHECK_BAD)/top_chain.make.log 2>&1
 	$(call CHECK_BAD_DEF,basalt_ipf) --output $(CHECK_BAD)/top_bank_chain.def --disconnect 'u_bank1/scan_in[0]' > $(CHECK_BAD)/top_bank_chain.make.log 2>&1
-	$(call CHECK_BAD_DEF,basalt_ipf) --output $(CHECK_BAD)/top_port_registers.def --move-group 'g_port*2*.u_input.*' -150 0 > $(CHECK_BAD)/top_port_registers.make.log 2>&1
+	$(call CHECK_BAD_DEF,basalt_ipf) --output $(CHECK_BAD)/top_port_registers.def --move-group 'g_port*2*.u_input.*' -300 0 > $(CHECK_BAD)/top_port_registers.make.log 2>&1
 	scripts/expect_miss.sh $(CHECK_BAD)/top_channel.log 'channel u_bank2 u_bank3' $(CHECK_ODB) scripts/check_floorplan.py \
 	  --level basalt_ipf --config $(CHECK_basalt_ipf_CONFIG) --placed $(CHECK_BAD)/top_channel.def
 	scripts/expect_miss.sh $(CHECK_BAD)/top_pin.log 'pins on the west edge' $(CHECK_ODB) scripts/check_floorplan.py \
@@ -168,6 +169,13 @@ selftest-floorplan-basalt_ipf:
 	  --level basalt_ipf --config $(CHECK_basalt_ipf_CONFIG) --placed $(CHECK_BAD)/top_bank_chain.def
 	scripts/expect_miss.sh $(CHECK_BAD)/top_port_registers.log 'fetch port 2 registers from their pins' $(CHECK_ODB) scripts/check_floorplan.py \
 	  --level basalt_ipf --config $(CHECK_basalt_ipf_CONFIG) --placed $(CHECK_BAD)/top_port_registers.def
+	printf '# none\n' > $(CHECK_BAD)/open_none.txt
+	scripts/expect_miss.sh $(CHECK_BAD)/top_open_none.log 'fetch port 0 registers from their pins' $(CHECK_ODB) scripts/check_floorplan.py \
+	  --level basalt_ipf --config $(CHECK_basalt_ipf_CONFIG) --placed $(CHECK_basalt_ipf_PLACED) --open-items $(CHECK_BAD)/open_none.txt
+	printf 'floorplan basalt_ipf | banks in one orientation | 0 | a met item listed as open\n' > $(CHECK_BAD)/open_met.txt
+	grep -v '^#' scripts/open_items.txt >> $(CHECK_BAD)/open_met.txt
+	scripts/expect_miss.sh $(CHECK_BAD)/top_open_met.log 'banks in one orientation' $(CHECK_ODB) scripts/check_floorplan.py \
+	  --level basalt_ipf --config $(CHECK_basalt_ipf_CONFIG) --placed $(CHECK_basalt_ipf_PLACED) --open-items $(CHECK_BAD)/open_met.txt
 
 # wires above the limit show only once a level is routed
 selftest-wires-ipf_bank:

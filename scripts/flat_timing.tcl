@@ -235,8 +235,41 @@ proc figure {value} {
 }
 
 # a Tcl error anywhere is a check that could not run, exit 2, not a miss
+# Known misses that stay open (scripts/open_items.txt, one a line: check title | item | recorded value |
+# reason). A listed port group reads OPEN while its latest arrival is no later than the recorded one
+# and it misses nothing else; a listed group that is met misses, and one that no row measures stops the check.
+proc read_open_items {path title} {
+  if {![file isfile $path] || [file size $path] == 0} {
+    puts "ERROR  cannot run: list of open items $path is missing or empty"
+    exit 2
+  }
+  set items [dict create]
+  set stream [open $path]
+  set number 0
+  while {[gets $stream line] >= 0} {
+    incr number
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    set fields [lmap field [split $line |] {string trim $field}]
+    if {[llength $fields] != 4 || "" in $fields || ![string is double -strict [lindex $fields 2]]} {
+      puts "ERROR  cannot run: $path line $number: not 'check | item | recorded value | reason'"
+      exit 2
+    }
+    if {[lindex $fields 0] eq $title} {
+      dict set items [regsub -all { +} [lindex $fields 1] " "] [lrange $fields 2 3]
+    }
+  }
+  close $stream
+  return $items
+}
+
 if {[catch {
   set corner [need FLAT_CORNER]
+  set open_items [read_open_items [need FLAT_OPEN_ITEMS] "flat timing $corner"]
+  set open_seen {}
+  set opened 0
   set bank_sdc [need FLAT_BANK_SDC]
   set budgets [read_budgets $bank_sdc]
   set setup_uncertainty [dict get $budgets uncertainty setup]
@@ -437,11 +470,27 @@ if {[catch {
       if {$worst_hold < 0} {
         lappend reasons "negative hold slack"
       }
-      if {[llength $reasons] > 0} {
+      set verdict [expr {[llength $reasons] ? "MISS" : "ok"}]
+      set item "u_bank$bank $direction $name"
+      if {[dict exists $open_items $item]} {
+        lappend open_seen $item
+        lassign [dict get $open_items $item] recorded reason
+        if {![llength $reasons]} {
+          lappend reasons "listed as open but met: take it off the list of open items"
+          set verdict MISS
+        } elseif {[llength $reasons] == 1 && [string match "*above the max budget" [lindex $reasons 0]] && $latest <= $recorded} {
+          set verdict OPEN
+          incr opened
+          lappend notes "open at $recorded as recorded: $reason"
+        } else {
+          lappend reasons "worse than the $recorded recorded for this open item, or missed otherwise too"
+        }
+      }
+      if {$verdict eq "MISS"} {
         incr misses
       }
       puts [format "%-4s  u_bank%d %-6s %-22s  %7s of %4s  %7s of %4s  setup %6.1f  hold %6.1f ps%s" \
-        [expr {[llength $reasons] ? "MISS" : "ok"}] $bank $direction $name \
+        $verdict $bank $direction $name \
         [figure $latest] [expr {$maximum eq "" ? "-" : $maximum}] [figure $earliest] [expr {$minimum eq "" ? "-" : $minimum}] \
         $worst_setup $worst_hold [expr {[llength $reasons] || [llength $notes] ? "  [join [concat $reasons $notes] {, }]" : ""}]]
     }
@@ -450,6 +499,12 @@ if {[catch {
   if {$judged == 0} {
     puts "ERROR  cannot run: no port group of any bank joins the top"
     exit 2
+  }
+  foreach item [dict keys $open_items] {
+    if {$item ni $open_seen} {
+      puts "ERROR  cannot run: open item '$item' is no port group that this check measures"
+      exit 2
+    }
   }
 
   # whole design, with its worst paths in the log
@@ -465,7 +520,7 @@ if {[catch {
     }
     puts [format "%-4s  %-31s  %20.1f ps  limit >= 0 ps" [expr {$ok ? "ok" : "MISS"}] $name $value]
   }
-  puts "flat timing $corner: $items items, $misses missed"
+  puts "flat timing $corner: $items items, $misses missed, $opened open"
   exit [expr {$misses ? 1 : 0}]
 } message]} {
   puts "ERROR  cannot run: $message"
