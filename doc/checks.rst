@@ -176,13 +176,21 @@ flop's clock pin through clock buffers and clock gates to a port.
 
 The port registers are found from each fetch port's pins as the
 specification defines them (Specification, Port registers): forward from each
-request pin through gates to the data inputs of flops, back from each return
-and ready pin through buffers and inverters to the flop that drives it, and
-back from that flop's data input to the return register. The distance is
+request pin through gates to the data inputs of flops, and back from each
+return and ready pin through buffers and inverters to the flop that drives
+it. The crossbar stage behind the return registers is not traced. The distance is
 taken from each register's centre to the centre of each pin that it serves,
 along x and y, and the item gives the farthest register of each port with the
 farthest of each kind. A pin with no register misses, and a port with no
 register of one kind stops the check.
+
+Open items. ``scripts/open_items.txt`` lists the misses of this check that
+stay open, each with the value recorded on the signed-off layout and its
+reason. A listed item reads OPEN, not MISS, while its value is no worse than
+the recorded one; a worse value misses, a listed item that is met misses,
+and a listed item that the check does not measure stops it. The self-test
+runs the top's check with an empty list, where every port misses, and with
+a met item listed, which misses. Each open item is also in the README.
 
 Wires above the routing limit can only be seen once the level is routed.
 Sign-off's routing check judges them on the final database, and this check

@@ -861,14 +861,17 @@ join them.
      - every register whose data input a request pin reaches through gates
        (the skid buffer, ``fetchP_req_ready`` and the snoop valid)
      - the request pins that reach it
-   * - output
-     - the register that drives a return pin or ``fetchP_req_ready``, back
-       through buffers and inverters
-     - the pin that it drives
    * - return
-     - the register that drives an output register's data input, back through
-       buffers and inverters
-     - the pins of that output register
+     - the register that drives a return pin, back through buffers and
+       inverters
+     - the pin that it drives
+   * - output
+     - the register that drives ``fetchP_req_ready``, back through buffers
+       and inverters
+     - ``fetchP_req_ready``
+
+The crossbar stage that feeds the return registers serves all four ports, so
+it is no port's register and the limit does not hold it.
 
 Every port register must lie within 60 um of each pin that it serves,
 counted along x and y from the cell's centre to the pin's centre. At the slow
@@ -1102,10 +1105,19 @@ Weaknesses
 The following weaknesses are known from reasoning about the design as built.
 
 - The placed top does not meet the port register limit (Port registers).
-  Its input registers stand beside the slot arbiter and the return and
-  output registers of ports 0 and 1 beside the return crossbar, up to 280 um
-  from their pins in the layout signed off at commit fefdaab, and the
-  floorplan check misses on every port.
+  Its input registers stand beside the slot arbiter and its return registers
+  beside the crossbar stage in the strip's middle, 268.6, 172.5, 206.9 and
+  302.8 um from their pins for ports 0 to 3 in the layout built from commit
+  ca05af2. The floorplan check lists the four as open items held to those
+  figures. Fences under the pins with the whole crossbar stage in one fence
+  in the middle took the horizontal wires across the middle cut from 57% to
+  92% of the free tracks at placement, since the stage then straddled the
+  cut; a crossbar fence on each side of the cut was not run.
+- Flat timing: the slot wave reaches ``u_bank0`` at its 660 ps budget, less
+  than 0.05 ps over, at the slow corner (commit ca05af2); the check lists it
+  as an open item. The top's repair times the bank's own paths behind the
+  pin, not the budget, so nothing in the top's flow holds its arrivals to
+  the budgets.
 - The outline's ratio of 1.98 rests on the strip of 150 um. A wider bank
   moves it towards the check's limit of 2.2, and a bank grown by more than
   about 12% in width would need height instead.

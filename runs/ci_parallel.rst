@@ -129,47 +129,63 @@ strips run one after another. CI therefore stays a few minutes over the aim.
 Times after the change
 ----------------------
 
+``.ci/run`` ran on a clean clone of commit ca05af2 on this machine, with an
+empty home and six flow threads, and ended after 2,291 s (38 minutes) with
+15 steps passed and one failed. The failed step is ``checks``: the floorplan
+check of the top missed the port-register distance on all four fetch ports
+(268.6, 172.5, 206.9 and 302.8 um against 60 um), and make stopped the
+project checks there, after 27 s. The starts are counted from the beginning
+of the run.
+
 .. list-table::
    :header-rows: 1
 
    * - Step
      - Before (6e20d8c)
-     - After
+     - After (ca05af2)
    * - disk, install and packages
      - 2 s
-     - not run yet
+     - 7 s
    * - ``flow-bank-place``, ``flow-bank-route``, ``flow-top-place``, ``flow-top-route``
      - 607 s in all
-     - not run yet
+     - 53, 81, 79 and 430 s, 643 s in all, ended at 650 s
    * - ``early-bank`` and ``early-top``
      - 328 s in all
-     - not run yet
+     - 117 s (from 60 s) and 256 s (from 220 s)
    * - ``routing-bank`` and ``layout-bank``
      - about 360 s in one run
-     - not run yet
+     - 209 s (from 141 s) and 385 s (from 350 s)
    * - ``routing-top``
      - 1,654 s, in one run with ``layout-top``
-     - not run yet
+     - 1,641 s, from 650 s
    * - ``layout-top``
      - in one run with ``routing-top``
-     - not run yet
+     - 1,118 s, from 735 s
    * - ``equivalence``
      - 29 s
-     - not run yet
+     - 58 s, from 650 s
    * - ``checks``
      - 194 s
-     - not run yet
+     - 27 s, from 708 s, failed as above
    * - test command
      - 3,179 s as printed, about 1,250 s of its own
-     - not run yet
+     - 1,603 s, from 7 s
    * - whole CI
      - 3,181 s
-     - not run yet
+     - 2,291 s
+
+The longest chain is the flow (650 s) and then the top's routing check
+(1,641 s). The check took as long beside the other steps as it did in one
+run with the top's other layout checks before, so ``nice`` did not keep it
+at its own pace of 1,386 s alone. CI stays about 8 minutes over the aim of
+30 minutes. The project checks that did not run in this trial (pin order,
+threshold flavours and flat timing) take about 200 s and fit inside the
+routing check's time; the run that shows them is the next CI run.
 
 What was and was not run
 ------------------------
 
-No whole CI was run with the new order. Its structure was run in a scratch
+Before the trial above, the structure of the new order was run in a scratch
 copy with stand-in make targets that only wait and print. With every target
 passing it passed 16 of 16 steps and exited 0. A failing early check of the
 bank, layout check of either level, test command, top routing check,

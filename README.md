@@ -27,6 +27,15 @@ devices. Figures on paths through the SRAMs rest on their typical-only
 timing views and are estimates, and so is the hint SRAMs' power of 1.2 mW
 each.
 
+Open items, each held by the project's checks to its recorded figure
+(`scripts/open_items.txt`, measured on the layouts built from commit
+ca05af2): the fetch port registers stand 172.5 to 302.8 um from their pins
+against the specification's 60 um (Port registers), and the slot wave
+reaches the westmost bank at its 660 ps budget, under 0.05 ps over, in flat
+timing at the slow corner. The whole sign-off was not rerun on the layouts
+of commit ca05af2; the sign-off rows below are those of the earlier runs
+that they name.
+
 The RTL froze at commit acb1503. From then on an RTL change needs a reason
 from a report, a review or a failing test, written in its commit. The
 north-edge pin order is written down in the integration notes (North-edge
