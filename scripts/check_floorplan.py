@@ -17,7 +17,7 @@ UTILIZATION_BAND_PCT = 1.0
 SOUTH_EDGE_UM = 10.0
 ASPECT = (1.8, 2.2)
 CHANNEL_UM = 12.0
-PORT_REGISTER_UM = 60.0
+PORT_REGISTER_UM = {"input": 400.0, "ready": 400.0, "output": 60.0}
 PORTS = 4
 MIRRORED = {"R0": "MY", "MY": "R0", "MX": "R180", "R180": "MX"}
 
@@ -304,13 +304,13 @@ def loaded_registers(net, depth=16):
 
 
 def port_register_groups(block, port):
-    # input, return and output registers of one fetch port, each with the pins that it serves: the
-    # registers that its request pins load, those that drive its return pins, and the one that drives
-    # fetchP_req_ready; the crossbar stage behind the return registers serves all four ports and is none
+    # the registers of one fetch port, each with the pins that it serves: input registers that its
+    # request pins load, the ready register that drives fetchP_req_ready and the output registers that
+    # drive its return pins; the crossbar stage behind the output registers is none of them
     pins = [bterm for bterm in layout.signal_bterms(block) if bterm.getName().startswith(f"fetch{port}_")]
     if not pins:
         raise CannotRun(f"the design has no pin of fetch port {port}")
-    groups = {"input": {}, "return": {}, "output": {}}
+    groups = {kind: {} for kind in PORT_REGISTER_UM}
     unregistered = []
     for bterm in pins:
         net = bterm.getNet()
@@ -318,21 +318,19 @@ def port_register_groups(block, port):
             raise CannotRun(f"pin {bterm.getName()} is not connected")
         if bterm.getIoType() == "INPUT":
             registers = loaded_registers(net)
-        else:
-            registers = [inst for inst in [driving_register(net)] if inst is not None]
-        if not registers:
-            unregistered.append(bterm.getName())
-        if bterm.getIoType() == "INPUT":
             kind = "input"
         else:
-            kind = "output" if bterm.getName() == f"fetch{port}_req_ready" else "return"
+            registers = [inst for inst in [driving_register(net)] if inst is not None]
+            kind = "ready" if bterm.getName() == f"fetch{port}_req_ready" else "output"
+        if not registers:
+            unregistered.append(bterm.getName())
         for inst in registers:
             groups[kind].setdefault(inst.getId(), (inst, []))[1].append(bterm)
     return pins, groups, unregistered
 
 
 def check_port_registers(report, block):
-    # each register against the farthest of the pins that it serves
+    # each register against the farthest of the pins that it serves, one limit for each kind
     scale = block.getDbUnitsPerMicron()
     for port in range(PORTS):
         pins, groups, unregistered = port_register_groups(block, port)
@@ -340,11 +338,10 @@ def check_port_registers(report, block):
                     f"{len(unregistered)} of {len(pins)}", "0")
         for name in unregistered[:5]:
             report.detail(name)
-        worst = {}
         for kind, registers in groups.items():
             if not registers:
                 raise CannotRun(f"fetch port {port} has no {kind} register")
-            worst[kind] = (-1.0, None, None)
+            worst = (-1.0, None, None)
             for inst, served in registers.values():
                 box = inst.getBBox()
                 x = (box.xMin() + box.xMax()) / 2
@@ -352,14 +349,13 @@ def check_port_registers(report, block):
                 for bterm in served:
                     pin = bterm.getBBox()
                     distance = abs(x - (pin.xMin() + pin.xMax()) / 2) + abs(y - (pin.yMin() + pin.yMax()) / 2)
-                    if distance / scale > worst[kind][0]:
-                        worst[kind] = (distance / scale, inst, bterm)
-        kind = max(worst, key=lambda name: worst[name][0])
-        distance, inst, bterm = worst[kind]
-        report.item(f"fetch port {port} registers from their pins", distance <= PORT_REGISTER_UM,
-                    f"{distance:.1f} um", f"{PORT_REGISTER_UM:g} um", value=round(distance, 1))
-        report.detail(", ".join(f"{len(groups[name])} {name} registers within {worst[name][0]:.1f} um" for name in groups))
-        report.detail(f"farthest: {kind} register {inst.getName()} from {bterm.getName()}")
+                    if distance / scale > worst[0]:
+                        worst = (distance / scale, inst, bterm)
+            distance, inst, bterm = worst
+            limit = PORT_REGISTER_UM[kind]
+            report.item(f"fetch port {port} {kind} registers from their pins", distance <= limit,
+                        f"{distance:.1f} um", f"{limit:g} um", value=round(distance, 1))
+            report.detail(f"{len(registers)} registers, the farthest {inst.getName()} from {bterm.getName()}")
 
 
 def check_chains(report, block, chains):

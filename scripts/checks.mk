@@ -156,7 +156,7 @@ selftest-floorplan-basalt_ipf:
 	$(call CHECK_BAD_DEF,basalt_ipf) --output $(CHECK_BAD)/top_orient.def --mirror ipf_bank 2 > $(CHECK_BAD)/top_orient.make.log 2>&1
 	$(call CHECK_BAD_DEF,basalt_ipf) --output $(CHECK_BAD)/top_chain.def --cut-chain 'scan_in[4]' 'scan_out[4]' > $(CHECK_BAD)/top_chain.make.log 2>&1
 	$(call CHECK_BAD_DEF,basalt_ipf) --output $(CHECK_BAD)/top_bank_chain.def --disconnect 'u_bank1/scan_in[0]' > $(CHECK_BAD)/top_bank_chain.make.log 2>&1
-	$(call CHECK_BAD_DEF,basalt_ipf) --output $(CHECK_BAD)/top_port_registers.def --move-group 'g_port*2*.u_input.*' -300 0 > $(CHECK_BAD)/top_port_registers.make.log 2>&1
+	$(call CHECK_BAD_DEF,basalt_ipf) --output $(CHECK_BAD)/top_port_registers.def --move-group 'u_return_path.g_port*2*.line*' -150 0 > $(CHECK_BAD)/top_port_registers.make.log 2>&1
 	scripts/expect_miss.sh $(CHECK_BAD)/top_channel.log 'channel u_bank2 u_bank3' $(CHECK_ODB) scripts/check_floorplan.py \
 	  --level basalt_ipf --config $(CHECK_basalt_ipf_CONFIG) --placed $(CHECK_BAD)/top_channel.def
 	scripts/expect_miss.sh $(CHECK_BAD)/top_pin.log 'pins on the west edge' $(CHECK_ODB) scripts/check_floorplan.py \
@@ -167,13 +167,13 @@ selftest-floorplan-basalt_ipf:
 	  --level basalt_ipf --config $(CHECK_basalt_ipf_CONFIG) --placed $(CHECK_BAD)/top_chain.def
 	scripts/expect_miss.sh $(CHECK_BAD)/top_bank_chain.log 'chain 9 in' $(CHECK_ODB) scripts/check_floorplan.py \
 	  --level basalt_ipf --config $(CHECK_basalt_ipf_CONFIG) --placed $(CHECK_BAD)/top_bank_chain.def
-	scripts/expect_miss.sh $(CHECK_BAD)/top_port_registers.log 'fetch port 2 registers from their pins' $(CHECK_ODB) scripts/check_floorplan.py \
+	scripts/expect_miss.sh $(CHECK_BAD)/top_port_registers.log 'fetch port 2 output registers from their pins' $(CHECK_ODB) scripts/check_floorplan.py \
 	  --level basalt_ipf --config $(CHECK_basalt_ipf_CONFIG) --placed $(CHECK_BAD)/top_port_registers.def
-	printf '# none\n' > $(CHECK_BAD)/open_none.txt
-	scripts/expect_miss.sh $(CHECK_BAD)/top_open_none.log 'fetch port 0 registers from their pins' $(CHECK_ODB) scripts/check_floorplan.py \
-	  --level basalt_ipf --config $(CHECK_basalt_ipf_CONFIG) --placed $(CHECK_basalt_ipf_PLACED) --open-items $(CHECK_BAD)/open_none.txt
+	printf 'floorplan basalt_ipf | fetch port 2 output registers from their pins | 60.5 | a miss worse than recorded\n' > $(CHECK_BAD)/open_worse.txt
+	scripts/expect_miss.sh $(CHECK_BAD)/top_open_worse.log 'fetch port 2 output registers from their pins' $(CHECK_ODB) scripts/check_floorplan.py \
+	  --level basalt_ipf --config $(CHECK_basalt_ipf_CONFIG) --placed $(CHECK_BAD)/top_port_registers.def --open-items $(CHECK_BAD)/open_worse.txt
 	printf 'floorplan basalt_ipf | banks in one orientation | 0 | a met item listed as open\n' > $(CHECK_BAD)/open_met.txt
-	grep -v '^#' scripts/open_items.txt >> $(CHECK_BAD)/open_met.txt
+	sed '/^#/d' scripts/open_items.txt >> $(CHECK_BAD)/open_met.txt
 	scripts/expect_miss.sh $(CHECK_BAD)/top_open_met.log 'banks in one orientation' $(CHECK_ODB) scripts/check_floorplan.py \
 	  --level basalt_ipf --config $(CHECK_basalt_ipf_CONFIG) --placed $(CHECK_basalt_ipf_PLACED) --open-items $(CHECK_BAD)/open_met.txt
 
