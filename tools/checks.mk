@@ -102,9 +102,9 @@ selftest-flat-timing: $(CHECK_FLAT_INPUTS)
 	  scripts/expect_miss.sh $(FLAT_BAD)/flat_heavy.log 'setup, whole design' \
 	  $(LAYPNR) -exit -no_init -threads 2 scripts/flat_timing.tcl
 	@rm -f $(FLAT_BAD)/ipf_bank_heavy.spef
-	printf '# none\n' > $(FLAT_BAD)/open_none.txt
-	$(call check_flat_environment,slow,SLOW_LIB_FILES) FLAT_OPEN_ITEMS=$(FLAT_BAD)/open_none.txt \
-	  scripts/expect_miss.sh $(FLAT_BAD)/flat_open_none.log 'u_bank0 input +slot_wave .*above the max budget$$' \
+	printf 'flat timing slow | u_bank0 input fill_beat | 1.0 | a miss worse than recorded\n' > $(FLAT_BAD)/open_worse.txt
+	$(call check_flat_environment,slow,SLOW_LIB_FILES) FLAT_OPEN_ITEMS=$(FLAT_BAD)/open_worse.txt FLAT_BUDGET_CUT='fill_beat 100' \
+	  scripts/expect_miss.sh $(FLAT_BAD)/flat_open_worse.log 'u_bank0 input +fill_beat .*above the max budget.*' \
 	  $(LAYPNR) -exit -no_init -threads 2 scripts/flat_timing.tcl
 	@$(call check_flat_environment,slow,SLOW_LIB_FILES) $(LAYPNR) -exit -no_init -threads 2 scripts/flat_timing.tcl \
 	  > $(FLAT_BAD)/flat_uncut.log 2>&1; status=$$?; \
