@@ -62,8 +62,10 @@ signoff: ci-flow
 	$(MAKE) --no-print-directory signoff-level-basalt_ipf
 	$(MAKE) --no-print-directory checks check-xprop check-scan-ipf_bank check-scan-basalt_ipf check-flat-timing ci-equivalence
 
+# SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
 signoff-level-%:
-	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$*
+	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$* $(SIGNOFF_FLAGS)
 
 # the top's bump feed points for sign-off's IR drop, taken from the placed top's M9 straps;
 # signoff/basalt_ipf.bumps.toml is made by this rule and must be made again when the grid changes
