@@ -1,9 +1,9 @@
 #!/usr/bin/env python3
-# The bank's slow timing view for the top's flow, with its inputs held to their budgets. A setup
+# The bank's slow timing view for the top's flow, with every input held to its budget. A setup
 # constraint is raised to what the input's budget leaves the bank, counted from the bank's mean
 # register clock arrival, wherever the bank's own constraint is lower. The top's repair then sees
 # the budget at each bank input, not the slack that the bank happens to have behind it. Outputs
-# and scan inputs keep the bank's own figures, and sign-off keeps the bank's own views.
+# keep the bank's own clock-to-output delays, and sign-off keeps the bank's own views.
 import argparse
 import re
 import sys
@@ -43,12 +43,9 @@ def main():
     cycle = settings["period"] - settings["setup_uncertainty"]
 
     # floor of an input's setup constraint
-    # The scan inputs are left as they are. They come straight from the top's scan_in ports, whose input
-    # delays span 200 ps, and with their setup held to the budget the hold repair had no room left: two
-    # of them missed hold by 2.5 ps at the fast corner in sign-off.
     def floor(pin, timing_type):
         direction, budget = budgets[pin]
-        if direction == "input" and timing_type == "setup_rising" and not pin.startswith("scan_"):
+        if direction == "input" and timing_type == "setup_rising":
             return cycle - budget - settings["clock_mean"]
         return None
 
@@ -93,8 +90,7 @@ def main():
                     table = None
             lines.append(line)
 
-    missing = sorted(name for name in budgets
-                     if name not in seen and budgets[name][0] == "input" and not name.startswith("scan_"))
+    missing = sorted(name for name in budgets if name not in seen and budgets[name][0] == "input")
     if missing:
         sys.exit(f"budget_view: no setup constraint to clk in the view for {len(missing)} budgeted inputs, "
                  f"such as {missing[0]}")
