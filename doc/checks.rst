@@ -178,19 +178,22 @@ The port registers are found from each fetch port's pins as the
 specification defines them (Specification, Port registers): forward from each
 request pin through gates to the data inputs of flops, and back from each
 return and ready pin through buffers and inverters to the flop that drives
-it. The crossbar stage behind the return registers is not traced. The distance is
-taken from each register's centre to the centre of each pin that it serves,
-along x and y, and the item gives the farthest register of each port with the
-farthest of each kind. A pin with no register misses, and a port with no
-register of one kind stops the check.
+it. The crossbar stage behind the output registers is not traced. The
+distance is taken from each register's centre to the centre of each pin that
+it serves, along x and y, and each port has an item for each kind of
+register (input, ready and output), with the farthest register against that
+kind's limit. A pin with no register misses, and a port with no register of
+one kind stops the check. The self-test moves port 2's output registers 150
+um west and sees that port's output item miss.
 
 Open items. ``scripts/open_items.txt`` lists the misses of this check that
 stay open, each with the value recorded on the signed-off layout and its
 reason. A listed item reads OPEN, not MISS, while its value is no worse than
 the recorded one; a worse value misses, a listed item that is met misses,
 and a listed item that the check does not measure stops it. The self-test
-runs the top's check with an empty list, where every port misses, and with
-a met item listed, which misses. Each open item is also in the README.
+runs the top's check on the moved output registers with that item listed
+below its figure, which misses, and with a met item listed, which misses.
+Each open item is also in the README.
 
 Wires above the routing limit can only be seen once the level is routed.
 Sign-off's routing check judges them on the final database, and this check

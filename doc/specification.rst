@@ -828,9 +828,10 @@ Every bank faces the strip with its north edge, so no bank is away from the
 pin edge, no bank needs a feedthrough, and one set of bank port budgets holds
 in all four places.
 
-The fetch request pins of each port stand over its own bank, and the port's
-input, return and output registers must stand under the port's own pins
-(Port registers). The west end of the strip holds
+The fetch request pins of each port stand over its own bank and run to the
+port's input registers beside the slot arbiter in the middle of the strip.
+The port's output registers must stand under its own pins (Port registers). The
+west end of the strip holds
 the register port, the hint SRAMs, the hint walker and the stream file, next
 to the launch and register pins. The east end holds the L2 interface, the
 credit counter, the four miss queues and the fill input registers under the
@@ -857,31 +858,44 @@ join them.
    * - Registers
      - Found as
      - Pins they serve
+     - Limit
    * - input
      - every register whose data input a request pin reaches through gates
-       (the skid buffer, ``fetchP_req_ready`` and the snoop valid)
+       (the skid buffer and the snoop valid)
      - the request pins that reach it
-   * - return
-     - the register that drives a return pin, back through buffers and
-       inverters
-     - the pin that it drives
-   * - output
+     - 400 um
+   * - ready
      - the register that drives ``fetchP_req_ready``, back through buffers
        and inverters
      - ``fetchP_req_ready``
+     - 400 um
+   * - output
+     - the register that drives a return pin, back through buffers and
+       inverters
+     - the pin that it drives
+     - 60 um
 
-The crossbar stage that feeds the return registers serves all four ports, so
-it is no port's register and the limit does not hold it.
+Each distance is counted along x and y from the cell's centre to the centre
+of each pin that the register serves. The return registers of the crossbar
+stage, which take the lines of all four banks, stand in the strip between the
+banks and the output registers, and no limit holds them.
 
-Every port register must lie within 60 um of each pin that it serves,
-counted along x and y from the cell's centre to the pin's centre. At the slow
-corner a repeated wire takes about 0.7 ps per um (Port Budgets, Distances and
+The output registers must stand under their pins. At the slow corner a
+repeated wire takes about 0.7 ps per um (Port Budgets, Distances and
 delays), so 60 um take about 42 ps. That is no more than the 42.55 ps (5% of
 the period) by which sign-off lets the clock at a port register stand from
-the mean, so the wire between a register and its pin adds no more to the
-port's timing than its clock may, and the timing at each fetch pin follows
-from its register wherever the rest of the strip is placed. The budgets leave
-ample room at that distance.
+the mean, so the wire between an output register and its pin adds no more to
+the port's timing than its clock may.
+
+The input stage stands beside the slot arbiter in the middle of the strip
+(Hit pipeline), because the skid buffer's pop and the slot grant form a loop
+that must stay local, and the ready register belongs to the same stage. The
+request pins of the outer ports lie up to about 250 um in x from the middle of
+the strip, and the arbiter may stand up to 150 um below them, so the limit for
+these registers is 400 um. That wire takes about 280 ps. A fenced trial that
+put the input registers under their pins lengthened the grant path to the
+banks by the same distance and left global routing over capacity in the
+strip's middle.
 
 .. list-table::
    :header-rows: 1
@@ -890,19 +904,25 @@ ample room at that distance.
      - Left in the block
      - Register and cells
      - Clock derates and offset
-     - 60 um of wire
+     - Wire at the limit
      - Spare
    * - fetch input to the skid buffer
      - 526 ps
      - about 75 ps (port buffer, select, setup)
      - 25 to 40 ps
-     - 42 ps
-     - about 370 ps
-   * - output register to a fetch output
+     - 280 ps (400 um)
+     - about 130 ps
+   * - ready register to ``fetchP_req_ready``
      - 486 ps
      - about 95 ps (clock to output, port buffer)
      - about 20 ps
-     - 42 ps
+     - 280 ps (400 um)
+     - about 90 ps
+   * - output register to a return pin
+     - 486 ps
+     - about 95 ps (clock to output, port buffer)
+     - about 20 ps
+     - 42 ps (60 um)
      - about 330 ps
 
 Pins
@@ -1104,20 +1124,23 @@ Weaknesses
 
 The following weaknesses are known from reasoning about the design as built.
 
-- The placed top does not meet the port register limit (Port registers).
-  Its input registers stand beside the slot arbiter and its return registers
-  beside the crossbar stage in the strip's middle, 268.6, 172.5, 206.9 and
-  302.8 um from their pins for ports 0 to 3 in the layout built from commit
-  ca05af2. The floorplan check lists the four as open items held to those
-  figures. Fences under the pins with the whole crossbar stage in one fence
-  in the middle took the horizontal wires across the middle cut from 57% to
-  92% of the free tracks at placement, since the stage then straddled the
-  cut; a crossbar fence on each side of the cut was not run.
+- The placed top does not meet the output register limit (Port registers).
+  The output registers of ports 0, 1 and 3 stand beside the return crossbar
+  in the strip's middle, 240.7, 172.5 and 84.5 um from their pins, in the
+  layout built from commit b860283. The floorplan check lists the three as
+  open items held to those figures. Fences that put them under their pins
+  met the limit, but the crossbar stage then spread along the strip, the far
+  banks' responses reached it up to 65 ps past their 670 ps budget, and the
+  top failed sign-off setup by 16.4 ps (Runs, Top with the output registers
+  under their pins). Meeting both needs the crossbar placed for the far
+  banks, or a register stage on the responses.
 - Flat timing: the slot wave reaches ``u_bank0`` at its 660 ps budget, less
   than 0.05 ps over, at the slow corner (commit ca05af2); the check lists it
   as an open item. The top's repair times the bank's own paths behind the
   pin, not the budget, so nothing in the top's flow holds its arrivals to
-  the budgets.
+  the budgets. A budget view of the bank for the top's flow, tried with the
+  fences, held every input to its budget (Runs, Top with the output
+  registers under their pins).
 - The outline's ratio of 1.98 rests on the strip of 150 um. A wider bank
   moves it towards the check's limit of 2.2, and a bank grown by more than
   about 12% in width would need height instead.
