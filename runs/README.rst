@@ -137,6 +137,16 @@ timing views and are estimates.
      -
      -
      -
+   * - whole sign-off of the fenced top (`port_registers.rst`)
+     - bank b96fdab, top b96fdab to 41b130f
+     - bank SIGNOFF PASS, 28 checks; top failed placement (a crash on the
+       fence regions), then hold, then setup; not kept
+     - bank +10.1, top +22.1 to -16.4
+     -
+     - bank +7.5, top +6.0 to -2.5
+     - none
+     - 0
+     - top 139,783 to 142,563
 
 Records
 -------
@@ -153,5 +163,15 @@ Records
   the final runs.
 - `signoff_clean.rst`: the whole sign-off from ``make signoff`` on a clean
   checkout, and CI after a full disk.
+- `ci_parallel.rst`: CI with its steps side by side, each step's time before
+  and after.
+- `cell_growth.rst`: the cells of both levels by kind from synthesis to
+  routing, and the hold buffers by the path that they delay.
+- `mutants_third.rst`: the third mutant scores, and the reason for each
+  survivor.
+- `port_registers.rst`: the fetch ports' output registers fenced under their
+  pins, the trials of fences for the other registers, the bank's budget view
+  in the top's flow, and the sign-off runs of those layouts, which were not
+  kept.
 - `signoff.csv`: the main figures of the final whole runs, written by the
   sign-off command's ``--record``.

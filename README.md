@@ -29,12 +29,15 @@ each.
 
 Open items, each held by the project's checks to its recorded figure
 (`scripts/open_items.txt`, measured on the layouts built from commit
-ca05af2): the fetch port registers stand 172.5 to 302.8 um from their pins
-against the specification's 60 um (Port registers), and the slot wave
-reaches the westmost bank at its 660 ps budget, under 0.05 ps over, in flat
-timing at the slow corner. The whole sign-off was not rerun on the layouts
-of commit ca05af2; the sign-off rows below are those of the earlier runs
-that they name.
+b860283): the output registers of fetch ports 0, 1 and 3 stand 240.7, 172.5
+and 84.5 um from their pins against the specification's 60 um (Port
+registers), and the slot wave reaches the westmost bank at its 660 ps
+budget, under 0.05 ps over, in flat timing at the slow corner. Fences that
+put the output registers under their pins met the limit, but the top then
+failed sign-off on the far banks' responses (`runs/port_registers.rst`), so
+the layout stays that of commit b860283. The whole sign-off was not rerun on
+those layouts; the sign-off rows below are those of the earlier runs that
+they name.
 
 The RTL froze at commit acb1503. From then on an RTL change needs a reason
 from a report, a review or a failing test, written in its commit. The
