@@ -21,10 +21,12 @@ export ASAP7_USE_VT = LVT SLVT
 export CORNER = WC
 HINT_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 export ADDITIONAL_LEFS = $(BANK_VIEWS)/ipf_bank.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
-export ADDITIONAL_LIBS = $(BANK_VIEWS)/ipf_bank_slow.lib $(HINT_LIB)
+# the layout flow itself takes the bank's budget view at the slow corner (TOP_BANK_SLOW_VIEW)
+TOP_BANK_SLOW_VIEW ?= $(BANK_VIEWS)/ipf_bank_slow.lib
+export ADDITIONAL_LIBS = $(TOP_BANK_SLOW_VIEW) $(HINT_LIB)
 export ADDITIONAL_GDS = $(BANK_GDS)
 export CORNERS = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(BANK_VIEWS)/ipf_bank_slow.lib $(HINT_LIB)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TOP_BANK_SLOW_VIEW) $(HINT_LIB)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(BANK_VIEWS)/ipf_bank_fast.lib $(HINT_LIB)
 
 # the fakeram ships no layout
@@ -54,7 +56,11 @@ export MAX_ROUTING_LAYER = M7
 export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW)/pins.tcl
 export PIN_ORDER_FILE = $(TOP_FLOW)/pin_order.txt
 
-# placement
+# placement, with the fetch ports' output registers fenced in a band under their pins
+export DESIGN_PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/port_registers.tcl
+export PORT_BAND_TOP = 4.0
+export PORT_BAND_BOTTOM = 16.0
+export PORT_SLICE = 30.0
 export PLACE_DENSITY = 0.62
 export SCAN_CHAINS = clk:0-3 cfg_clk:4
 export POST_GLOBAL_PLACE_TCL = $(TOP_ROOT)/flow/common/scan_stitch.tcl

@@ -25,4 +25,36 @@ set_clock_latency -source 0 [all_clocks]
 write_timing_model $out/ipf_bank_$corner.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $out/ipf_bank.lef
+
+  # the port budgets beside the slow view, from which the top's flow gets a view that holds its paths to them
+  source $::env(ABSTRACT_BUDGETS_TCL)
+  set budgets [read_budgets $::env(ABSTRACT_SDC)]
+
+  # late mean clock arrival at the bank's registers, as the budgets count from it
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property [$pin instance] is_macro]} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e20} continue
+    set total [expr {$total + $arrival}]
+    incr count
+  }
+  if {$count == 0} {
+    error "abstract: no register clock arrival found"
+  }
+
+  set handle [open $out/ipf_bank_budgets_slow.txt w]
+  puts $handle "period [get_property [get_clocks clk] period]"
+  puts $handle "setup_uncertainty [dict get $budgets uncertainty setup]"
+  puts $handle [format "clock_mean %.2f" [expr {$total / $count}]]
+  foreach port [get_ports *] {
+    set name [get_full_name $port]
+    set direction [get_property $port direction]
+    set maximum [budget_of $budgets $direction max $name]
+    if {$maximum ne ""} {
+      puts $handle "$direction $name $maximum"
+    }
+  }
+  close $handle
 }
