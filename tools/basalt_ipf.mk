@@ -10,7 +10,7 @@ TOP_SIGNOFF_OUT ?= $(TOP_DIR)/signoff
 
 # the bank's abstract and layout; empty TOP_BANK_DONE uses the views already in build/ipf_bank
 TOP_BANK_DONE ?= build/ipf_bank/abstract/done
-TOP_BANK_VIEWS := $(addprefix build/ipf_bank/abstract/,ipf_bank.lef ipf_bank_slow.lib ipf_bank_fast.lib ipf_bank_typical.lib)
+TOP_BANK_VIEWS := $(addprefix build/ipf_bank/abstract/,ipf_bank.lef ipf_bank_slow.lib ipf_bank_fast.lib ipf_bank_typical.lib ipf_bank_budget_slow.lib)
 
 TOP_RTL := $(sort $(wildcard rtl/pkg/*.sv rtl/common/*.sv rtl/bank/*.sv rtl/top/*.sv)) designs/basalt_ipf.json
 TOP_SDC := constraints/basalt_ipf.sdc
@@ -20,7 +20,8 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(TOP_THREADS) POST_DETAIL_ROUTE_TCL=$(abspath tools/route_repair.tcl) \
   ROUTED_SETUP_MARGIN=$(TOP_ROUTED_SETUP_MARGIN) ROUTED_HOLD_MARGIN=$(TOP_ROUTED_HOLD_MARGIN) \
   CLOCK_TRUNK_LAYERS_TCL=$(abspath tools/trunk_layers.tcl) \
-  PRE_GLOBAL_PLACE_TCL=$(abspath tools/keep_port_buffers.tcl)
+  PRE_GLOBAL_PLACE_TCL=$(abspath tools/keep_port_buffers.tcl) \
+  TOP_BANK_SLOW_VIEW=$(abspath build/ipf_bank/abstract/ipf_bank_budget_slow.lib)
 TOP_RESULTS := $(TOP_DIR)/orfs/results/asap7/basalt_ipf/base
 TOP_LOGS := $(TOP_DIR)/orfs/logs/asap7/basalt_ipf/base
 
@@ -70,7 +71,7 @@ $(TOP)/floorplan/done: $(TOP)/stamps/floorplan $(TOP)/synth/basalt_ipf.v
 top-place: $(TOP)/place/done
 
 $(TOP)/stamps/place: $(TOP)/stamps/floorplan tools-force
-	$(call content_stamp,$@,$< $(addprefix flow/basalt_ipf/,pins.tcl pin_order.tcl pin_order.txt place_repair.tcl middle_cut.tcl) flow/common/scan_stitch.tcl flow/common/report_stage.tcl tools/keep_port_buffers.tcl,)
+	$(call content_stamp,$@,$< $(addprefix flow/basalt_ipf/,pins.tcl pin_order.tcl pin_order.txt place_repair.tcl middle_cut.tcl) flow/common/scan_stitch.tcl flow/common/report_stage.tcl tools/keep_port_buffers.tcl flow/basalt_ipf/port_registers.tcl,)
 
 $(TOP)/place/done: $(TOP)/stamps/place $(TOP)/floorplan/done
 	rm -rf $(TOP)/place && mkdir -p $(TOP)/place

@@ -1,4 +1,5 @@
-# the whole block's abstract for the chip: LEF and one timing view a corner, each from a session of its own
+# the whole block's abstract for the chip: LEF and one timing view a corner, each from a session of its own,
+# with the bank's own views, not the budget view that the layout flow reads
 HANDOFF_THREADS ?= 4
 HANDOFF_TOP_VIEWS ?= build/handoff/basalt_ipf
 HANDOFF_LOGS ?= build/handoff/logs
@@ -9,7 +10,7 @@ HANDOFF_FLOW_VARIABLES := PLATFORM_DIR SLOW_LIB_FILES FAST_LIB_FILES TC_NLDM_LIB
 .PHONY: handoff-top-abstract
 handoff-top-abstract:
 	@mkdir -p $(HANDOFF_TOP_VIEWS) $(HANDOFF_LOGS)
-	@eval "$$($(TOP_ORFS) $(addprefix print-,$(HANDOFF_FLOW_VARIABLES)) | sed -E 's/^([A-Z_]+): (.*)$$/export \1="\2"/')"; \
+	@eval "$$($(TOP_ORFS) TOP_BANK_SLOW_VIEW=$(abspath build/ipf_bank/abstract/ipf_bank_slow.lib) $(addprefix print-,$(HANDOFF_FLOW_VARIABLES)) | sed -E 's/^([A-Z_]+): (.*)$$/export \1="\2"/')"; \
 	for corner in slow typical fast; do \
 	  case $$corner in \
 	    slow) libs="$$SLOW_LIB_FILES" ;; \

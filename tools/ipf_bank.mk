@@ -104,14 +104,16 @@ $(BANK)/route/done: $(BANK)/stamps/route $(BANK)/cts/done
 bank-abstract: $(BANK)/abstract/done
 
 $(BANK)/stamps/abstract: $(BANK)/stamps/route tools-force
-	$(call content_stamp,$@,$< flow/ipf_bank/abstract.tcl,)
+	$(call content_stamp,$@,$< flow/ipf_bank/abstract.tcl scripts/bank_budgets.tcl scripts/budget_view.py,)
 
 $(BANK)/abstract/done: $(BANK)/stamps/abstract $(BANK)/route/done
 	rm -rf $(BANK)/abstract && mkdir -p $(BANK)/abstract
 	@for corner in slow typical fast; do \
-	  $(call bank_laypnr,flow/ipf_bank/abstract.tcl,ABSTRACT_ODB=$(BANK_RESULTS)/6_final.odb ABSTRACT_SPEF=$(BANK_DIR)/route/ipf_bank.spef ABSTRACT_SDC=$(abspath $(BANK_SDC)) ABSTRACT_CORNER=$$corner ABSTRACT_OUT=$(BANK_DIR)/abstract) \
+	  $(call bank_laypnr,flow/ipf_bank/abstract.tcl,ABSTRACT_ODB=$(BANK_RESULTS)/6_final.odb ABSTRACT_SPEF=$(BANK_DIR)/route/ipf_bank.spef ABSTRACT_SDC=$(abspath $(BANK_SDC)) ABSTRACT_CORNER=$$corner ABSTRACT_OUT=$(BANK_DIR)/abstract ABSTRACT_BUDGETS_TCL=$(abspath scripts/bank_budgets.tcl)) \
 	    > $(BANK)/abstract/$$corner.log 2>&1 || { tail -20 $(BANK)/abstract/$$corner.log; exit 1; }; \
 	done
+	python3 scripts/budget_view.py --view $(BANK)/abstract/ipf_bank_slow.lib --budgets $(BANK)/abstract/ipf_bank_budgets_slow.txt \
+	  --output $(BANK)/abstract/ipf_bank_budget_slow.lib
 	touch $@
 
 # what CI runs on the bank: the flow through detailed routing, and the early sign-off on the placed DEF
