@@ -207,6 +207,19 @@ clock's source latency at 0, which the top's tree supplies. The LEF covers
 the layers up to M6 as obstructions where they are used and carries the M6
 supply pins. The top reads these four files from that folder.
 
+The step also writes ``ipf_bank_budget_slow.lib``, the budget view, with
+``scripts/budget_view.py``: the slow view with the setup constraint of every
+bank input raised to at least the period less the setup uncertainty, the
+port's budget and the bank's mean register clock arrival (185.5 ps), from the
+budgets that ``scripts/bank_budgets.tcl`` reads out of the bank's
+constraints. The top's layout flow times the banks at the slow corner with
+this view, so that its repair holds every path into a bank to the bank's
+budget and not only to the slack behind the pin. The outputs keep their own
+arcs: the same floor on them made the repair buffer all 2,048 bank lines into
+the crossbar at once, and detailed routing did not converge (Top with the
+output registers under their pins). Sign-off, flat timing and the hand-off's
+timing views use the bank's own views.
+
 Sign-off
 --------
 
@@ -263,6 +276,18 @@ tree stage every cell that drives a clock net is fixed in place. Without
 that, legalization after the repairs at global routing moved a branch buffer
 of port 0's output gate by a site, its net was routed again after the signal
 nets, and 128 port registers came 74 ps late against the mean.
+
+The fetch ports' output registers are fenced under their pins before global
+placement (``flow/basalt_ipf/port_registers.tcl``). The script finds the
+register that drives each ``fetchP_rsp_*`` pin, back through repeaters, puts
+it in the 30 um slice of a band 4 to 16 um below the north edge that lies
+over the mean of its pins, and makes each slice an exclusive region of the
+database. The input stage and the return crossbar stay free. The fences hold
+the registers through placement, the tree and every repair, and the final
+report's hook (``flow/basalt_ipf/final_report.tcl``) removes them before the
+final database and DEF are written: the sign-off command's placement check
+stops with an index error on DEF fence regions, and no cell moves after that
+point.
 
 After detailed routing the top's repair aims for 20 ps of setup and 15 ps of
 hold, against 0 and 5 ps in the bank, because flat timing read the top's port

@@ -1124,23 +1124,21 @@ Weaknesses
 
 The following weaknesses are known from reasoning about the design as built.
 
-- The placed top does not meet the output register limit (Port registers).
-  The output registers of ports 0, 1 and 3 stand beside the return crossbar
-  in the strip's middle, 240.7, 172.5 and 84.5 um from their pins, in the
-  layout built from commit b860283. The floorplan check lists the three as
-  open items held to those figures. Fences that put them under their pins
-  met the limit, but the crossbar stage then spread along the strip, the far
-  banks' responses reached it up to 65 ps past their 670 ps budget, and the
-  top failed sign-off setup by 16.4 ps (Runs, Top with the output registers
-  under their pins). Meeting both needs the crossbar placed for the far
-  banks, or a register stage on the responses.
-- Flat timing: the slot wave reaches ``u_bank0`` at its 660 ps budget, less
-  than 0.05 ps over, at the slow corner (commit ca05af2); the check lists it
-  as an open item. The top's repair times the bank's own paths behind the
-  pin, not the budget, so nothing in the top's flow holds its arrivals to
-  the budgets. A budget view of the bank for the top's flow, tried with the
-  fences, held every input to its budget (Runs, Top with the output
-  registers under their pins).
+- Flat timing: the lines of ``u_bank0``, ``u_bank2`` and ``u_bank3`` reach
+  the top's return registers at 684.5, 678.3 and 695.1 ps against their
+  670 ps budget at the slow corner, in the layout built from commit eb610d8;
+  the check lists them as open items. With the output registers under their
+  pins the return crossbar stands towards them, and the far banks' lines
+  cross most of the strip on repeaters that the top's repair leaves weak
+  while the path has setup slack. Flat setup holds (+37.2 ps at the slow
+  corner) only because the bank drives its responses well inside its own
+  share; a bank rebuilt to use all of it would fail in the flat design. The budget view holds the inputs only, since floors on
+  the outputs made the repair buffer all 2,048 bank lines at once (Runs, Top
+  with the output registers under their pins). A response register over
+  each bank, which the eighth cycle leaves room for, took global routing
+  over capacity in the strip's middle in every placement tried (Runs, Trial
+  of a response register over each bank). Closing it needs room for the
+  crossbar in the strip, or a crossbar split by port along it.
 - The outline's ratio of 1.98 rests on the strip of 150 um. A wider bank
   moves it towards the check's limit of 2.2, and a bank grown by more than
   about 12% in width would need height instead.
