@@ -148,6 +148,26 @@ timing views and are estimates.
      - 0
      - top 139,783 to 142,563
 
+   * - response register over each bank (`response_register.rst`)
+     - top, working copy of 228cbb7 with the RTL changed
+     - global route, four placements
+     - +67.1 to -13.1 at placement
+     -
+     -
+     - 9,506 to 55,647 edges over; GRT-0232 in three
+     -
+     - not kept
+   * - ``make signoff`` on a clean checkout (`signoff_final.rst`)
+     - both levels, 8648214 (bank layout of b860283)
+     - SIGNOFF PASS at both levels, every project check passed, three open
+       items
+     - +10.1 and +22.1
+     - 0
+     - +7.5 and +6.0
+     - none
+     - 0
+     - bank 57,141; top 139,783 (368,347 placed in all, `cell_growth.rst`)
+
 Records
 -------
 
@@ -173,5 +193,9 @@ Records
   pins, the trials of fences for the other registers, the bank's budget view
   in the top's flow, and the sign-off runs of those layouts, which were not
   kept.
+- `response_register.rst`: the trial of a response register over each bank,
+  which did not route.
+- `signoff_final.rst`: the whole sign-off from ``make signoff`` on a clean
+  checkout, with the output registers under their pins.
 - `signoff.csv`: the main figures of the final whole runs, written by the
   sign-off command's ``--record``.

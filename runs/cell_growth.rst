@@ -421,3 +421,48 @@ Recovery list
 The top's figures are estimates from its counts: it has 13,331 leaf
 crossings on 899 leaves and 5 chains, so about 900 would remain. No trial of
 the top was run, and the power of the trial banks was not measured.
+
+The top with its output registers under their pins
+--------------------------------------------------
+
+The layout flow of commit 3acf7c8 fences the fetch ports' output registers
+under their pins and times the banks with their budget view
+(``runs/port_registers.rst``). The bank is the same. ``make cells`` on the
+top built from those flow inputs (six threads) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind, routed top
+     - Layouts of commit 979f2a0
+     - Layout of commit 3acf7c8
+   * - logic
+     - 66,295
+     - 66,135
+   * - flops and clock gates
+     - 21,375 and 360
+     - 21,375 and 360
+   * - clock tree buffers
+     - 1,202
+     - 2,678
+   * - hold buffers
+     - 16,677
+     - 13,762
+   * - repair buffers
+     - 29,036
+     - 33,185
+   * - port buffers
+     - 1,790
+     - 2,288
+   * - cells
+     - 136,735
+     - 139,783
+
+The stages count 88,061 cells from synthesis, 107,176
+placed, 117,441 after the tree and 139,783 routed. The repair buffers rose
+by 4,149, on the lines between the crossbar and the output registers that
+now cross the strip, and the hold buffers fell by 2,915. The clock tree
+has 1,476 buffers more; the tree was not traced further. Of 21,370 links
+between chained flops, 13,157 cross between clock leaves and carry 12,315
+hold buffers. Counted as placed, the whole block holds 139,783 + 4 x 57,141
+= 368,347 cells and 34 SRAMs.

@@ -181,7 +181,24 @@ ipf_bank: 28 passed``, with the goals check judging ``die_area_um2``
 against the locked outline. ``runs/signoff.csv`` was not renewed from these
 runs, because the landed layout is that of commit b860283.
 
-Not run: a crossbar fenced by port under each port's pins, which would make
-the far banks' lines longer still, and a register stage on the responses,
-which the 8-cycle latency leaves room for but which is an RTL change after
-freeze.
+Not run then: a crossbar fenced by port under each port's pins, which would
+make the far banks' lines longer still, and a register stage on the
+responses, which the 8-cycle latency leaves room for but which is an RTL
+change after freeze.
+
+The lead taken
+--------------
+
+Commit eb610d8 returned the flow to that of commit b96fdab and removed the
+fence regions in the final report's hook, after every stage that moves a
+cell and before the final database and DEF are written. The rebuilt top
+repeated the layout of b96fdab: +11.4 ps of setup and +5.1 ps of hold in the
+flow's own timing and 139,783 cells, with no region left in the DEF. The
+early sign-off passed on the placed DEF, which still holds the regions, since
+its placement check judges taps only. ``make signoff`` on a clean clone of
+commit 8648214 then ended in SIGNOFF PASS at both levels, the placement
+check among the top's 29, with every project check passing and the
+responses left open at their recorded figures (Whole sign-off with the
+output registers under their pins). A response register over each bank was
+tried as well and did not route (Trial of a response register over each
+bank).

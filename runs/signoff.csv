@@ -2,31 +2,31 @@ name,figure,value
 basalt_ipf,bench_cycles,4349
 basalt_ipf,bench_hit_gbps,300.8
 basalt_ipf,bench_hit_latency_cycles,7
-basalt_ipf,cell_area_um2,19012.3
+basalt_ipf,cell_area_um2,19284.3
 basalt_ipf,core_area_um2,193223
 basalt_ipf,die_area_um2,199169
 basalt_ipf,excepted_endpoints,480
 basalt_ipf,exceptions,5
-basalt_ipf,hold_slack_ns,0.006365
+basalt_ipf,hold_slack_ns,0.006024
 basalt_ipf,max_delays_ns,10.851
 basalt_ipf,period_ns,0.851
-basalt_ipf,power_mw,229.58
-basalt_ipf,setup_slack_ns,0.030835
-basalt_ipf,synth_cells,88054
+basalt_ipf,power_mw,234.759
+basalt_ipf,setup_slack_ns,0.022094
+basalt_ipf,synth_cells,88061
 basalt_ipf,timed_endpoints,115431
-basalt_ipf,wire_length_um,2.14974e+06
+basalt_ipf,wire_length_um,2.33203e+06
 ipf_bank,bench_cycles,4349
 ipf_bank,bench_hit_gbps,300.8
 ipf_bank,bench_hit_latency_cycles,7
-ipf_bank,cell_area_um2,9000.18
+ipf_bank,cell_area_um2,9090.83
 ipf_bank,core_area_um2,22326.8
 ipf_bank,die_area_um2,22977.1
 ipf_bank,excepted_endpoints,0
 ipf_bank,exceptions,1
-ipf_bank,hold_slack_ns,0.006854
+ipf_bank,hold_slack_ns,0.007544
 ipf_bank,period_ns,0.851
-ipf_bank,power_mw,45.7116
-ipf_bank,setup_slack_ns,0.010917
-ipf_bank,synth_cells,44975
+ipf_bank,power_mw,46.135
+ipf_bank,setup_slack_ns,0.010103
+ipf_bank,synth_cells,44965
 ipf_bank,timed_endpoints,67441
-ipf_bank,wire_length_um,484377
+ipf_bank,wire_length_um,487011
