@@ -478,6 +478,41 @@ input and passes only when the check exits with 1 and misses the named item.
 Results
 -------
 
+The latest run of every check below was ``make signoff`` on a clean checkout
+of commit 8648214 (Runs, Whole sign-off with the output registers under their
+pins). All passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Verdict and main figures
+   * - floorplan, bank and top
+     - 38 and 77 items met; the fetch ports' output registers 26.2 to 36.7 um
+       from their pins (limit 60 um), input and ready registers 129.7 to
+       354.2 um (limit 400 um)
+   * - pin order
+     - 2,576 of 2,576 north-edge pins in the written order
+   * - threshold flavours
+     - SLVT at most 14.2% of cells (the placed top)
+   * - four-state
+     - every control output known in 865 core and 145 configuration cycles
+   * - scan
+     - 4 chains and 12,860 stages in the bank, 21 chains and 72,815 stages
+       at the top
+   * - flat timing, slow
+     - 142 items, none missed, three open: the responses of ``u_bank0``,
+       ``u_bank2`` and ``u_bank3`` at 684.5, 678.3 and 695.1 ps against
+       670 ps; design setup +37.2 ps, hold +16.6 ps
+   * - flat timing, fast
+     - 142 items, none missed; design setup +204.7 ps, hold +6.4 ps
+
+The self-tests of the floorplan and flat timing checks were run again on the
+same layouts in a working build and missed as they should (the moved output
+registers of port 2 at 186.7 um, the fill beat's budget cut by 100 ps at
+464.1 ps against 430, and heavy parasitics at -25,369.5 ps of setup). The
+record of the first full run follows.
+
 The checks below were run on the RTL of commit a4ed79e and on the layouts
 that the flow built from it in ``build/``, both levels from one bank layout.
 The bank's and the top's routed DEFs are the flow's final stage outputs.

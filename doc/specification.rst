@@ -1126,7 +1126,8 @@ The following weaknesses are known from reasoning about the design as built.
 
 - Flat timing: the lines of ``u_bank0``, ``u_bank2`` and ``u_bank3`` reach
   the top's return registers at 684.5, 678.3 and 695.1 ps against their
-  670 ps budget at the slow corner, in the layout built from commit eb610d8;
+  670 ps budget at the slow corner, in the layouts signed off at commit
+  8648214;
   the check lists them as open items. With the output registers under their
   pins the return crossbar stands towards them, and the far banks' lines
   cross most of the strip on repeaters that the top's repair leaves weak

@@ -12,32 +12,31 @@ copies of one hardened cache-bank partition, `ipf_bank`.
 
 ![Routed bank: four data SRAMs along the south edge, the tag SRAMs under the north pins](doc/images/ipf_bank.png)
 
-Both levels are signed off. The sign-off command's whole run ends in
-SIGNOFF PASS for `ipf_bank` (27 checks passed) and for `basalt_ipf` (29
-checks passed, the bank's own whole run among them), on the layouts built
-from commit 979f2a0 (`runs/signoff_full.rst`). `make signoff` on a clean
-checkout of commit 230341e rebuilt both levels from committed files, with
-routed DEFs byte for byte equal to those, and ended with SIGNOFF PASS at
-both levels and every project check passed (`runs/signoff_clean.rst`). Antennas are not judged,
-since the kit has no antenna rules. The DRC deck ran on the windows that
-the command drew, 48 of the bank's 240 and 404 of the top's 2,016, without
-the rules that the kit's own blocks break, and ASAP7 has no LVS deck,
-so LVS traced the GDS's metal and vias to the cells' pins without extracting
-devices. Figures on paths through the SRAMs rest on their typical-only
-timing views and are estimates, and so is the hint SRAMs' power of 1.2 mW
-each.
+Both levels are signed off. `make signoff` on a clean checkout of commit
+8648214 rebuilt both levels from committed files and ended in SIGNOFF PASS
+for `ipf_bank` (28 checks passed) and for `basalt_ipf` (29 checks passed,
+the bank's own whole run among them), with the goals check judging the
+locked outline at both levels and every project check passing
+(`runs/signoff_final.rst`). Antennas are not judged, since the kit has no
+antenna rules. The DRC deck ran on the windows that the command drew, 48 of
+the bank's 240 and 404 of the top's 2,016, without the rules that the kit's
+own blocks break, and ASAP7 has no LVS deck, so LVS traced the GDS's metal
+and vias to the cells' pins without extracting devices. Figures on paths
+through the SRAMs rest on their typical-only timing views and are estimates,
+and so is the hint SRAMs' power of 1.2 mW each.
 
 Open items, each held by the project's checks to its recorded figure
-(`scripts/open_items.txt`, measured on the layouts built from commit
-b860283): the output registers of fetch ports 0, 1 and 3 stand 240.7, 172.5
-and 84.5 um from their pins against the specification's 60 um (Port
-registers), and the slot wave reaches the westmost bank at its 660 ps
-budget, under 0.05 ps over, in flat timing at the slow corner. Fences that
-put the output registers under their pins met the limit, but the top then
-failed sign-off on the far banks' responses (`runs/port_registers.rst`), so
-the layout stays that of commit b860283. The whole sign-off was not rerun on
-those layouts; the sign-off rows below are those of the earlier runs that
-they name.
+(`scripts/open_items.txt`, measured on the layouts of that run): in flat
+timing at the slow corner the lines of `u_bank0`, `u_bank2` and `u_bank3`
+reach the top's return registers at 684.5, 678.3 and 695.1 ps against their
+670 ps budget. The fetch ports' output registers stand under their pins (at
+most 36.7 um, limit 60 um), so each port's return crossbar stands towards
+them and the far banks' lines cross most of the strip. Flat setup still holds
+(+37.2 ps), because the bank drives its responses well inside its own share.
+A response register over each bank, which the eighth cycle of the hit
+latency leaves room for, took global routing over capacity in every
+placement tried (`runs/response_register.rst`); the RTL stays as frozen.
+Release 1.0 waits for these items.
 
 The RTL froze at commit acb1503. From then on an RTL change needs a reason
 from a report, a review or a failing test, written in its commit. The
@@ -49,31 +48,34 @@ places the pins, and the outline is derived in the specification
 ## Targets and results
 
 Every figure names the run that made it (the records are in `runs/`). The
-sign-off rows come from the whole sign-off runs recorded in
-`runs/signoff_full.rst`, made on the layouts built from commit 979f2a0.
+sign-off rows come from `make signoff` on a clean checkout of commit 8648214
+(`runs/signoff_final.rst`), and the project checks' rows from the same run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Hit bandwidth, four ports, no bank conflicts | at least 300 GB/s | 300.8 GB/s | sign-off bench, `+test=workload` |
 | Hit latency, input register to output register | at most 8 cycles | 7 cycles | sign-off bench, `+test=workload` |
 | Back-to-back misses to one line merge | one L2 request | one request, both waves answered | testbench `+test=merge` |
-| Bank setup and hold, every mode and corner | 0 ps or better | +10.9 and +6.9 ps | bank sign-off |
-| Top setup and hold, every mode and corner (banks by their timing views) | 0 ps or better | +30.8 and +6.4 ps | top sign-off |
-| Flat timing across both levels, setup and hold | 0 ps or better | slow +35.3 and +13.0 ps, fast +191.6 and +6.6 ps | `make check-flat-timing` at ae0d94e, `doc/checks.rst` |
-| Port-register clock skew (5% of the period) | at most 42.55 ps | bank 20.0 ps, top 18.9 ps | sign-off clock checks |
-| Static IR drop, bank and top shares of 2.5% | 1.0% and 1.5% | bank 0.58%, top 1.35% (worse rail) | sign-off IR checks |
-| Power on the workload, typical corner | | bank 45.7 mW, top 230 mW with four banks | sign-off power checks |
+| Bank setup and hold, every mode and corner | 0 ps or better | +10.1 and +7.5 ps | bank sign-off |
+| Top setup and hold, every mode and corner (banks by their timing views) | 0 ps or better | +22.1 and +6.0 ps | top sign-off |
+| Flat timing across both levels, setup and hold | 0 ps or better | slow +37.2 and +16.6 ps, fast +204.7 and +6.4 ps | `make check-flat-timing`, `doc/checks.rst` |
+| Bank port arrivals inside their budgets, four copies, both corners | every port group | all but the responses of three copies (open items above) | `make check-flat-timing` |
+| Fetch port output registers from their pins | at most 60 um | 26.2 to 36.7 um | `make check-floorplan-basalt_ipf` |
+| Port-register clock skew (5% of the period) | at most 42.55 ps | bank 14.7 ps, top 21.7 ps | sign-off clock checks |
+| Static IR drop, bank and top shares of 2.5% | 1.0% and 1.5% | bank 0.58%, top 1.36% (worse rail) | sign-off IR checks |
+| Power on the workload, typical corner | | bank 46.1 mW, top 234.8 mW with four banks | sign-off power checks |
 | Gate-level simulation, synthesized and final netlists, random and all-ones starts | every run passes | both levels pass | sign-off gate-level checks |
-| Mutants caught, all modules and control logic | 85% and 70% | bank 93% and 90%, top 90% and 85% | sign-off mutant checks |
+| Mutants caught, all modules and control logic | 85% and 70% | bank 96.7% and 90%, top 90% and 85% | sign-off mutant checks |
 | Lines and branches covered | at least 90% | 100% and 100% at both levels | sign-off coverage checks |
 | DRC and LVS | no violation | bank and top pass (the deck on 48 of 240 and 404 of 2,016 windows) | sign-off DRC and LVS checks |
-| SLVT share of cells | at most 35% | bank 9.3%, top 17.4% (routed) | the flow's route reports, `make check-vt-*` before routing |
-| Bank starting utilization | 63% | 62.9% | `make check-floorplan-ipf_bank` |
+| SLVT share of cells | at most 35% | bank 10.8%, top 19.1% (routed) | the flow's route reports, `make check-vt-*` before routing |
+| Bank starting utilization | 63% | 62.8% | `make check-floorplan-ipf_bank` |
 | Outline, long edge north | about 2:1 | 627.3 x 317.5 um (1.98:1) | `make check-floorplan-basalt_ipf` |
 | Channels between partitions | at most 12 um | 9.94 to 10.37 um | `make check-floorplan-basalt_ipf` |
 | North-edge pins in the written order | bit for bit | 2,576 of 2,576 | `make check-pins` |
-| Bank cells (estimate 57,500) | MISS_ENTRIES 16 to 64 | 44,975 synthesized at 64 entries | bank sign-off size check, `runs/trial_synthesis.rst` |
-| Top cells (estimate 37,000) | 1.5 times the planned 74,000 | 88,054 synthesized | top sign-off size check |
+| Bank cells (estimate 57,500) | MISS_ENTRIES 16 to 64 | 44,965 synthesized at 64 entries, 57,141 routed | bank sign-off size check, `runs/cell_growth.rst` |
+| Top cells (estimate 37,000) | 1.5 times the planned 74,000 | 88,061 synthesized, 139,783 routed | top sign-off size check, `runs/cell_growth.rst` |
+| Whole block as placed (estimate about 267,000) | | 368,347 cells and 34 SRAMs (top and four banks, physical cells aside) | `runs/cell_growth.rst` |
 
 ## Building and testing
 
