@@ -155,7 +155,7 @@ of sign-off's own timing sessions. An output's check in the netlist removes the
 pessimism of the clock path that its register shares with the reference
 register, which a timing model cannot do, so the views read the output
 ports worse by up to the spread of the reference register's arrival
-(68.3 ps at the top's slow corner). The views are therefore safe on the
+(66.2 ps at the top's slow corner). The views are therefore safe on the
 outputs and exact to a few ps on the inputs. A fast view that kept the slow
 corner's clock-to-output would miss the fast netlist by more than 100 ps. ``make handoff-selftest``
 runs each check once on a bad input and passes only when the check misses
@@ -167,9 +167,13 @@ the top's DEF, and the bank's slow view given as its fast one.
 Read-back figures
 ~~~~~~~~~~~~~~~~~
 
-The figures below come from the views and checks of ``make handoff`` on
-the layouts signed off at commit fefdaab. The SPEF of each level equals the
-one that sign-off extracted from the same layout, apart from its header.
+The figures below come from the views and checks of ``make handoff``, run
+on the clean checkout of commit 8648214 right after its ``make signoff``
+(16 min 40 s, 2.8 GB at most). Its manifest marks every file
+``8648214...-modified``, since the sign-off's ``--record`` had rewritten
+``runs/signoff.csv`` in that checkout; no other file differed. The sign-off
+figures are those of the same run. The SPEF of each level is extracted as
+sign-off extracts it, from the same final DEF.
 
 .. list-table::
    :header-rows: 1
@@ -178,11 +182,11 @@ one that sign-off extracted from the same layout, apart from its header.
      - ``ipf_bank``
      - ``basalt_ipf``
    * - SDC read-back, worst setup (func, SS) against sign-off
-     - +11.5 against +10.9 ps
-     - +30.8 against +30.8 ps
+     - +11.6 against +10.1 ps
+     - +22.5 against +22.1 ps
    * - SDC read-back, worst hold (func, FF) against sign-off
-     - +6.9 against +6.9 ps
-     - +6.8 against +6.4 ps
+     - +7.5 against +7.5 ps
+     - +6.0 against +6.0 ps
    * - SDC read-back, unmatched objects and unconstrained endpoints
      - none in either mode at either corner
      - none in either mode at either corner
@@ -193,20 +197,20 @@ one that sign-off extracted from the same layout, apart from its header.
        317.52 um, obstructions up to M7, supply pins on M8 and M9, the bank
        cell merged
    * - Timing view at SS, input setup and hold against the netlist
-     - +14.1 and +13.2 against +11.5 and +17.0 ps
-     - +68.5 and +13.9 against +68.4 and +13.8 ps
+     - +10.1 and +19.4 against +11.6 and +20.8 ps
+     - +22.5 and +18.1 against +22.5 and +17.7 ps
    * - Timing view at SS, output setup and hold against the netlist
-     - +13.2 and +50.7 against +33.4 and +62.5 ps
-     - +37.9 and +61.7 against +61.7 and +101.2 ps
+     - +29.6 and +42.5 against +47.1 and +54.6 ps
+     - +82.2 and +55.1 against +106.2 and +93.0 ps
    * - Timing view at FF, input setup and hold against the netlist
-     - +74.0 and +8.2 against +72.2 and +9.1 ps
-     - +204.5 and +6.7 against +204.3 and +6.8 ps
+     - +73.6 and +7.1 against +71.8 and +9.2 ps
+     - +192.9 and +8.1 against +192.7 and +8.7 ps
    * - Timing view at FF, output setup and hold against the netlist
-     - +63.1 and +22.6 against +75.0 and +29.4 ps
-     - +198.6 and +25.3 against +218.4 and +49.3 ps
+     - +68.1 and +23.6 against +78.3 and +29.7 ps
+     - +223.4 and +19.4 against +243.1 and +42.3 ps
    * - Latest output arrival, SS, TT and FF views
-     - 330.2, 242.9 and 195.0 ps
-     - 897.4, 674.8 and 548.8 ps
+     - 312.3, 232.9 and 189.0 ps
+     - 873.9, 644.3 and 512.7 ps
 
 What is estimated
 ~~~~~~~~~~~~~~~~~
@@ -248,9 +252,7 @@ block's port registers.
 
 The insertion delay from the clock pin to the port registers, the mean of
 their clock arrivals, is given below at each corner (the top's whole
-sign-off on the layouts signed off at commit fefdaab, clock check). Those
-layouts are rebuilt for the release, and the release record gives the
-figures of that run.
+sign-off at commit 8648214, clock check).
 
 .. list-table::
    :header-rows: 1
@@ -260,15 +262,15 @@ figures of that run.
      - TT
      - FF
    * - ``clk``
-     - 484.7 ps
-     - 372.7 ps
-     - 308.8 ps
+     - 476.4 ps
+     - 361.9 ps
+     - 296.2 ps
    * - ``cfg_clk``
-     - 82.3 ps
-     - 62.3 ps
-     - 51.2 ps
+     - 85.9 ps
+     - 65.1 ps
+     - 53.5 ps
 
-The port registers of ``clk`` lie within 18.9 ps of that mean at every
+The port registers of ``clk`` lie within 21.7 ps of that mean at every
 corner in the same run, against the limit of 42.55 ps. The chip's tree must
 deliver the neighbors' clocks at the same mean time for the port budgets to
 hold, and the hand-off SDC names the reference register of each clock.
@@ -409,7 +411,7 @@ enable from ``scan_en``.
      - bank b (``u_bank0`` to ``u_bank3``), chains 0 to 3
 
 The chains of the current layouts (the flow's chain list of each level, on
-the layouts signed off at commit fefdaab) hold 5,323, 5,323, 5,323 and 5,324
+the layouts signed off at commit 8648214) hold 5,323, 5,323, 5,323 and 5,324
 flops on chains 0 to 3, 82 on chain 4 and 3,215 on every bank chain, 72,815
 in all. The scan flop has only an inverted output, so a chain inverts at
 every flop and a chain of odd length returns the complement of its input.
@@ -445,10 +447,11 @@ Sign-off
 --------
 
 Both levels were run through every check of the sign-off command, the bank
-first, on the layouts built from commit 979f2a0 (Runs, First whole sign-off
-of both levels), and again by ``make signoff`` on a clean checkout of commit
-230341e, which rebuilt the same layouts (Runs, Whole sign-off from a clean
-checkout). The table gives each level's result and its main figure.
+first, by ``make signoff`` on a clean checkout of commit 8648214, which
+rebuilt both levels from committed files with the fetch ports' output
+registers under their pins (Runs, Whole sign-off with the output registers
+under their pins). Both ended in SIGNOFF PASS. The table gives each level's
+result and its main figure.
 
 .. list-table::
    :header-rows: 1
@@ -466,7 +469,7 @@ checkout). The table gives each level's result and its main figure.
      - 100% and 100%
      - 100% and 100%, two unreachable arms excluded with their reasons
    * - Mutants, all modules and control logic
-     - 28 of 30 and 18 of 20
+     - 29 of 30 and 18 of 20
      - 27 of 30 and 17 of 20
    * - Equivalence of the final netlist to the synthesized one and the RTL
      - passed
@@ -475,11 +478,11 @@ checkout). The table gives each level's result and its main figure.
      - passed (one clock)
      - passed, four listed crossings of the register port
    * - Setup and hold, both modes, every corner
-     - +10.9 and +6.9 ps
-     - +30.8 and +6.4 ps
+     - +10.1 and +7.5 ps
+     - +22.1 and +6.0 ps
    * - Port-register clock skew
-     - 20.0 ps against 42.55 ps
-     - 18.9 ps against 42.55 ps
+     - 14.7 ps against 42.55 ps
+     - 21.7 ps against 42.55 ps
    * - Slew, capacitance and fanout
      - passed
      - passed
@@ -488,7 +491,7 @@ checkout). The table gives each level's result and its main figure.
      - passed, no router violation
    * - Static IR drop, worse rail
      - 0.58% against 1.0%
-     - 1.35% against 1.5%
+     - 1.36% against 1.5%
    * - DRC and LVS (the command draws the windows that the deck runs on and
        leaves out markers in rules that the kit's own blocks break; LVS
        traces metal to the cells' pins, since the kit has no LVS deck)
@@ -504,7 +507,9 @@ checkout). The table gives each level's result and its main figure.
      - not applicable
      - 2,576 of 2,576 pins in order
    * - Flat timing across both levels (own check)
-     - slow +35.3 and +13.0 ps, fast +191.6 and +6.6 ps
+     - slow +37.2 and +16.6 ps, fast +204.7 and +6.4 ps; every bank input
+       inside its budgets, the responses of ``u_bank0``, ``u_bank2`` and
+       ``u_bank3`` open at 684.5, 678.3 and 695.1 ps against 670 ps
      - the same run
 
 Limits of the checks
