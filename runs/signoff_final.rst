@@ -144,3 +144,17 @@ Not run in this record
   was killed after 38 min (exit 137) with the machine's memory full,
   while the flow of this run and ``make handoff`` ran beside it. Every check
   that it had finished had passed, the placement check among them.
+
+Hand-off
+--------
+
+``make handoff`` ran on the same checkout right after ``make signoff``, in
+16 min 40 s with at most 2.8 GB resident. It built every view of both levels
+into ``build/handoff`` with its manifest, and every read-back check passed:
+the SDC of each level and mode with no unmatched object or unconstrained
+endpoint and its worst slack within 1.5 ps of sign-off (top +22.5 against
++22.1 ps of setup, +6.0 against +6.0 ps of hold), each LEF and GDS against
+the final DEF, and each Liberty view timed against the netlist at SS and FF
+within its tolerance. The figures are in the integration notes (Read-back
+figures). The manifest marks the files as built from a modified checkout,
+because the sign-off's ``--record`` had rewritten ``runs/signoff.csv`` there.
