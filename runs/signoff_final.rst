@@ -158,3 +158,13 @@ the final DEF, and each Liberty view timed against the netlist at SS and FF
 within its tolerance. The figures are in the integration notes (Read-back
 figures). The manifest marks the files as built from a modified checkout,
 because the sign-off's ``--record`` had rewritten ``runs/signoff.csv`` there.
+
+CI
+--
+
+``.ci/run`` on a clean clone of commit d0144d3 (the records above
+committed), with an empty home folder, passed 16 of 16 steps in 1,873 s:
+the top's routed DEF came out byte for byte equal to the one signed off
+here, the top's flow took 625 s to its routed database, and the top's
+routing check 1,248 s beside the equivalence, the project's checks and the
+top's layout checks.
