@@ -91,8 +91,16 @@ set_input_delay {*}$outside -min 40 $slot_line_inputs
 set_output_delay {*}$outside -max [expr {700 + $tree_charge_out}] $offer_outputs
 set_output_delay {*}$outside -min 0 $offer_outputs
 
-# responses, from the output register to the top's return crossbar
-set_output_delay {*}$outside -max [expr {670 + $tree_charge_out}] $response_outputs
+# responses, from the output register to the return crossbar of the farthest fetch port; registered at
+# the pin like the offers, they leave the bank the same 126 ps (Port Budgets, Responses). The layout mode
+# aims 30 ps inside that, at the 670 ps that the bank's layout was closed against: a bank laid out against
+# 700 ps gave the top another timing view, and the top's global routing then overflowed in the strip's
+# middle (Runs, Response budget).
+set response_budget 700
+if {$ipf_mode eq "flow"} {
+  set response_budget 670
+}
+set_output_delay {*}$outside -max [expr {$response_budget + $tree_charge_out}] $response_outputs
 set_output_delay {*}$outside -min 0 $response_outputs
 
 # prefetch, invalidate, fill and credit, registered at both ends across the strip

@@ -99,9 +99,9 @@ Budgets
      - ``rsp_valid``, ``rsp_retry``, ``rsp_port``, ``rsp_wave``,
        ``rsp_line``
      - out
-     - 670 ps
+     - 700 ps
      - 0
-     - 156 ps
+     - 126 ps
    * - prefetch
      - ``prefetch_valid``, ``prefetch_line``
      - in
@@ -220,15 +220,43 @@ hold inside its 176 ps.
 Responses and registered interfaces
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The responses leave the bank's output register, which sits behind a clock
-gate and so arrives late against the mean. The 156 ps left in the bank
-cover that offset, since the registers drive their pins at 117 to 129 ps in
-the flat timing at the slow corner. Every output is held to a transition of
-80 ps, so that the top's repeater at the pin gets a sharp edge. The top has
-670 ps for about 250 um of wire, the select decode and the fan-out to 519
-bits into the return register. The first budget of 600 ps had been
-estimated with 175 ps for the wire, and the flat timing showed the return
-crossbar of ``u_bank0`` and ``u_bank1`` taking 651 ps.
+The responses leave the bank's output registers through one port buffer
+each, as the offers do, which is the least that any registered output can
+take. The registers sit behind a clock gate and so arrive a little late
+against the mean. Every output is held to a transition of 80 ps, so that the
+top's repeater at the pin gets a sharp edge.
+
+The first budget of 600 ps had been estimated with 175 ps for about 250 um
+of wire, and the flat timing showed the return crossbar of ``u_bank0`` and
+``u_bank1`` taking 651 ps, so the budget became 670 ps. The fetch ports'
+output registers then moved under their pins (Floorplan, in the
+specification), and each port's return crossbar stands towards them, so the
+far banks' lines cross most of the strip. The flat timing of the layouts
+signed off at commit 8648214 (slow corner) put the latest outside delay of
+``rsp_line`` at 684.5, 665.6, 678.3 and 695.1 ps for ``u_bank0`` to
+``u_bank3``. A register stage over each bank, which the hit latency leaves
+room for, took the top's global routing over capacity in every placement
+tried (Runs, Trial of a response register), and floors on the bank's outputs
+in the top's timing view made its repair buffer all 2,048 bank lines at
+once.
+
+The budget is therefore re-derived from the bank's side. A response, like an
+offer, needs only its register's clock path, clock-to-output and port
+buffer, so it gets the offers' budget of 700 ps, and the bank keeps the
+offers' 126 ps. In the bank's own sign-off at the slow corner (commit
+8648214) the responses reach their pins 102 ps after the mean clock arrival,
+which leaves 24 ps of the 126, and the bank closes its share without a
+change. The flat arrivals above all lie inside 700 ps, ``u_bank3`` by the
+least, 4.9 ps.
+
+The bank's layout still aims at 670 ps for the responses (the layout mode of
+its constraints), 30 ps inside the budget, because its signed-off layout was
+closed against that figure and the top's layout rests on its timing view. A
+bank laid out against 700 ps used more of its share on the responses, its
+timing view changed, and the top's timing-driven placement and repair then
+went another way: 21,267 repair buffers at global routing against 16,015,
+and global routing over capacity near the middle of the strip's north side
+(166%, Runs, Response budget).
 
 Prefetch, fill, credit and invalidate are registered at both ends. They were
 first given one budget of 500 ps, from about 500 um of wire at the estimated
