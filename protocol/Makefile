@@ -1,5 +1,5 @@
 SHELL := /bin/bash
-BUILD ?= /var/cache/basalt-ipf/protocol/build
+BUILD ?= $(abspath ../build)/protocol
 THREADS ?= 4
 LIMIT ?= 300
 CHECK := BUILD=$(BUILD) THREADS=$(THREADS) LIMIT=$(LIMIT) ./check_model.sh

@@ -15,7 +15,7 @@ while [ $# -gt 0 ]; do
   esac
 done
 
-build=${BUILD:-/var/cache/basalt-ipf/protocol/build}
+build=${BUILD:-$(cd "$(dirname "$0")/.." && pwd)/build/protocol}
 threads=${THREADS:-4}
 limit=${LIMIT:-300}
 here=$(cd "$(dirname "$0")" && pwd)
