@@ -217,8 +217,8 @@ register's clock-to-output and 60 um of strip wire on the earliest grant,
 which every copy has. Without it the bank would pad every slot input for
 hold inside its 176 ps.
 
-Responses and registered interfaces
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Responses
+~~~~~~~~~
 
 The responses leave the bank's output registers through one port buffer
 each, as the offers do, which is the least that any registered output can
@@ -236,9 +236,9 @@ signed off at commit 8648214 (slow corner) put the latest outside delay of
 ``rsp_line`` at 684.5, 665.6, 678.3 and 695.1 ps for ``u_bank0`` to
 ``u_bank3``. A register stage over each bank, which the hit latency leaves
 room for, took the top's global routing over capacity in every placement
-tried (Runs, Trial of a response register), and floors on the bank's outputs
-in the top's timing view made its repair buffer all 2,048 bank lines at
-once.
+tried (Runs, Trial of a response register over each bank), and floors on the
+bank's outputs in the top's timing view made its repair buffer all 2,048
+bank lines at once.
 
 The budget is therefore re-derived from the bank's side. A response, like an
 offer, needs only its register's clock path, clock-to-output and port
@@ -256,7 +256,10 @@ bank laid out against 700 ps used more of its share on the responses, its
 timing view changed, and the top's timing-driven placement and repair then
 went another way: 21,267 repair buffers at global routing against 16,015,
 and global routing over capacity near the middle of the strip's north side
-(166%, Runs, Response budget).
+(166%; Runs, Response budget re-derived at 700 ps).
+
+Registered interfaces
+~~~~~~~~~~~~~~~~~~~~~
 
 Prefetch, fill, credit and invalidate are registered at both ends. They were
 first given one budget of 500 ps, from about 500 um of wire at the estimated

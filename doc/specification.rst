@@ -1124,22 +1124,20 @@ Weaknesses
 
 The following weaknesses are known from reasoning about the design as built.
 
-- Flat timing: the lines of ``u_bank0``, ``u_bank2`` and ``u_bank3`` reach
-  the top's return registers at 684.5, 678.3 and 695.1 ps against their
-  670 ps budget at the slow corner, in the layouts signed off at commit
-  8648214;
-  the check lists them as open items. With the output registers under their
-  pins the return crossbar stands towards them, and the far banks' lines
-  cross most of the strip on repeaters that the top's repair leaves weak
-  while the path has setup slack. Flat setup holds (+37.2 ps at the slow
-  corner) only because the bank drives its responses well inside its own
-  share; a bank rebuilt to use all of it would fail in the flat design. The budget view holds the inputs only, since floors on
-  the outputs made the repair buffer all 2,048 bank lines at once (Runs, Top
-  with the output registers under their pins). A response register over
-  each bank, which the eighth cycle leaves room for, took global routing
-  over capacity in the strip's middle in every placement tried (Runs, Trial
-  of a response register over each bank). Closing it needs room for the
+- Responses: the far banks' lines reach the top's return registers late,
+  since each port's return crossbar stands towards its output registers
+  under the port's pins. Their budget was re-derived at 700 ps, the offers'
+  (Port Budgets, Responses), and ``u_bank3`` arrives 4.9 ps inside it at the
+  slow corner in the signed-off layouts. A response register over each bank
+  took global routing over capacity in every placement tried (Runs, Trial
+  of a response register over each bank); more room needs room for the
   crossbar in the strip, or a crossbar split by port along it.
+- The top's routing is sensitive to the bank's timing view. A bank laid out
+  against the 700 ps response budget changed the top's timing-driven
+  placement, and the top's global routing went over capacity in the middle
+  of the strip (Runs, Response budget re-derived at 700 ps). The bank's
+  layout therefore aims at 670 ps for the responses, and any new bank layout
+  needs the top routed again before it is taken.
 - The outline's ratio of 1.98 rests on the strip of 150 um. A wider bank
   moves it towards the check's limit of 2.2, and a bank grown by more than
   about 12% in width would need height instead.

@@ -167,6 +167,26 @@ timing views and are estimates.
      - none
      - 0
      - bank 57,141; top 139,783 (368,347 placed in all, `cell_growth.rst`)
+   * - bank laid out against the 700 ps response budget
+       (`response_budget.rst`)
+     - both levels, working copy of 66a45b5
+     - top global route
+     - bank +1.3 (flow), top +1.1 after the tree
+     -
+     - bank +7.6 (flow)
+     - GRT-0232, 166% near the strip's middle
+     -
+     - bank 57,195; not kept
+   * - ``make signoff`` with the release bars, release 1.0 (`release.rst`)
+     - both levels, b5f822d (layouts equal to those of 8648214)
+     - SIGNOFF PASS at both levels, every project check passed, nothing
+       open
+     - +10.1 and +22.1
+     - 0
+     - +7.5 and +6.0
+     - none
+     - 0
+     - bank 57,141; top 139,783 (368,347 placed in all, `cell_growth.rst`)
 
 Records
 -------
@@ -197,5 +217,10 @@ Records
   which did not route.
 - `signoff_final.rst`: the whole sign-off from ``make signoff`` on a clean
   checkout, with the output registers under their pins.
+- `response_budget.rst`: the response budget re-derived at 700 ps, and the
+  bank laid out against it, which took the top's global routing over
+  capacity.
+- `release.rst`: release 1.0, ``make signoff`` with the release bars,
+  ``make handoff`` and ``make model`` on one clean checkout.
 - `signoff.csv`: the main figures of the final whole runs, written by the
   sign-off command's ``--record``.

@@ -396,7 +396,9 @@ Recovery list
    * - chains ordered by clock leaf after the tree, at both levels
      - 5,424 cells a bank (trial), about 13,000 at the top, about 35,000 in
        the block
-     - now
+     - after release 1.0: every new bank layout needs the top routed again,
+       and the top's global routing went over capacity with a bank laid out
+       anew for the response budget (``response_budget.rst``)
    * - no buffering against switching neighbours in the top's repair at
        global routing
      - up to about 14,000 cells at the top
