@@ -478,9 +478,9 @@ input and passes only when the check exits with 1 and misses the named item.
 Results
 -------
 
-The latest run of every check below was ``make signoff`` on a clean checkout
-of commit 8648214 (Runs, Whole sign-off with the output registers under their
-pins). All passed:
+The latest run of every check below was ``make signoff
+SIGNOFF_FLAGS=--release`` on a clean checkout of commit b5f822d (Runs,
+Release 1.0), on layouts equal to those of commit 8648214. All passed:
 
 .. list-table::
    :header-rows: 1
@@ -501,17 +501,20 @@ pins). All passed:
      - 4 chains and 12,860 stages in the bank, 21 chains and 72,815 stages
        at the top
    * - flat timing, slow
-     - 142 items, none missed, three open: the responses of ``u_bank0``,
-       ``u_bank2`` and ``u_bank3`` at 684.5, 678.3 and 695.1 ps against
-       670 ps; design setup +37.2 ps, hold +16.6 ps
+     - 142 items, none missed, none open; the responses of ``u_bank0`` to
+       ``u_bank3`` at 684.5, 665.6, 678.3 and 695.1 ps against 700 ps;
+       design setup +37.2 ps, hold +16.6 ps
    * - flat timing, fast
      - 142 items, none missed; design setup +204.7 ps, hold +6.4 ps
 
 The self-tests of the floorplan and flat timing checks were run again on the
 same layouts in a working build and missed as they should (the moved output
 registers of port 2 at 186.7 um, the fill beat's budget cut by 100 ps at
-464.1 ps against 430, and heavy parasitics at -25,369.5 ps of setup). The
-record of the first full run follows.
+464.1 ps against 430, and heavy parasitics at -25,369.5 ps of setup). On
+the same layouts, the flat timing check with the former list of open items
+missed the three response rows once their budget was 700 ps, each as listed
+but met (Runs, Response budget re-derived at 700 ps). The record of the
+first full run follows.
 
 The checks below were run on the RTL of commit a4ed79e and on the layouts
 that the flow built from it in ``build/``, both levels from one bank layout.

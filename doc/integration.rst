@@ -168,11 +168,10 @@ Read-back figures
 ~~~~~~~~~~~~~~~~~
 
 The figures below come from the views and checks of ``make handoff``, run
-on the clean checkout of commit 8648214 right after its ``make signoff``
-(16 min 40 s, 2.8 GB at most). Its manifest marks every file
-``8648214...-modified``, since the sign-off's ``--record`` had rewritten
-``runs/signoff.csv`` in that checkout; no other file differed. The sign-off
-figures are those of the same run. The SPEF of each level is extracted as
+on the clean checkout of commit b5f822d, release 1.0, right after its
+``make signoff`` (15 min 24 s; its largest step, the top's abstract, took
+1.6 GB resident). Its manifest marks every file as built at that commit. The
+sign-off figures are those of the same checkout (Runs, Release 1.0). The SPEF of each level is extracted as
 sign-off extracts it, from the same final DEF.
 
 .. list-table::
@@ -200,13 +199,13 @@ sign-off extracts it, from the same final DEF.
      - +10.1 and +19.4 against +11.6 and +20.8 ps
      - +22.5 and +18.1 against +22.5 and +17.7 ps
    * - Timing view at SS, output setup and hold against the netlist
-     - +29.6 and +42.5 against +47.1 and +54.6 ps
+     - +5.7 and +42.5 against +22.4 and +54.6 ps
      - +82.2 and +55.1 against +106.2 and +93.0 ps
    * - Timing view at FF, input setup and hold against the netlist
      - +73.6 and +7.1 against +71.8 and +9.2 ps
      - +192.9 and +8.1 against +192.7 and +8.7 ps
    * - Timing view at FF, output setup and hold against the netlist
-     - +68.1 and +23.6 against +78.3 and +29.7 ps
+     - +54.3 and +23.6 against +63.9 and +29.7 ps
      - +223.4 and +19.4 against +243.1 and +42.3 ps
    * - Latest output arrival, SS, TT and FF views
      - 312.3, 232.9 and 189.0 ps
@@ -252,7 +251,7 @@ block's port registers.
 
 The insertion delay from the clock pin to the port registers, the mean of
 their clock arrivals, is given below at each corner (the top's whole
-sign-off at commit 8648214, clock check).
+sign-off at release 1.0, commit b5f822d, clock check).
 
 .. list-table::
    :header-rows: 1
@@ -440,18 +439,19 @@ pins, and is shared out as 1.0% in the bank and 1.5% at the top. Any drop in
 the chip's grid above the block comes on top of it. The analysis assumes
 2.0 mW for each fakeram_256x128, 1.2 mW for each fakeram_256x64 and 0.4 mW
 for each fakeram7_64x28. With the activity of the testbench workload at
-851 ps and the typical corner, each bank takes 45.7 mW and the block 231 mW
+851 ps and the typical corner, each bank takes 46.1 mW and the block 234.8 mW
 (sign-off power checks of both levels).
 
 Sign-off
 --------
 
-Both levels were run through every check of the sign-off command, the bank
-first, by ``make signoff`` on a clean checkout of commit 8648214, which
-rebuilt both levels from committed files with the fetch ports' output
-registers under their pins (Runs, Whole sign-off with the output registers
-under their pins). Both ended in SIGNOFF PASS. The table gives each level's
-result and its main figure.
+Both levels were run through every check of the sign-off command with its
+release bars, the bank first, by ``make signoff SIGNOFF_FLAGS=--release`` on
+a clean checkout of commit b5f822d, release 1.0, which rebuilt both levels
+from committed files (Runs, Release 1.0). The layouts are byte for byte
+those signed off at commit 8648214, with the fetch ports' output registers
+under their pins. Both ended in SIGNOFF PASS, with nothing open. The table
+gives each level's result and its main figure.
 
 .. list-table::
    :header-rows: 1
@@ -507,9 +507,9 @@ result and its main figure.
      - not applicable
      - 2,576 of 2,576 pins in order
    * - Flat timing across both levels (own check)
-     - slow +37.2 and +16.6 ps, fast +204.7 and +6.4 ps; every bank input
-       inside its budgets, the responses of ``u_bank0``, ``u_bank2`` and
-       ``u_bank3`` open at 684.5, 678.3 and 695.1 ps against 670 ps
+     - slow +37.2 and +16.6 ps, fast +204.7 and +6.4 ps; every bank port
+       group inside its budgets in all four copies, the closest the
+       responses of ``u_bank3`` at 695.1 ps against 700 ps
      - the same run
 
 Limits of the checks

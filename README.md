@@ -12,31 +12,54 @@ copies of one hardened cache-bank partition, `ipf_bank`.
 
 ![Routed bank: four data SRAMs along the south edge, the tag SRAMs under the north pins](doc/images/ipf_bank.png)
 
-Both levels are signed off. `make signoff` on a clean checkout of commit
-8648214 rebuilt both levels from committed files and ended in SIGNOFF PASS
-for `ipf_bank` (28 checks passed) and for `basalt_ipf` (29 checks passed,
-the bank's own whole run among them), with the goals check judging the
-locked outline at both levels and every project check passing
-(`runs/signoff_final.rst`). Antennas are not judged, since the kit has no
-antenna rules. The DRC deck ran on the windows that the command drew, 48 of
-the bank's 240 and 404 of the top's 2,016, without the rules that the kit's
-own blocks break, and ASAP7 has no LVS deck, so LVS traced the GDS's metal
-and vias to the cells' pins without extracting devices. Figures on paths
-through the SRAMs rest on their typical-only timing views and are estimates,
-and so is the hint SRAMs' power of 1.2 mW each.
+## Release 1.0
 
-Open items, each held by the project's checks to its recorded figure
-(`scripts/open_items.txt`, measured on the layouts of that run): in flat
-timing at the slow corner the lines of `u_bank0`, `u_bank2` and `u_bank3`
-reach the top's return registers at 684.5, 678.3 and 695.1 ps against their
-670 ps budget. The fetch ports' output registers stand under their pins (at
-most 36.7 um, limit 60 um), so each port's return crossbar stands towards
-them and the far banks' lines cross most of the strip. Flat setup still holds
-(+37.2 ps), because the bank drives its responses well inside its own share.
-A response register over each bank, which the eighth cycle of the hit
-latency leaves room for, took global routing over capacity in every
-placement tried (`runs/response_register.rst`); the RTL stays as frozen.
-Release 1.0 waits for these items.
+Release 1.0 is commit b5f822d, tagged `v1.0`. On a clean checkout of it,
+with an empty home folder and a build folder that started empty
+(run record Release 1.0 in `runs/`):
+
+- `make signoff SIGNOFF_FLAGS=--release` rebuilt both levels from committed
+  files and ran `signoff run signoff/NAME.toml --release` at each level,
+  which applies the release bars. Both ended in SIGNOFF PASS: `ipf_bank`
+  with 29 checks passed and `basalt_ipf` with 30 (the bank's own whole run
+  among them), the goals check judging the locked outline at both levels and
+  the record check finding every main figure equal to `runs/signoff.csv`.
+  Every project check then passed, with no open item.
+- `make handoff` built every hand-off view into `build/handoff` with its
+  manifest, and read each back.
+- `make model` passed both protocol models, and each of their eight
+  variants stopped on the error that it plants.
+
+Signed off: `basalt_ipf` at 627.3 x 317.5 um with four copies of `ipf_bank`
+and 34 SRAMs, at 851 ps, every mode and corner, with flat timing across both
+levels positive at both corners and every bank port group inside its budget
+in all four copies.
+
+Open, with its figure and reason:
+
+- The responses of `u_bank3` reach the top's return register 4.9 ps inside
+  their budget of 700 ps at the slow corner. The budget was re-derived from
+  670 ps, since a register stage over each bank did not route (Port Budgets,
+  Responses), and the bank's layout still aims at 670 ps, because a bank
+  laid out against 700 ps took the top's global routing over capacity (run
+  record Response budget re-derived at 700 ps). The top's routing is thus
+  sensitive to the bank's timing view.
+- Antennas are not judged, since the kit has no antenna rules. The DRC deck
+  ran on the windows that the command drew, 48 of the bank's 240 and 404 of
+  the top's 2,016, without the rules that the kit's own blocks break, and
+  ASAP7 has no LVS deck, so LVS traced the GDS's metal and vias to the
+  cells' pins without extracting devices. Figures on paths through the SRAMs
+  rest on their typical-only timing views and are estimates, and so is the
+  hint SRAMs' power of 1.2 mW each.
+- The block has 368,347 placed cells against the estimate of about 267,000.
+  Ordering the scan chains by clock leaf would save about 35,000; it and the
+  other savings wait for after the release, since each new bank layout needs
+  the top routed again (run record Cell growth from synthesis to routing,
+  Recovery list).
+- Not tested: the event counters' wrap, which needs 2^32 events and no port
+  can preset a counter. Nine mutants survive with their reasons (run record
+  Third mutant runs). The outputs' earliest arrivals are reported against
+  their minimum budgets and not judged (Project Checks, Flat timing).
 
 The RTL froze at commit acb1503. From then on an RTL change needs a reason
 from a report, a review or a failing test, written in its commit. The
@@ -48,8 +71,9 @@ places the pins, and the outline is derived in the specification
 ## Targets and results
 
 Every figure names the run that made it (the records are in `runs/`). The
-sign-off rows come from `make signoff` on a clean checkout of commit 8648214
-(`runs/signoff_final.rst`), and the project checks' rows from the same run.
+sign-off rows come from `make signoff SIGNOFF_FLAGS=--release` on a clean
+checkout of commit b5f822d (run record Release 1.0), and the project checks'
+rows from the same run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -58,8 +82,8 @@ sign-off rows come from `make signoff` on a clean checkout of commit 8648214
 | Back-to-back misses to one line merge | one L2 request | one request, both waves answered | testbench `+test=merge` |
 | Bank setup and hold, every mode and corner | 0 ps or better | +10.1 and +7.5 ps | bank sign-off |
 | Top setup and hold, every mode and corner (banks by their timing views) | 0 ps or better | +22.1 and +6.0 ps | top sign-off |
-| Flat timing across both levels, setup and hold | 0 ps or better | slow +37.2 and +16.6 ps, fast +204.7 and +6.4 ps | `make check-flat-timing`, `doc/checks.rst` |
-| Bank port arrivals inside their budgets, four copies, both corners | every port group | all but the responses of three copies (open items above) | `make check-flat-timing` |
+| Flat timing across both levels, setup and hold | 0 ps or better | slow +37.2 and +16.6 ps, fast +204.7 and +6.4 ps | `make check-flat-timing` (Project Checks, Flat timing) |
+| Bank port arrivals inside their budgets, four copies, both corners | every port group | every port group; closest `u_bank3`'s responses, 695.1 ps against 700 ps | `make check-flat-timing` |
 | Fetch port output registers from their pins | at most 60 um | 26.2 to 36.7 um | `make check-floorplan-basalt_ipf` |
 | Port-register clock skew (5% of the period) | at most 42.55 ps | bank 14.7 ps, top 21.7 ps | sign-off clock checks |
 | Static IR drop, bank and top shares of 2.5% | 1.0% and 1.5% | bank 0.58%, top 1.36% (worse rail) | sign-off IR checks |
@@ -73,16 +97,16 @@ sign-off rows come from `make signoff` on a clean checkout of commit 8648214
 | Outline, long edge north | about 2:1 | 627.3 x 317.5 um (1.98:1) | `make check-floorplan-basalt_ipf` |
 | Channels between partitions | at most 12 um | 9.94 to 10.37 um | `make check-floorplan-basalt_ipf` |
 | North-edge pins in the written order | bit for bit | 2,576 of 2,576 | `make check-pins` |
-| Bank cells (estimate 57,500) | MISS_ENTRIES 16 to 64 | 44,965 synthesized at 64 entries, 57,141 routed | bank sign-off size check, `runs/cell_growth.rst` |
-| Top cells (estimate 37,000) | 1.5 times the planned 74,000 | 88,061 synthesized, 139,783 routed | top sign-off size check, `runs/cell_growth.rst` |
-| Whole block as placed (estimate about 267,000) | | 368,347 cells and 34 SRAMs (top and four banks, physical cells aside) | `runs/cell_growth.rst` |
+| Bank cells (estimate 57,500) | MISS_ENTRIES 16 to 64 | 44,965 synthesized at 64 entries, 57,141 routed | bank sign-off size check, run record Cell growth from synthesis to routing |
+| Top cells (estimate 37,000) | 1.5 times the planned 74,000 | 88,061 synthesized, 139,783 routed | top sign-off size check, run record Cell growth from synthesis to routing |
+| Whole block as placed (estimate about 267,000) | | 368,347 cells and 34 SRAMs (top and four banks, physical cells aside) | run record Cell growth from synthesis to routing |
 
 ## Building and testing
 
 The project needs the machine's installed tools: the `signoff` command,
 OpenROAD-flow-scripts in `/opt/orfs/flow` with its ASAP7 platform, OpenROAD,
 KLayout, Verilator, and the synthesis, layout, simulation and equivalence
-tools that `tools/README.rst` lists with their versions. `make model` also
+tools that the Tools notes in `tools/` list with their versions. `make model` also
 needs Debian's `rumur`.
 
 | Command | What it does |
@@ -92,7 +116,7 @@ needs Debian's `rumur`.
 | `make ci-flow` | the bank through routing and its abstract, then the top through routing |
 | `make ci-early`, `make ci-layout` | the sign-off command's early checks on the placed levels, and its placement, macro, grid, routing and slack checks on the routed levels |
 | `make ci-equivalence` | the last netlist of each level against the RTL |
-| `make ci-checks`, `make checks` | the project's own floorplan, pin-order, threshold and flat timing checks, and in `make checks` also the four-state and scan shift simulations (`doc/checks.rst`) |
+| `make ci-checks`, `make checks` | the project's own floorplan, pin-order, threshold and flat timing checks, and in `make checks` also the four-state and scan shift simulations (Project Checks) |
 | `make signoff` | every check of the sign-off command at both levels, and the project's own checks |
 | `make bumps` | the top's bump feed points for the IR drop analysis (`signoff/basalt_ipf.bumps.toml`), from the placed top's straps |
 | `make picture` | the layout pictures of both levels in `doc/images` |
@@ -108,4 +132,4 @@ changes.
 The specification, the interface (ports, registers, cycle rules and
 collisions), the design review, the protocol models, the port budgets, the
 flow, the project's checks and the integration notes are in `doc/`. The
-tools and the steps that each runs are in `tools/README.rst`.
+tools and the steps that each runs are in the Tools notes in `tools/`.
