@@ -2,13 +2,13 @@ POPPY ?= poppy
 POPPY_THREADS ?= --threads 2 --build-threads 2
 
 .PHONY: check-xprop check-xprop-xidle check-xprop-netlist check-xprop-bank-netlist check-scan-ipf_bank check-scan-basalt_ipf
-.PHONY: selftest-xprop selftest-scan-ipf_bank selftest-scan-basalt_ipf
+.PHONY: selftest-xprop selftest-scan-ipf_bank selftest-scan-basalt_ipf check-counters selftest-counters
 
 # $(call poppy_check,LOG,PASS LINE,ARGUMENTS)
 define poppy_check
 	@mkdir -p $(dir $(1))
 	@$(POPPY) sim $(POPPY_THREADS) $(3) > $(1) 2>&1; status=$$?; \
-	  grep -E '^(ok|MISS|info|unknown|stall|chain [0-9]+:|xprop|scan|FATAL|ERROR)|error' $(1) | head -80; \
+	  grep -E '^(ok|MISS|info|unknown|stall|chain [0-9]+:|xprop|scan|counters|FATAL|ERROR)|error' $(1) | head -80; \
 	  if [ $$status -eq 0 ] && ! grep -q '^$(2)' $(1); then echo "$(notdir $(1)): no '$(2)' line"; status=2; fi; \
 	  if [ $$status -ne 0 ] && ! grep -Eq '^(ok|MISS) ' $(1); then echo "$(notdir $(1)): the bench did not run"; status=2; fi; \
 	  echo "$(notdir $(1)): exit $$status"; exit $$status
@@ -38,6 +38,16 @@ check-xprop-bank-netlist: $(CHECKS)/models/cells.v
 
 selftest-xprop: $(CHECKS)/xprop/rtl.f
 	scripts/expect_miss.sh $(CHECKS)/bad/xprop_inject.log 'launch_ready' $(POPPY) sim $(POPPY_THREADS) -f $< --top xprop_tb -D XPROP_INJECT
+
+# the event counters through their wrap, the counter unit alone with each count preset near it
+CHECK_COUNTER_RTL := rtl/pkg/ipf_pkg.sv rtl/common/ipf_clock_gate.sv
+check-counters: $(CHECKS)/models/cells.v
+	$(call poppy_check,$(CHECKS)/counters/rtl.log,counters: pass,$(CHECKS)/models/cells.v $(CHECK_COUNTER_RTL) \
+	  rtl/top/ipf_counters.sv tests/checks/counter_wrap_tb.sv --top counter_wrap_tb)
+
+selftest-counters: $(CHECKS)/models/cells.v $(CHECKS)/bad/ipf_counters_saturating.sv
+	scripts/expect_miss.sh $(CHECKS)/bad/counters.log 'even wrap' $(POPPY) sim $(POPPY_THREADS) $(CHECKS)/models/cells.v \
+	  $(CHECK_COUNTER_RTL) $(CHECKS)/bad/ipf_counters_saturating.sv tests/checks/counter_wrap_tb.sv --top counter_wrap_tb
 
 # scan shift through every chain of a level; chains invert once a flop, since SDFH has only QN
 $(CHECKS)/scan/ipf_bank.flops: $(CHECKS)/scan/ipf_bank.v
