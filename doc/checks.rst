@@ -49,6 +49,9 @@ simulator are in ``tools/checks.mk``, which it includes. Logs go to
    * - ``check-scan-ipf_bank``, ``check-scan-basalt_ipf``
      - netlist written from the placed DEF of each level
      - a pattern shifted through every chain
+   * - ``check-counters``
+     - RTL of the counter unit
+     - every event counter counts through its wrap
    * - ``check-flat-timing``
      - final DEFs of both levels, both levels' constraints
      - setup and hold slack through every port of every bank copy, at the
@@ -263,6 +266,27 @@ on the RTL of the top with the synthesized bank netlist in all four places,
 and ``make check-xprop-netlist`` on the synthesized netlists of both levels,
 each with the kit's cell models and every flop starting unknown.
 
+Event counter wrap
+------------------
+
+The specification's event counters are 32 bits wide and wrap. A counter
+wraps after 2^32 events, about 3.7 s at one event a cycle, and no port can
+write or preset one, so the sign-off bench cannot reach the wrap, and it may
+not reach inside the design either. ``tests/checks/counter_wrap_tb.sv`` runs
+the counter unit ``ipf_counters`` alone, with the kit's clock-gate model. It
+presets each of the 24 count registers by name to ``fffffffe``, while its
+clock gate is closed, and then sends events on the bank inputs: one on the
+even counters, one on all, two on all and 37 on all, one a cycle. After
+each step it reads every counter of every bank through the registered read
+port, counters 6 and 7 included, which read 0, against the count that it
+expects. Each counter thus passes ``ffffffff``, 0 and 1. 192 reads must be
+checked, and each must match.
+
+The preset is a write into the design that no port makes, so the check
+shows the wrap of the count and nothing else: the events' path from the
+bank pins to the counter unit and the read path through the register port
+are the sign-off bench's (its counter reads in every test).
+
 Scan shift simulation
 ---------------------
 
@@ -464,6 +488,10 @@ input and passes only when the check exits with 1 and misses the named item.
    * - scan, each level
      - the ``SI`` of the middle scan flop of the netlist tied low
      - a chain
+   * - event counter wrap
+     - the counter unit with a count that stops at ``ffffffff`` instead of
+       wrapping
+     - the even counters' wrap
    * - flat timing
      - the bank's parasitics with every capacitance 50 times larger
      - setup, whole design
@@ -506,6 +534,12 @@ Release 1.0), on layouts equal to those of commit 8648214. All passed:
        design setup +37.2 ps, hold +16.6 ps
    * - flat timing, fast
      - 142 items, none missed; design setup +204.7 ps, hold +6.4 ps
+
+The event counter wrap check came after the release and was not part of its
+run. On the RTL of release 1.0, which it reads unchanged, ``make
+check-counters`` passed with 192 of 192 reads as expected, in under a second,
+and ``make selftest-counters`` missed the even counters' wrap on the count
+that stops at ``ffffffff``. CI runs it in ``ci-checks``.
 
 The self-tests of the floorplan and flat timing checks were run again on the
 same layouts in a working build and missed as they should (the moved output

@@ -36,10 +36,10 @@ endef
 .PHONY: check-floorplan-ipf_bank check-floorplan-basalt_ipf check-vt-ipf_bank check-vt-basalt_ipf
 
 checks: check-floorplan-ipf_bank check-floorplan-basalt_ipf check-pins check-vt-ipf_bank check-vt-basalt_ipf \
-  check-xprop check-scan-ipf_bank check-scan-basalt_ipf check-flat-timing
+  check-xprop check-scan-ipf_bank check-scan-basalt_ipf check-counters check-flat-timing
 
 ci-checks: check-floorplan-ipf_bank check-floorplan-basalt_ipf check-pins check-vt-ipf_bank check-vt-basalt_ipf \
-  check-flat-timing
+  check-counters check-flat-timing
 
 # floorplan and scan targets of a placed level
 check-floorplan-ipf_bank:
@@ -75,6 +75,12 @@ $(foreach level,ipf_bank basalt_ipf,$(eval $(call check_vt_rules,$(level))))
 $(CHECKS)/models/cells.v: scripts/sim_models.py
 	@mkdir -p $(dir $@)
 	$(CHECK_PYTHON) scripts/sim_models.py --output $@
+
+# the counter unit with a count that stops at its top instead of wrapping, for the wrap check's selftest
+$(CHECKS)/bad/ipf_counters_saturating.sv: rtl/top/ipf_counters.sv
+	@mkdir -p $(dir $@)
+	sed "s/value <= value + 1'b1;/value <= (\&value) ? value : value + 1'b1;/" $< > $@
+	@! cmp -s $< $@ || { echo "$@: the count's increment was not found"; rm -f $@; exit 1; }
 
 # a level's netlist with its stitched chains, written from its DEF
 # $(call check_netlist,LEVEL)
@@ -130,7 +136,8 @@ check_flat_environment = FLAT_CORNER=$(1) FLAT_OPEN_ITEMS=$(FLAT_OPEN_ITEMS) FLA
 CHECK_BAD_DEF = $(CHECK_ODB) scripts/make_bad_def.py --config $(CHECK_$(1)_CONFIG) --input $(CHECK_$(1)_PLACED)
 
 check-selftest: selftest-floorplan-ipf_bank selftest-floorplan-basalt_ipf selftest-wires-ipf_bank selftest-wires-basalt_ipf selftest-pins selftest-vt-ipf_bank \
-  selftest-vt-basalt_ipf selftest-xprop selftest-scan-ipf_bank selftest-scan-basalt_ipf selftest-flat-timing selftest-disk
+  selftest-vt-basalt_ipf selftest-xprop selftest-scan-ipf_bank selftest-scan-basalt_ipf selftest-counters selftest-flat-timing \
+  selftest-disk
 
 .PHONY: selftest-floorplan-ipf_bank selftest-floorplan-basalt_ipf selftest-wires-ipf_bank selftest-wires-basalt_ipf selftest-pins selftest-vt-ipf_bank selftest-vt-basalt_ipf
 

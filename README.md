@@ -56,9 +56,12 @@ Open, with its figure and reason:
   other savings wait for after the release, since each new bank layout needs
   the top routed again (run record Cell growth from synthesis to routing,
   Recovery list).
-- Not tested: the event counters' wrap, which needs 2^32 events and no port
-  can preset a counter. Nine mutants survive with their reasons (run record
-  Third mutant runs). The outputs' earliest arrivals are reported against
+- The event counters' wrap needs 2^32 events, and no port can preset a
+  counter, so the sign-off bench does not reach it. Since the release,
+  `make check-counters` presets each count of the counter unit by name and
+  counts it through the wrap (Project Checks, Event counter wrap); the
+  preset itself is a write that no port makes. Nine mutants survive with
+  their reasons (run record Third mutant runs). The outputs' earliest arrivals are reported against
   their minimum budgets and not judged (Project Checks, Flat timing).
 
 The RTL froze at commit acb1503. From then on an RTL change needs a reason
@@ -116,7 +119,7 @@ needs Debian's `rumur`.
 | `make ci-flow` | the bank through routing and its abstract, then the top through routing |
 | `make ci-early`, `make ci-layout` | the sign-off command's early checks on the placed levels, and its placement, macro, grid, routing and slack checks on the routed levels |
 | `make ci-equivalence` | the last netlist of each level against the RTL |
-| `make ci-checks`, `make checks` | the project's own floorplan, pin-order, threshold and flat timing checks, and in `make checks` also the four-state and scan shift simulations (Project Checks) |
+| `make ci-checks`, `make checks` | the project's own floorplan, pin-order, threshold and flat timing checks, and the event counter wrap, and in `make checks` also the four-state and scan shift simulations (Project Checks) |
 | `make signoff` | every check of the sign-off command at both levels, and the project's own checks |
 | `make bumps` | the top's bump feed points for the IR drop analysis (`signoff/basalt_ipf.bumps.toml`), from the placed top's straps |
 | `make picture` | the layout pictures of both levels in `doc/images` |
