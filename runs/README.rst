@@ -187,6 +187,17 @@ timing views and are estimates.
      - none
      - 0
      - bank 57,141; top 139,783 (368,347 placed in all, `cell_growth.rst`)
+   * - CI, then ``make signoff`` with the release bars, after the release
+       (`after_release.rst`)
+     - both levels, 40179fe (the counter wrap check added)
+     - CI 16 of 16 steps in 4,105 s; SIGNOFF PASS at both levels, every
+       project check passed, nothing open
+     - +10.1 and +22.1
+     - 0
+     - +7.5 and +6.0
+     - none
+     - 0
+     - bank 57,141; top 139,783
 
 Records
 -------
@@ -222,5 +233,7 @@ Records
   capacity.
 - `release.rst`: release 1.0, ``make signoff`` with the release bars,
   ``make handoff`` and ``make model`` on one clean checkout.
+- `after_release.rst`: the counter wrap check, CI and the whole sign-off
+  with the release bars on a clean clone after the release.
 - `signoff.csv`: the main figures of the final whole runs, written by the
   sign-off command's ``--record``.

@@ -170,7 +170,10 @@ figures) give every figure.
 Not run
 -------
 
-- CI is not part of the release record; it ran on the clean clone of the
-  commit that followed (Runs, CI on a clean clone after the release).
+- CI is not part of the release record. A CI run on a clean clone of
+  commit fc0408a, the protocol models' fix that followed the release, ran
+  beside the hand-off and had passed 13 of its 16 steps when the machine was
+  replaced, so it did not finish. CI ran in full on a clean clone of commit
+  40179fe, on the machine that replaced it (After the release).
 - No ``--record`` run was made at the release, since the layouts and every
   main figure equal those recorded at commit 8648214.

@@ -30,6 +30,12 @@ with an empty home folder and a build folder that started empty
 - `make model` passed both protocol models, and each of their eight
   variants stopped on the error that it plants.
 
+After the release, the counter wrap check joined the project's checks. On a
+clean clone of commit 40179fe, CI passed 16 of 16 steps and `make signoff
+SIGNOFF_FLAGS=--release` again ended in SIGNOFF PASS at both levels with
+every figure equal to the record and every project check passing (run
+record After the release).
+
 Signed off: `basalt_ipf` at 627.3 x 317.5 um with four copies of `ipf_bank`
 and 34 SRAMs, at 851 ps, every mode and corner, with flat timing across both
 levels positive at both corners and every bank port group inside its budget
