@@ -33,9 +33,10 @@ The bad input is the counter unit with ``value <= (&value) ? value : value +
 CI on a clean clone
 -------------------
 
-``.ci/run`` on a clean clone of commit 40179fe, with an empty home folder and
-a build folder that started empty, passed 16 of 16 steps in 4,105 s (07:52 to 09:01 UTC). The top's flow and
-its routing check were the longest chain, as before:
+``.ci/run`` on a clean clone of commit 40179fe, with an empty home folder
+and a build folder that started empty, passed 16 of 16 steps in 4,105 s
+(07:52 to 09:01 UTC). The top's flow and its routing check were the longest
+chain, as before:
 
 .. list-table::
    :header-rows: 1
