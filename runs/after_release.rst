@@ -112,6 +112,16 @@ CI at 4,105 s is inside its limit of 180 minutes and not near the aim of 30
 minutes on this machine. Nothing in CI changed but the counter wrap check,
 under a second of the project checks' step.
 
+The CI run that landed commit a100571, the last of this record's commits,
+passed in 3,462 s on the same kind of machine. Its step times were not
+kept, since CI's output is kept only for a run that fails. The aim of 30
+minutes stays open. The flow and the top's routing check are the longest
+chain. The flow keeps six threads, so that its layouts repeat exactly. The
+routing check runs the die's 20 strips one after another on at most four
+threads each, and each strip reads the whole top again (CI with its steps
+side by side, The top's routing check), so more cores do not shorten it,
+and no other order of the steps starts it earlier.
+
 Self-tests
 ----------
 
