@@ -112,15 +112,18 @@ CI at 4,105 s is inside its limit of 180 minutes and not near the aim of 30
 minutes on this machine. Nothing in CI changed but the counter wrap check,
 under a second of the project checks' step.
 
-The CI run that landed commit a100571, the last of this record's commits,
-passed in 3,462 s on the same kind of machine. Its step times were not
-kept, since CI's output is kept only for a run that fails. The aim of 30
-minutes stays open. The flow and the top's routing check are the longest
-chain. The flow keeps six threads, so that its layouts repeat exactly. The
-routing check runs the die's 20 strips one after another on at most four
-threads each, and each strip reads the whole top again (CI with its steps
-side by side, The top's routing check), so more cores do not shorten it,
-and no other order of the steps starts it earlier.
+The CI run that landed commit a100571 passed in 3,462 s on the same kind of
+machine. Its step times were not kept, since CI's output is kept only for a
+run that fails. ``.ci/run`` on a clean clone of commit e0d0c60, which
+changed only this record and the README, passed 16 of 16 steps in 3,783 s
+(15:18 to 16:21 UTC on 2026-12-23): the top's flow routing 1,085 s from
+459 s, its routing check 2,239 s from 1,544 s, and the test command 2,129 s.
+The aim of 30 minutes stays open. The flow and the top's routing check are
+the longest chain. The flow keeps six threads, so that its layouts repeat
+exactly. The routing check runs the die's 20 strips one after another on at
+most four threads each, and each strip reads the whole top again (CI with
+its steps side by side, The top's routing check), so more cores do not
+shorten it, and no other order of the steps starts it earlier.
 
 Self-tests
 ----------

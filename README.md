@@ -71,14 +71,14 @@ Open, with its figure and reason:
   arrivals are reported against their minimum budgets and not judged
   (Project Checks, Flat timing).
 - CI does not run near the aim of 30 minutes on the machine that replaced
-  the release's: 3,462 s for the landing of commit a100571 and 4,105 s on a
-  clean clone of commit 40179fe, against 1,873 s for CI of commit d0144d3
-  on the release's machine (run record After the release, CI on a clean
-  clone), whose steps were the same but for the counter wrap check. Every
-  step took about twice as long. The longest chain is the flow and
-  then the sign-off command's routing check of the top, which checks the
-  die in 20 strips one after another, each a session that reads the whole
-  top again.
+  the release's: 3,462 s for the landing of commit a100571, and 4,105 s and
+  3,783 s on clean clones of commits 40179fe and e0d0c60, against 1,873 s
+  for CI of commit d0144d3 on the release's machine (run record After the
+  release, CI on a clean clone), whose steps were the same but for the
+  counter wrap check. Every step took about twice as long. The longest chain
+  is the flow and then the sign-off command's routing check of the top,
+  which checks the die in 20 strips one after another, each a session that
+  reads the whole top again.
 
 The RTL froze at commit acb1503. From then on an RTL change needs a reason
 from a report, a review or a failing test, written in its commit. The
