@@ -3909,6 +3909,102 @@ module basalt_ipf_tb;
     compare_prefetches("fetches with an empty window");
   endtask
 
+  // a launch taken a set number of cycles after a demand of its wave. the
+  // stream follows the later of the two, and either one when both are taken
+  // in one cycle; each outcome is a list of lines that only it prefetches
+  task automatic launch_after_demand(int offset, int port, int wave, line_addr_t line, int hint,
+                                     line_addr_t by_launch [$], line_addr_t by_demand [$], string label);
+    bit seen [line_addr_t];
+    int launch_seen;
+    int demand_seen;
+    foreach (by_demand[i]) begin
+      prefetch_optional[by_demand[i]] = 1'b1;
+    end
+    if (offset == 0) begin
+      foreach (by_launch[i]) begin
+        prefetch_optional[by_launch[i]] = 1'b1;
+      end
+    end
+    @(negedge clk);
+    fetch(port, line, wave);
+    repeat (offset) @(negedge clk);
+    launch(wave, hint);
+    wait_quiet(40, 1000, label);
+    if (last_launch - wave_t0[wave] != offset) begin
+      fail($sformatf("testbench: %s: launch taken %0d cycles after the demand", label, last_launch - wave_t0[wave]));
+    end
+    compare_prefetches(label);
+    foreach (prefetch_seen[i]) begin
+      seen[prefetch_seen[i]] = 1'b1;
+    end
+    launch_seen = 0;
+    demand_seen = 0;
+    foreach (by_launch[i]) begin
+      launch_seen += int'(seen.exists(by_launch[i]));
+    end
+    foreach (by_demand[i]) begin
+      demand_seen += int'(seen.exists(by_demand[i]));
+    end
+    if (offset == 0 && !(launch_seen == by_launch.size() && demand_seen == 0)
+        && !(demand_seen == by_demand.size() && launch_seen == 0)) begin
+      fail($sformatf("%s: %0d of %0d lines of the launch and %0d of %0d of the demand prefetched, neither outcome",
+                     label, launch_seen, by_launch.size(), demand_seen, by_demand.size()));
+    end
+  endtask
+
+  task automatic launches_after_demands();
+    line_addr_t cold;
+    line_addr_t run_x;
+    line_addr_t run_a;
+    line_addr_t run_b;
+    line_addr_t run_c;
+    line_addr_t by_launch [$];
+    line_addr_t by_demand [$];
+    l2_timing(0, 0, 0, 1'b0);
+
+    // a demand of a cold line, then a launch of its wave
+    for (int offset = 0; offset < 4; offset++) begin
+      cold = line_at(offset, 33, 26'hd00 + offset);
+      run_x = line_at(2, 9, 26'hd10 + offset);
+      write_hint(420 + offset, hint_word(run_x, 8, 0, 1'b0));
+      by_launch.delete();
+      by_demand.delete();
+      for (int i = 0; i < 4; i++) begin
+        by_launch.push_back(run_x + 34'(i));
+        by_demand.push_back(cold + 34'(1 + i));
+      end
+      start_prefetch_case();
+      launch_after_demand(offset, offset, 40 + offset, cold, 420 + offset, by_launch, by_demand,
+                          $sformatf("launch %0d cycles after a demand of a cold line", offset));
+    end
+
+    // a full window whose run is chained, then a demand of its oldest line
+    // and a launch at another program
+    for (int offset = 0; offset < 4; offset++) begin
+      run_a = line_at(1, 14, 26'hd20 + offset);
+      run_b = line_at(3, 24, 26'hd30 + offset);
+      run_c = line_at(0, 44, 26'hd40 + offset);
+      write_hint(424 + 3 * offset, hint_word(run_a, 4, 425 + 3 * offset, 1'b1));
+      write_hint(425 + 3 * offset, hint_word(run_b, 8, 0, 1'b0));
+      write_hint(426 + 3 * offset, hint_word(run_c, 8, 0, 1'b0));
+      start_prefetch_case();
+      launch(44 + offset, 424 + 3 * offset);
+      repeat (200) @(negedge clk);
+      wait_quiet(40, 1000, "launch of a chained run as long as the depth");
+      compare_prefetches("launch of a chained run as long as the depth");
+      by_launch.delete();
+      by_demand.delete();
+      for (int i = 0; i < 4; i++) begin
+        by_launch.push_back(run_c + 34'(i));
+      end
+      by_demand.push_back(run_b);
+      start_prefetch_case();
+      launch_after_demand(offset, 3 - offset, 44 + offset, run_a, 426 + 3 * offset, by_launch, by_demand,
+                          $sformatf("launch %0d cycles after a demand of the oldest line in a full window", offset));
+    end
+    l2_timing(6, 12, 0, 1'b0);
+  endtask
+
   task automatic test_prefetch();
     ipf_counter_expect wanted;
     line_addr_t run_a;
@@ -4070,6 +4166,9 @@ module basalt_ipf_tb;
         fail($sformatf("line %h of a loop requested %0d times", run_j + 34'(i), line_requests(run_j + 34'(i))));
       end
     end
+
+    // launches taken with or just after a demand of their wave
+    launches_after_demands();
 
     // a demand that joins a prefetch entry before its fill, and demands beside the fill write
     prefetch_check = 1'b0;
