@@ -541,8 +541,13 @@ of the lines that it has prefetched and the wave has not yet fetched, and up
 to four taken targets that the window reaches. A stream whose four places for
 targets are in use defers its next hint read. That happens only when its
 window holds four lines, so no prefetch is lost. A demand fetch of the wave
-before its hint has arrived restarts the stream, and the hint is ignored. How
-each demand fetch moves, restarts or starts a stream is given in the
+taken after the launch and before its hint has arrived restarts the stream,
+and the hint is ignored. The snoop reaches the streams two cycles later than
+a launch taken in the same cycle, so each stream applies a demand fetch that
+arrives within two cycles after a launch of its wave as taken before the
+launch. Such a fetch is recorded as the wave's last fetch and leaves the
+stream alone, and a launch and a fetch taken in one cycle give the launch's
+outcome. How each demand fetch moves, restarts or starts a stream is given in the
 Interface document (Wave launch and hints).
 
 One prefetch is issued a cycle, round-robin over the streams that may issue,

@@ -132,6 +132,8 @@ module ipf_stream_file
 
   logic [WAVES-1:0]                      snooped;
   logic [WAVES-1:0]                      launched;
+  logic [1:0]                            recent_valid;
+  logic [1:0][WAVE_BITS-1:0]             recent_wave;
 
   function automatic logic [WAVE_BITS-1:0] wave_index(input logic [WAVES-1:0] onehot);
     logic [WAVE_BITS-1:0] index;
@@ -354,12 +356,30 @@ module ipf_stream_file
   assign held_line = held_addr[LINE_ADDR_BITS-1:2];
   assign held_bank = BANKS'(1) << held_addr[1:0];
 
+  // launches of the last two edges. a fetch reaches the streams two edges
+  // later than a launch taken with it, so a fetch that acts within two edges
+  // after a launch of its wave was taken before that launch or with it, and
+  // only records the wave's last fetch
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      recent_valid <= '0;
+    end else begin
+      recent_valid <= {recent_valid[0], launch_valid};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    recent_wave <= {recent_wave[0], launch_wave};
+  end
+
   // per-wave state
   for (genvar wave = 0; wave < WAVES; wave++) begin : g_wave
     logic [PORTS-1:0]                      hit;
     logic                                  match;
     logic                                  match_target;
     logic                                  match_last;
+    logic                                  overtaken;
+    logic                                  follow;
     logic                                  remove;
     logic                                  move;
     logic                                  restart;
@@ -386,7 +406,7 @@ module ipf_stream_file
     logic [1:0]                            newest;
     logic                                  pop;
 
-    // events of this wave; a launch overrides a fetch for the stream
+    // events of this wave; a launch overrides a fetch that acts with it
     always_comb begin
       for (int lane = 0; lane < PORTS; lane++) begin
         hit[lane] = lane_hit[lane][wave];
@@ -421,9 +441,12 @@ module ipf_stream_file
 
     assign snooped[wave] = hit != '0;
     assign launched[wave] = launch_valid & (launch_wave == WAVE_BITS'(wave));
-    assign remove = ~launched[wave] & snooped[wave] & match & (count[wave] != '0);
-    assign move = ~launched[wave] & snooped[wave] & match & (count[wave] == '0) & next_valid[wave];
-    assign restart = ~launched[wave] & snooped[wave] & ~remove & ~move;
+    assign overtaken = (recent_valid[0] & (recent_wave[0] == WAVE_BITS'(wave)))
+                     | (recent_valid[1] & (recent_wave[1] == WAVE_BITS'(wave)));
+    assign follow = ~launched[wave] & ~overtaken & snooped[wave];
+    assign remove = follow & match & (count[wave] != '0);
+    assign move = follow & match & (count[wave] == '0) & next_valid[wave];
+    assign restart = follow & ~remove & ~move;
     assign fire = issue_valid & issue_allowed & issue_onehot[wave] & can_issue[wave] & ~snooped[wave] & ~launched[wave];
     assign fire_wave[wave] = fire;
     assign hint_here = hint_valid & (hint_wave == WAVE_BITS'(wave));
