@@ -276,11 +276,14 @@ hold, and the hand-off SDC names the reference register of each clock.
 
 ``rst_n`` and ``cfg_rst_n`` are active low and must be synchronous to their
 own clocks at the pins. The block registers each once but does not
-synchronize it. Either domain can be reset alone, and no order between the
-two is required. Every ready and
-acknowledge of a domain falls at the edge at which its reset input is first
-sampled low and stays low while the reset is low. A transfer that completes
-at that edge is discarded without a response.
+synchronize it. After power-up each domain must be reset once, with its
+clock running, before the block is used, because a register port domain
+that is never reset can start with its request high and the core then makes
+an access with an unknown word. Either domain can be reset alone, and no
+order between the two is required. Every ready and acknowledge of a domain
+falls at the edge at which its reset input is first sampled low and stays
+low while the reset is low. A transfer that completes at that edge is
+discarded without a response.
 
 After a core reset the banks write all their tags invalid for 64 cycles.
 Fetch ports, launch and register accesses are not taken until that walk has

@@ -299,9 +299,12 @@ and that the wave has not yet fetched, at most four, in order (the window).
   end and without a chained hint.
 - A demand fetch by a wave that has not been launched starts such a
   sequential stream.
-- A demand fetch by a launched wave before its hint has been read restarts
-  the stream in the same way, and the hint is ignored when it arrives.
+- A demand fetch by a launched wave, taken after the launch and before its
+  hint has been read, restarts the stream in the same way, and the hint is
+  ignored when it arrives.
 - A stream stops when its last run ends without a chained hint.
+
+Runs and sequential streams wrap from line 2^34-1 to line 0.
 
 One prefetch is issued per cycle, round-robin over the streams that may
 issue. A prefetch goes to its bank's prefetch queue, which holds 4. The bank
@@ -340,14 +343,17 @@ It gives no acknowledge to a request that fell before its access ended.
      - RW
      - kept
      - hint h: bits 31:0 at 2h, bits 63:32 at 2h+1. A write of 2h is held;
-       the write of 2h+1 writes the whole hint with the held low word. A
-       read returns the stored word.
+       the write of 2h+1 writes the whole hint with the held low word,
+       which is kept through every reset. A read returns the stored word.
    * - 0x400
      - CONTROL
      - RW
      - 0x41
      - bit 0 prefetch enable (1); bits 6:4 prefetch depth (4). A depth of
-       0 stops prefetching, and depths above 4 act as 4. Other bits read 0.
+       0 stops prefetching, and depths above 4 act as 4. While bit 0 is 0
+       or the depth is 0, the streams keep following launches and fetches
+       and issue nothing, and they issue again from that state once
+       prefetching is on. Other bits read 0.
    * - 0x401
      - COMMAND
      - W
@@ -357,15 +363,21 @@ It gives no acknowledge to a request that fell before its access ended.
      - STATUS
      - R
      - 0x800
-     - bit 0 invalidate in progress; bits 11:8 L2 credits available
+     - bit 0 invalidate in progress; bits 11:8 L2 credits available. The
+       count falls at the edge at which ``l2_req_valid`` rises and rises one
+       edge after the edge that samples ``l2_req_credit``, so a read can be
+       one below the channel's count.
    * - 0x410 + 8b + k
      - COUNTER
      - R
      - 0
-     - 32-bit counter k of bank b (b 0 to 3), wrapping. k = 0 demand hits,
-       1 demand misses, 2 demand misses merged into an entry, 3 prefetches
-       that allocated an entry, 4 prefetches dropped (filter, full queue,
-       hit, match or no entry), 5 fills dropped.
+     - 32-bit counter k of bank b (b 0 to 3), wrapping. k = 0 demand
+       lookups that hit, 1 every demand lookup that misses (merged and
+       retried ones included, and a held fetch again each time it is
+       issued), 2 demand misses merged into an entry, 3 prefetches that
+       allocated an entry, 4 prefetches dropped (filter, full queue, hit,
+       match or no entry), 5 fills dropped. Counter 2 is part of counter 1,
+       and replays are counted in neither 0 nor 1.
 
 Other addresses read 0 and ignore writes. The counters and CONTROL are
 cleared to their reset values by a core reset. The hint table keeps its
@@ -390,6 +402,10 @@ STATUS bit 0 falls. Lines returned while it is high may be old or new.
 Resets
 ------
 
+After power-up each domain must be reset once, with its clock running, before
+the block is used. A register port domain that is never reset can start with
+its request high, and the core then makes an access with an unknown word.
+
 ``rst_n`` and ``cfg_rst_n`` are each registered once next to their pin. The
 domain is reset from that register. Every fetch ready, ``launch_ready`` and
 ``cfg_ack`` falls at the edge at which its domain's reset input is first
@@ -402,7 +418,8 @@ filters, the credits, the arbiters, CONTROL and the counters are cleared.
 When the registered reset rises, every bank writes all its tags invalid, 64
 cycles with four ways at once. No fetch, launch or register access is taken
 until that walk has ended, and the fetch readies and ``launch_ready`` stay
-low until then. The hint table keeps its contents. The core side
+low until then. They rise at the 66th edge after the first edge that samples
+``rst_n`` high. The hint table keeps its contents. The core side
 of the register port starts as if it had seen the request low: a request that
 is still high when the walk ends is made and acknowledged, so a write that
 had already taken effect may take effect twice.
@@ -569,7 +586,8 @@ and its scan pins on its south edge.
      - out
      - 1, 1, 2, 6, 512
      - after edge 5: a line for a hit or a replay, or a retry for a demand
-       miss that found no entry or no way
+       miss that found no entry or no way. A retry has ``rsp_valid`` high
+       and names the demand's port and wave.
    * - ``entry_freed``
      - out
      - 1
@@ -578,7 +596,8 @@ and its scan pins on its south edge.
      - out
      - 1
      - the tags are being written invalid after a reset or an invalidate,
-       and high throughout a core reset
+       and high throughout a core reset. After a reset it falls at the 63rd
+       edge after the bank first samples its reset high.
    * - ``prefetch_valid``, ``prefetch_line``
      - in
      - 1, 32
@@ -587,7 +606,9 @@ and its scan pins on its south edge.
      - in, out
      - 1, 1
      - invalidate all: the request is held until every bank has raised
-       done, and done falls two edges after the request falls
+       done, and done falls two edges after the request falls. ``walking``
+       rises no earlier than the third edge after ``inval_req`` rises, and
+       ``inval_done`` rises at the edge at which ``walking`` falls.
    * - ``miss_valid``, ``miss_line``, ``miss_entry``, ``miss_prefetch``
      - out
      - 1, 32, 6, 1

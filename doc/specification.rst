@@ -554,7 +554,9 @@ One prefetch is issued a cycle, round-robin over the streams that may issue,
 into the prefetch queue of its bank. A stream that was picked sits out the
 next pick, because its window changes only a cycle after the pick. In the
 bank a prefetch is registered on arrival, checked against the prefetch filter
-one cycle later, and then queued in a queue of 4. The filter holds the lines
+one cycle later, and then queued in a queue of 4. A prefetch sampled on
+``prefetch_valid`` at edge a is checked and queued at edge a+2, and fullness
+counts every prefetch queued up to edge a+1. The filter holds the lines
 of the last ``MISS_ENTRIES`` prefetches that entered the queue, so that the
 streams of many waves running one program do not spend lookups on the same
 lines. A prefetch that matches one of them, or that finds the queue full, is
@@ -679,8 +681,10 @@ through these steps:
    can still start in the cycle after ``inval_req`` rises.
 3. A bank starts its walk after a cycle in which it was granted no slot and
    holds no live entry, staged fill, queued prefetch or operation in edges 1
-   to 4. It writes all its tags invalid in 64 cycles, clears its prefetch
-   filter at the last edge of the walk and raises ``inval_done``.
+   to 4, and no earlier than the third edge after ``inval_req`` rises. It
+   writes all its tags invalid in 64 cycles, clears its prefetch filter at
+   the last edge of the walk and raises ``inval_done`` at the edge at which
+   ``walking`` falls.
 4. When every bank has raised ``inval_done``, the top lowers ``inval_req``,
    and each bank lowers ``inval_done`` two edges later. STATUS bit 0 falls
    when every ``inval_done`` and ``walking`` is low, and the block resumes.

@@ -14,7 +14,7 @@ copies of one hardened cache-bank partition, `ipf_bank`.
 
 ## Release 1.0
 
-Release 1.0 is commit b5f822d, tagged `v1.0`. On a clean checkout of it,
+Release 1.0 is commit b5f822d. On a clean checkout of it,
 with an empty home folder and a build folder that started empty
 (run record Release 1.0 in `runs/`):
 
@@ -57,7 +57,7 @@ Open, with its figure and reason:
   cells' pins without extracting devices. Figures on paths through the SRAMs
   rest on their typical-only timing views and are estimates, and so is the
   hint SRAMs' power of 1.2 mW each.
-- The block has 368,347 placed cells against the estimate of about 267,000.
+- The block has 371,823 placed cells against the estimate of about 267,000.
   Ordering the scan chains by clock leaf would save about 35,000; it and the
   other savings wait for after the release, since each new bank layout needs
   the top routed again (run record Cell growth from synthesis to routing,
@@ -116,9 +116,9 @@ rows from the same run.
 | Outline, long edge north | about 2:1 | 627.3 x 317.5 um (1.98:1) | `make check-floorplan-basalt_ipf` |
 | Channels between partitions | at most 12 um | 9.94 to 10.37 um | `make check-floorplan-basalt_ipf` |
 | North-edge pins in the written order | bit for bit | 2,576 of 2,576 | `make check-pins` |
-| Bank cells (estimate 57,500) | MISS_ENTRIES 16 to 64 | 44,965 synthesized at 64 entries, 57,141 routed | bank sign-off size check, run record Cell growth from synthesis to routing |
+| Bank cells (estimate 57,500) | MISS_ENTRIES 16 to 64 | 44,965 synthesized at 64 entries, 58,010 routed | bank sign-off size check, the flow's routed report (run record After the release) |
 | Top cells (estimate 37,000) | 1.5 times the planned 74,000 | 88,061 synthesized, 139,783 routed | top sign-off size check, run record Cell growth from synthesis to routing |
-| Whole block as placed (estimate about 267,000) | | 368,347 cells and 34 SRAMs (top and four banks, physical cells aside) | run record Cell growth from synthesis to routing |
+| Whole block as placed (estimate about 267,000) | | 371,823 cells and 34 SRAMs (top and four banks, physical cells aside) | the flows' routed reports (run record After the release) |
 
 ## Building and testing
 
