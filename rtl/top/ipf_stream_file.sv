@@ -132,8 +132,6 @@ module ipf_stream_file
 
   logic [WAVES-1:0]                      snooped;
   logic [WAVES-1:0]                      launched;
-  logic [1:0]                            recent_valid;
-  logic [1:0][WAVE_BITS-1:0]             recent_wave;
 
   function automatic logic [WAVE_BITS-1:0] wave_index(input logic [WAVES-1:0] onehot);
     logic [WAVE_BITS-1:0] index;
@@ -356,28 +354,13 @@ module ipf_stream_file
   assign held_line = held_addr[LINE_ADDR_BITS-1:2];
   assign held_bank = BANKS'(1) << held_addr[1:0];
 
-  // launches of the last two edges. a fetch reaches the streams two edges
-  // later than a launch taken with it, so a fetch that acts within two edges
-  // after a launch of its wave was taken before that launch or with it, and
-  // only records the wave's last fetch
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      recent_valid <= '0;
-    end else begin
-      recent_valid <= {recent_valid[0], launch_valid};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    recent_wave <= {recent_wave[0], launch_wave};
-  end
-
   // per-wave state
   for (genvar wave = 0; wave < WAVES; wave++) begin : g_wave
     logic [PORTS-1:0]                      hit;
     logic                                  match;
     logic                                  match_target;
     logic                                  match_last;
+    logic [1:0]                            launch_age;
     logic                                  overtaken;
     logic                                  follow;
     logic                                  remove;
@@ -441,8 +424,7 @@ module ipf_stream_file
 
     assign snooped[wave] = hit != '0;
     assign launched[wave] = launch_valid & (launch_wave == WAVE_BITS'(wave));
-    assign overtaken = (recent_valid[0] & (recent_wave[0] == WAVE_BITS'(wave)))
-                     | (recent_valid[1] & (recent_wave[1] == WAVE_BITS'(wave)));
+    assign overtaken = launch_age != '0;
     assign follow = ~launched[wave] & ~overtaken & snooped[wave];
     assign remove = follow & match & (count[wave] != '0);
     assign move = follow & match & (count[wave] == '0) & next_valid[wave];
@@ -464,6 +446,18 @@ module ipf_stream_file
         count_after = count[wave] + 1'b1;
       end else begin
         count_after = count[wave];
+      end
+    end
+
+    // launches of the last two edges. a fetch reaches the streams two edges
+    // later than a launch taken with it, so a fetch that acts within two
+    // edges after a launch of the wave was taken before that launch or with
+    // it, and only records the wave's last fetch
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        launch_age <= '0;
+      end else begin
+        launch_age <= {launch_age[0], launched[wave]};
       end
     end
 
