@@ -61,7 +61,9 @@ export DESIGN_PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/port_registers.tcl
 export PORT_BAND_TOP = 4.0
 export PORT_BAND_BOTTOM = 16.0
 export PORT_SLICE = 30.0
-export PLACE_DENSITY = 0.62
+# the strip's logic gathers in its middle 200 um, where the north side's routing is tightest,
+# so the target is kept below the 60% that those bins reach at 0.62
+export PLACE_DENSITY = 0.56
 export SCAN_CHAINS = clk:0-3 cfg_clk:4
 export POST_GLOBAL_PLACE_TCL = $(TOP_ROOT)/flow/common/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/place_repair.tcl
