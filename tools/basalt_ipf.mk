@@ -17,7 +17,7 @@ TOP_SDC := constraints/basalt_ipf.sdc
 TOP_CONFIG := flow/basalt_ipf/config.mk
 TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) WORK_HOME=$(TOP_DIR)/orfs TOP_BUILD=$(TOP_DIR) \
-  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(TOP_THREADS) POST_DETAIL_ROUTE_TCL=$(abspath tools/route_repair.tcl) \
+  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(TOP_THREADS) POST_DETAIL_ROUTE_TCL=$(abspath tools/route_finish.tcl) \
   ROUTED_SETUP_MARGIN=$(TOP_ROUTED_SETUP_MARGIN) ROUTED_HOLD_MARGIN=$(TOP_ROUTED_HOLD_MARGIN) \
   CLOCK_TRUNK_LAYERS_TCL=$(abspath tools/trunk_layers.tcl) \
   PRE_GLOBAL_PLACE_TCL=$(abspath tools/keep_port_buffers.tcl) \
@@ -98,7 +98,7 @@ $(TOP)/cts/done: $(TOP)/stamps/cts $(TOP)/place/done
 top-route: $(TOP)/route/done
 
 $(TOP)/stamps/route: $(TOP)/stamps/cts tools-force
-	$(call content_stamp,$@,$< tools/route_repair.tcl flow/basalt_ipf/final_report.tcl,setup_margin=$(TOP_ROUTED_SETUP_MARGIN) hold_margin=$(TOP_ROUTED_HOLD_MARGIN))
+	$(call content_stamp,$@,$< tools/route_repair.tcl tools/route_finish.tcl flow/basalt_ipf/final_report.tcl,setup_margin=$(TOP_ROUTED_SETUP_MARGIN) hold_margin=$(TOP_ROUTED_HOLD_MARGIN))
 
 $(TOP)/route/done: $(TOP)/stamps/route $(TOP)/cts/done
 	rm -rf $(TOP)/route && mkdir -p $(TOP)/route
