@@ -147,8 +147,3 @@ reason = "read data is held by the core while its acknowledge is high, and the c
 module = "ipf_invalidate"
 text = ["end else if (release_wait) begin"]
 reason = "the invalidate control drops inval_req only together with setting release_wait, so active with inval_req low always has release_wait set and the arm after this test is never taken"
-
-[[coverage.exclude]]
-module = "ipf_register_core"
-text = ["if (fell || !request_seen) begin"]
-reason = "the register port request is a cfg_clk register and stays high for at least one 5 ns cfg_clk period, about six core cycles, so the core never sees it fall in the two cycles of ACCESS and FINISH"

@@ -3432,6 +3432,71 @@ module basalt_ipf_tb;
     reg_expect(REG_CONTROL, control);
   endtask
 
+  // an access held through a core reset and cut by a one-cycle register port
+  // reset, sampled offset + 0.5 core cycles from the walk end. the half cycle
+  // keeps that cfg_clk edge off the core clock edges, and one stretched low
+  // phase of cfg_clk places it, since the walk end has no phase to cfg_clk
+  task automatic walk_end_cut(int offset, bit cut_write, int trial);
+    logic [31:0] value;
+    logic [31:0] control;
+    bit done;
+    realtime sample_target;
+    line_addr_t lines [$];
+    string label;
+    label = $sformatf("register port reset %0.1f core cycles from the walk end", offset + 0.5);
+    control = {25'd0, 3'(trial % 4), 3'd0, 1'b1};
+
+    fork
+      core_reset(8, 1'b0);
+    join_none
+    @(negedge clk);
+    @(negedge clk);
+    fork
+      cfg_access(cut_write, cut_write ? REG_CONTROL : REG_STATUS, 32'h10, value, done);
+    join_none
+    wait (rst_n === 1'b1);
+    @(negedge clk);
+
+    // driven low at the negedge after this posedge, sampled one stretched period later
+    sample_target = walk_end_time + (offset + 0.5) * period_ns;
+    @(posedge cfg_clk);
+    while ($realtime + 2.0 * cfg_period_ns <= sample_target) begin
+      @(posedge cfg_clk);
+    end
+    if (cfg_req !== 1'b1 || $realtime + cfg_period_ns > sample_target) begin
+      fail($sformatf("testbench: %s cannot be placed", label));
+    end
+    cfg_stretch_ns = sample_target - $realtime - cfg_period_ns;
+    @(negedge cfg_clk);
+    cfg_rst_n = 1'b0;
+    @(negedge cfg_clk);
+    cfg_rst_n = 1'b1;
+
+    // cfg_req falls an edge after the reset is sampled; lowered at that
+    // edge, it would race the design's sample of cfg_req, which the
+    // simulators resolve in different cycles
+    cfg_abort = 1'b1;
+    @(negedge cfg_clk);
+    cfg_abort = 1'b0;
+    while (!cfg_idle()) begin
+      @(posedge cfg_clk);
+    end
+    if (done) begin
+      fail($sformatf("%s: the cut %s was acknowledged", label, cut_write ? "write" : "read"));
+    end
+
+    // the next write and read are made normally, and fetches are answered
+    reg_write(REG_CONTROL, control);
+    reg_expect(REG_CONTROL, control);
+    reg_expect(REG_STATUS, STATUS_RESET);
+    lines.delete();
+    for (int b = 0; b < BANKS; b++) begin
+      lines.push_back(line_at(b, trial % SETS, 26'h940));
+    end
+    fetch_lines(lines, 0, WAVES - 1, 1'b0, GROUP_NONE);
+    wait_quiet(20, 1000, label);
+  endtask
+
   // core resets
   task automatic test_core_reset();
     logic [31:0] value;
@@ -3543,6 +3608,12 @@ module basalt_ipf_tb;
                      value, write_request_time, write_ack_time, walk_end_time));
     end
     regs.control = value;
+
+    // a held access cut by a register port reset at the end of the walk
+    for (int offset = -7; offset <= 0; offset++) begin
+      walk_end_cut(offset, 1'b0, 2 * offset + 14);
+      walk_end_cut(offset, 1'b1, 2 * offset + 15);
+    end
 
     // credits after a reset with requests outstanding at L2
     reg_write(REG_CONTROL, 32'h40);
