@@ -467,7 +467,8 @@ gives each level's result and its main figure.
      - passed from three random starts and all ones
    * - Coverage, lines and branches
      - 100% and 100%
-     - 100% and 100%, two unreachable arms excluded with their reasons
+     - 100% and 100%, one unreachable arm excluded with its reason
+       (function checks of commit 0f07125)
    * - Mutants, all modules and control logic
      - 29 of 30 and 18 of 20
      - 27 of 30 and 17 of 20

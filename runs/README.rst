@@ -198,6 +198,16 @@ timing views and are estimates.
      - none
      - 0
      - bank 57,141; top 139,783
+   * - register port reset at the walk end (`register_reset_coverage.rst`)
+     - both levels, 0f07125
+     - RTL only: testbench 12 of 12 runs at both levels, lines and branches
+       100% at the top with one exclusion
+     -
+     -
+     -
+     -
+     -
+     -
 
 Records
 -------
@@ -235,5 +245,8 @@ Records
   ``make handoff`` and ``make model`` on one clean checkout.
 - `after_release.rst`: the counter wrap check, CI and the whole sign-off
   with the release bars on a clean clone after the release.
+- `register_reset_coverage.rst`: the core reset run's case of a register
+  port reset at the walk end, and the register core's coverage exclusion
+  that it replaces.
 - `signoff.csv`: the main figures of the final whole runs, written by the
   sign-off command's ``--record``.

@@ -109,7 +109,7 @@ rows from the same run.
 | Power on the workload, typical corner | | bank 46.1 mW, top 234.8 mW with four banks | sign-off power checks |
 | Gate-level simulation, synthesized and final netlists, random and all-ones starts | every run passes | both levels pass | sign-off gate-level checks |
 | Mutants caught, all modules and control logic | 85% and 70% | bank 96.7% and 90%, top 90% and 85% | sign-off mutant checks |
-| Lines and branches covered | at least 90% | 100% and 100% at both levels | sign-off coverage checks |
+| Lines and branches covered | at least 90% | 100% and 100% at both levels; top 985 of 985 lines and 388 of 388 branches, one unreachable arm excluded | top: `signoff run signoff/basalt_ipf.toml --only design,bench,coverage` at commit 0f07125 (run record Register port reset at the walk end); bank: sign-off coverage checks |
 | DRC and LVS | no violation | bank and top pass (the deck on 48 of 240 and 404 of 2,016 windows) | sign-off DRC and LVS checks |
 | SLVT share of cells | at most 35% | bank 10.8%, top 19.1% (routed) | the flow's route reports, `make check-vt-*` before routing |
 | Bank starting utilization | 63% | 62.8% | `make check-floorplan-ipf_bank` |
