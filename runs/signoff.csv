@@ -2,19 +2,19 @@ name,figure,value
 basalt_ipf,bench_cycles,4349
 basalt_ipf,bench_hit_gbps,300.8
 basalt_ipf,bench_hit_latency_cycles,7
-basalt_ipf,cell_area_um2,19284.3
+basalt_ipf,cell_area_um2,19740.2
 basalt_ipf,core_area_um2,193223
 basalt_ipf,die_area_um2,199169
 basalt_ipf,excepted_endpoints,480
 basalt_ipf,exceptions,5
-basalt_ipf,hold_slack_ns,0.006024
+basalt_ipf,hold_slack_ns,0.010131
 basalt_ipf,max_delays_ns,10.851
 basalt_ipf,period_ns,0.851
-basalt_ipf,power_mw,234.759
-basalt_ipf,setup_slack_ns,0.022094
-basalt_ipf,synth_cells,88061
-basalt_ipf,timed_endpoints,115431
-basalt_ipf,wire_length_um,2.33203e+06
+basalt_ipf,power_mw,234.88
+basalt_ipf,setup_slack_ns,0.032177
+basalt_ipf,synth_cells,87810
+basalt_ipf,timed_endpoints,116071
+basalt_ipf,wire_length_um,2.312e+06
 ipf_bank,bench_cycles,4349
 ipf_bank,bench_hit_gbps,300.8
 ipf_bank,bench_hit_latency_cycles,7
