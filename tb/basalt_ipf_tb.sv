@@ -31,7 +31,7 @@ module basalt_ipf_tb;
   real cfg_stretch_ns = 0.0;
   real core_high_ns = 0.425;
   real core_low_ns = 0.426;
-  longint max_cycles = 40000;
+  longint max_cycles = 50000;
   longint trace_from = -1;
   longint trace_to = -1;
   bit clocks_on = 1'b0;
@@ -185,6 +185,7 @@ module basalt_ipf_tb;
   longint port_transfers [PORTS];
   longint launches;
   longint last_launch;
+  longint launch_taken [WAVES];
   longint discards;
   longint responses;
   longint last_response;
@@ -336,6 +337,7 @@ module basalt_ipf_tb;
       wave_port[w] = 0;
       wave_addr[w] = '0;
       wave_t0[w] = 0;
+      launch_taken[w] = 0;
       wave_fast[w] = 1'b0;
       wave_group[w] = 0;
       wave_filled[w] = 1'b0;
@@ -966,6 +968,7 @@ module basalt_ipf_tb;
       end else begin
         launches++;
         last_launch = cycle;
+        launch_taken[launch_item.wave] = cycle;
         if (follow_delay >= 0) begin
           schedule_follow(int'(launch_item.wave));
         end
@@ -4072,6 +4075,33 @@ module basalt_ipf_tb;
       start_prefetch_case();
       launch_after_demand(offset, 3 - offset, 44 + offset, run_a, 426 + 3 * offset, by_launch, by_demand,
                           $sformatf("launch %0d cycles after a demand of the oldest line in a full window", offset));
+    end
+
+    // every wave launched a cycle after a demand of a cold line, eight waves
+    // at a time, each demand in the cycle of the launch before it
+    for (int group = 0; group < WAVES / 8; group++) begin
+      start_prefetch_case();
+      for (int w = 8 * group; w < 8 * group + 8; w++) begin
+        run_x = line_at(w % BANKS, 12 + w % 8, 26'hd60 + group);
+        write_hint(440 + w, hint_word(run_x, 8, 0, 1'b0));
+        cold = line_at((w + 1) % BANKS, 36 + w % 8, 26'hd50 + group);
+        for (int i = 0; i < 4; i++) begin
+          prefetch_optional[cold + 34'(1 + i)] = 1'b1;
+        end
+      end
+      @(negedge clk);
+      for (int w = 8 * group; w < 8 * group + 8; w++) begin
+        fetch(w % PORTS, line_at((w + 1) % BANKS, 36 + w % 8, 26'hd50 + group), w);
+        @(negedge clk);
+        launch(w, 440 + w);
+      end
+      wait_quiet(40, 1000, "every wave launched a cycle after a demand");
+      for (int w = 8 * group; w < 8 * group + 8; w++) begin
+        if (launch_taken[w] - wave_t0[w] != 1) begin
+          fail($sformatf("testbench: wave %0d launched %0d cycles after its demand", w, launch_taken[w] - wave_t0[w]));
+        end
+      end
+      compare_prefetches($sformatf("waves %0d to %0d launched a cycle after a demand", 8 * group, 8 * group + 7));
     end
     l2_timing(6, 12, 0, 1'b0);
   endtask
