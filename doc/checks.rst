@@ -507,8 +507,8 @@ Results
 -------
 
 The latest run of every check below was ``make signoff
-SIGNOFF_FLAGS=--release`` on a clean checkout of commit b5f822d (Runs,
-Release 1.0), on layouts equal to those of commit 8648214. All passed:
+SIGNOFF_FLAGS=--release`` on a clean clone of commit d1b393f (Runs,
+Launches and fetches in the order taken). All passed:
 
 .. list-table::
    :header-rows: 1
@@ -516,26 +516,28 @@ Release 1.0), on layouts equal to those of commit 8648214. All passed:
    * - Check
      - Verdict and main figures
    * - floorplan, bank and top
-     - 38 and 77 items met; the fetch ports' output registers 26.2 to 36.7 um
-       from their pins (limit 60 um), input and ready registers 129.7 to
-       354.2 um (limit 400 um)
+     - 38 and 77 items met; the fetch ports' output registers 24.7 to 37.4 um
+       from their pins (limit 60 um), input and ready registers 139.4 to
+       359.7 um (limit 400 um)
    * - pin order
      - 2,576 of 2,576 north-edge pins in the written order
    * - threshold flavours
-     - SLVT at most 14.2% of cells (the placed top)
+     - SLVT at most 16.0% of cells (the placed top)
    * - four-state
      - every control output known in 865 core and 145 configuration cycles
    * - scan
-     - 4 chains and 12,860 stages in the bank, 21 chains and 72,815 stages
+     - 4 chains and 12,860 stages in the bank, 21 chains and 72,943 stages
        at the top
+   * - event counter wrap
+     - 192 reads, every count through its wrap
    * - flat timing, slow
      - 142 items, none missed, none open; the responses of ``u_bank0`` to
-       ``u_bank3`` at 684.5, 665.6, 678.3 and 695.1 ps against 700 ps;
-       design setup +37.2 ps, hold +16.6 ps
+       ``u_bank3`` at 610.3, 642.2, 638.9 and 646.0 ps against 700 ps;
+       design setup +33.2 ps, hold +22.0 ps
    * - flat timing, fast
-     - 142 items, none missed; design setup +204.7 ps, hold +6.4 ps
+     - 142 items, none missed; design setup +183.7 ps, hold +7.6 ps
 
-The event counter wrap check came after the release and was not part of its
+The event counter wrap check came after release 1.0 and was not part of its
 run. On the RTL of release 1.0, which it reads unchanged, ``make
 check-counters`` passed with 192 of 192 reads as expected, in under a second,
 and ``make selftest-counters`` missed the even counters' wrap on the count

@@ -277,6 +277,12 @@ that, legalization after the repairs at global routing moved a branch buffer
 of port 0's output gate by a site, its net was routed again after the signal
 nets, and 128 port registers came 74 ps late against the mean.
 
+Global placement of the top aims at a density of 0.56, below the bank's
+0.62. The strip's logic gathers in its middle 200 um, between the hint SRAMs
+and the L2 interface, and at 0.62 those bins reached 55 to 65% of cells and
+the middle of the strip's north side ran over the global router's capacity
+(Launches and fetches in the order taken).
+
 The fetch ports' output registers are fenced under their pins before global
 placement (``flow/basalt_ipf/port_registers.tcl``). The script finds the
 register that drives each ``fetchP_rsp_*`` pin, back through repeaters, puts
@@ -292,7 +298,9 @@ point.
 After detailed routing the top's repair aims for 20 ps of setup and 15 ps of
 hold, against 0 and 5 ps in the bank, because flat timing read the top's port
 paths 7 ps worse in setup and 8 ps worse in hold than the flow's own
-extraction.
+extraction. The top's hook then mends in place the markers that the router
+left where pins are hemmed in by supply wires, and stops the flow if a
+marker or a wiring fault remains.
 
 Equivalence
 -----------

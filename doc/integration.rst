@@ -171,7 +171,11 @@ The figures below come from the views and checks of ``make handoff``, run
 on the clean checkout of commit b5f822d, release 1.0, right after its
 ``make signoff`` (15 min 24 s; its largest step, the top's abstract, took
 1.6 GB resident). Its manifest marks every file as built at that commit. The
-sign-off figures are those of the same checkout (Runs, Release 1.0). The SPEF of each level is extracted as
+sign-off figures are those of the same checkout (Runs, Release 1.0). On the
+clean clone of commit d1b393f, with the top laid out again, ``make handoff``
+built and read back all 77 files and every check passed (24 min 29 s, 2.8 GB
+resident at most), but its figures were not copied into this table, so the
+top's column describes the layout of release 1.0. The SPEF of each level is extracted as
 sign-off extracts it, from the same final DEF.
 
 .. list-table::
@@ -251,7 +255,7 @@ block's port registers.
 
 The insertion delay from the clock pin to the port registers, the mean of
 their clock arrivals, is given below at each corner (the top's whole
-sign-off at release 1.0, commit b5f822d, clock check).
+sign-off on the clean clone of commit d1b393f, clock check).
 
 .. list-table::
    :header-rows: 1
@@ -261,15 +265,15 @@ sign-off at release 1.0, commit b5f822d, clock check).
      - TT
      - FF
    * - ``clk``
-     - 476.4 ps
-     - 361.9 ps
-     - 296.2 ps
+     - 473.0 ps
+     - 361.6 ps
+     - 298.0 ps
    * - ``cfg_clk``
-     - 85.9 ps
-     - 65.1 ps
-     - 53.5 ps
+     - 86.7 ps
+     - 65.6 ps
+     - 53.8 ps
 
-The port registers of ``clk`` lie within 21.7 ps of that mean at every
+The port registers of ``clk`` lie within 17.6 ps of that mean at every
 corner in the same run, against the limit of 42.55 ps. The chip's tree must
 deliver the neighbors' clocks at the same mean time for the port budgets to
 hold, and the hand-off SDC names the reference register of each clock.
@@ -413,8 +417,8 @@ enable from ``scan_en``.
      - bank b (``u_bank0`` to ``u_bank3``), chains 0 to 3
 
 The chains of the current layouts (the flow's chain list of each level, on
-the layouts signed off at commit 8648214) hold 5,323, 5,323, 5,323 and 5,324
-flops on chains 0 to 3, 82 on chain 4 and 3,215 on every bank chain, 72,815
+the layouts signed off at commit d1b393f) hold 5,355, 5,355, 5,355 and 5,356
+flops on chains 0 to 3, 82 on chain 4 and 3,215 on every bank chain, 72,943
 in all. The scan flop has only an inverted output, so a chain inverts at
 every flop and a chain of odd length returns the complement of its input.
 The SRAMs are not on any chain, and the block has no memory built-in
@@ -442,7 +446,7 @@ pins, and is shared out as 1.0% in the bank and 1.5% at the top. Any drop in
 the chip's grid above the block comes on top of it. The analysis assumes
 2.0 mW for each fakeram_256x128, 1.2 mW for each fakeram_256x64 and 0.4 mW
 for each fakeram7_64x28. With the activity of the testbench workload at
-851 ps and the typical corner, each bank takes 46.1 mW and the block 234.8 mW
+851 ps and the typical corner, each bank takes 46.1 mW and the block 234.9 mW
 (sign-off power checks of both levels).
 
 Sign-off
@@ -450,10 +454,10 @@ Sign-off
 
 Both levels were run through every check of the sign-off command with its
 release bars, the bank first, by ``make signoff SIGNOFF_FLAGS=--release`` on
-a clean checkout of commit b5f822d, release 1.0, which rebuilt both levels
-from committed files (Runs, Release 1.0). The layouts are byte for byte
-those signed off at commit 8648214, with the fetch ports' output registers
-under their pins. Both ended in SIGNOFF PASS, with nothing open. The table
+a clean clone of commit d1b393f, which rebuilt both levels from committed
+files (Runs, Launches and fetches in the order taken). The bank's layout is
+byte for byte that of release 1.0, and the top was laid out again. Both
+ended in SIGNOFF PASS, with nothing open. The table
 gives each level's result and its main figure.
 
 .. list-table::
@@ -471,10 +475,9 @@ gives each level's result and its main figure.
    * - Coverage, lines and branches
      - 100% and 100%
      - 100% and 100%, one unreachable arm excluded with its reason
-       (function checks of commit 0f07125)
    * - Mutants, all modules and control logic
      - 29 of 30 and 18 of 20
-     - 27 of 30 and 17 of 20
+     - 27 of 30 and 16 of 20
    * - Equivalence of the final netlist to the synthesized one and the RTL
      - passed
      - passed
@@ -483,10 +486,10 @@ gives each level's result and its main figure.
      - passed, four listed crossings of the register port
    * - Setup and hold, both modes, every corner
      - +10.1 and +7.5 ps
-     - +22.1 and +6.0 ps
+     - +32.2 and +10.1 ps
    * - Port-register clock skew
      - 14.7 ps against 42.55 ps
-     - 21.7 ps against 42.55 ps
+     - 17.6 ps against 42.55 ps
    * - Slew, capacitance and fanout
      - passed
      - passed
@@ -511,9 +514,9 @@ gives each level's result and its main figure.
      - not applicable
      - 2,576 of 2,576 pins in order
    * - Flat timing across both levels (own check)
-     - slow +37.2 and +16.6 ps, fast +204.7 and +6.4 ps; every bank port
-       group inside its budgets in all four copies, the closest the
-       responses of ``u_bank3`` at 695.1 ps against 700 ps
+     - slow +33.2 and +22.0 ps, fast +183.7 and +7.6 ps; every bank port
+       group inside its budgets in all four copies, the responses at 610.3
+       to 646.0 ps against 700 ps
      - the same run
 
 Limits of the checks

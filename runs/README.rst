@@ -208,6 +208,45 @@ timing views and are estimates.
      -
      -
      -
+   * - top with the stream file's launch order mended, density 0.62
+       (`launch_order.rst`)
+     - top, working copy of f1cb42e
+     - top global route
+     - +13.4 after the tree
+     -
+     -
+     - GRT-0232, 155% near the strip's middle
+     -
+     - 114,637 after the tree; not kept
+   * - the same at density 0.50 (`launch_order.rst`)
+     - top, working copy of 5d2ba19
+     - detailed route
+     - -13.1 (flow)
+     - -777
+     - +4.2 (flow)
+     - none
+     - 0
+     - 152,213; not kept
+   * - the same at density 0.56 (`launch_order.rst`)
+     - top, 489bca2 and 40e8815
+     - detailed route, two markers mended by the route hook
+     - +7.6 (flow)
+     - 0
+     - +9.6 (flow)
+     - none
+     - 0
+     - 147,230
+   * - ``make signoff`` with the release bars on a clean clone
+       (`launch_order.rst`)
+     - both levels, d1b393f (bank layout of release 1.0)
+     - SIGNOFF PASS at both levels, every project check passed, nothing
+       open
+     - +10.1 and +32.2
+     - 0
+     - +7.5 and +10.1
+     - none
+     - 0
+     - bank 58,010; top 147,230 (379,270 placed in all)
 
 Records
 -------
@@ -248,5 +287,7 @@ Records
 - `register_reset_coverage.rst`: the core reset run's case of a register
   port reset at the walk end, and the register core's coverage exclusion
   that it replaces.
+- `launch_order.rst`: the stream file's launches and fetches in the order
+  taken, the top laid out again, and its sign-off with the release bars.
 - `signoff.csv`: the main figures of the final whole runs, written by the
   sign-off command's ``--record``.

@@ -12,29 +12,26 @@ copies of one hardened cache-bank partition, `ipf_bank`.
 
 ![Routed bank: four data SRAMs along the south edge, the tag SRAMs under the north pins](doc/images/ipf_bank.png)
 
-## Release 1.0
+## Sign-off
 
-Release 1.0 is commit b5f822d. On a clean checkout of it,
-with an empty home folder and a build folder that started empty
-(run record Release 1.0 in `runs/`):
+Both levels are signed off on the layouts of commit d1b393f. The top was
+laid out again after the stream file was mended so that each wave's launches
+and demand fetches act in the order in which the ports took them, and the
+bank's layout is that of release 1.0 (run record Launches and fetches in the
+order taken). On a clean clone of commit d1b393f, with an empty home folder
+and a build folder that started empty:
 
 - `make signoff SIGNOFF_FLAGS=--release` rebuilt both levels from committed
-  files and ran `signoff run signoff/NAME.toml --release` at each level,
-  which applies the release bars. Both ended in SIGNOFF PASS: `ipf_bank`
-  with 29 checks passed and `basalt_ipf` with 30 (the bank's own whole run
-  among them), the goals check judging the locked outline at both levels and
-  the record check finding every main figure equal to `runs/signoff.csv`.
-  Every project check then passed, with no open item.
+  files and ran `signoff run signoff/NAME.toml --release` at each level.
+  Both ended in SIGNOFF PASS: `ipf_bank` with 28 checks passed and
+  `basalt_ipf` with 29 (the bank's own whole run among them), the goals
+  check judging the locked outline at both levels and the record check
+  finding every main figure within 2% of `runs/signoff.csv`. Every project
+  check then passed, with no open item. The lock check is not applicable in
+  a clone outside the project's folder, and `signoff run signoff/NAME.toml
+  --only lock` passed 2 of 2 items at each level in the project's folder.
 - `make handoff` built every hand-off view into `build/handoff` with its
   manifest, and read each back.
-- `make model` passed both protocol models, and each of their eight
-  variants stopped on the error that it plants.
-
-After the release, the counter wrap check joined the project's checks. On a
-clean clone of commit 40179fe, CI passed 16 of 16 steps and `make signoff
-SIGNOFF_FLAGS=--release` again ended in SIGNOFF PASS at both levels with
-every figure equal to the record and every project check passing (run
-record After the release).
 
 Signed off: `basalt_ipf` at 627.3 x 317.5 um with four copies of `ipf_bank`
 and 34 SRAMs, at 851 ps, every mode and corner, with flat timing across both
@@ -43,13 +40,15 @@ in all four copies.
 
 Open, with its figure and reason:
 
-- The responses of `u_bank3` reach the top's return register 4.9 ps inside
-  their budget of 700 ps at the slow corner. The budget was re-derived from
-  670 ps, since a register stage over each bank did not route (Port Budgets,
-  Responses), and the bank's layout still aims at 670 ps, because a bank
-  laid out against 700 ps took the top's global routing over capacity (run
-  record Response budget re-derived at 700 ps). The top's routing is thus
-  sensitive to the bank's timing view.
+- The top's global routing has little room in the middle of the strip's
+  north side, where the return crossbar, the slot arbiter and the stream
+  file meet. At a placement density of 0.62 the new top stopped in global
+  routing, and at 0.56 it routes with 87.9% of the horizontal tracks across
+  the middle cut in use (run record Launches and fetches in the order
+  taken). The bank's layout aims at 670 ps for its responses, inside their
+  sign-off budget of 700 ps, because a bank laid out against 700 ps took
+  the top's global routing over capacity (run record Response budget
+  re-derived at 700 ps).
 - Antennas are not judged, since the kit has no antenna rules. The DRC deck
   ran on the windows that the command drew, 48 of the bank's 240 and 404 of
   the top's 2,016, without the rules that the kit's own blocks break, and
@@ -57,28 +56,42 @@ Open, with its figure and reason:
   cells' pins without extracting devices. Figures on paths through the SRAMs
   rest on their typical-only timing views and are estimates, and so is the
   hint SRAMs' power of 1.2 mW each.
-- The block has 371,823 placed cells against the estimate of about 267,000.
+- The block has 379,270 placed cells against the estimate of about 267,000
+  (147,230 at the top and 58,010 in each bank, as the flow counts them).
   Ordering the scan chains by clock leaf would save about 35,000; it and the
-  other savings wait for after the release, since each new bank layout needs
-  the top routed again (run record Cell growth from synthesis to routing,
-  Recovery list).
+  other savings are deferred, since each new bank layout needs the top
+  routed again (run record Cell growth from synthesis to routing, Recovery
+  list).
 - The event counters' wrap needs 2^32 events, and no port can preset a
-  counter, so the sign-off bench does not reach it. Since the release,
-  `make check-counters` presets each count of the counter unit by name and
-  counts it through the wrap (Project Checks, Event counter wrap); the
-  preset itself is a write that no port makes. Nine mutants survive with
-  their reasons (run record Third mutant runs). The outputs' earliest
-  arrivals are reported against their minimum budgets and not judged
-  (Project Checks, Flat timing).
+  counter, so the sign-off bench does not reach it. `make check-counters`
+  presets each count of the counter unit by name and counts it through the
+  wrap (Project Checks, Event counter wrap); the preset itself is a write
+  that no port makes. Ten mutants survive the sign-off run: the nine of
+  the run record Third mutant runs, and one that inverts the reset of wave
+  59's launch record, since the prefetch run's new case launched waves 40
+  to 47 only. Commit 47ee141, after that run, launches every wave in the
+  case; a scratch copy with that mutant then fails the prefetch run, and the
+  sign-off bench passes at both levels, but the whole sign-off was not run
+  again. The outputs' earliest arrivals are reported
+  against their minimum budgets and not judged (Project Checks, Flat
+  timing).
 - CI does not run near the aim of 30 minutes on the machine that replaced
-  the release's: 3,462 s for the landing of commit a100571, and 4,105 s and
-  3,783 s on clean clones of commits 40179fe and e0d0c60, against 1,873 s
+  the release's: 3,601 s for the landing of commit 71e0ebd, against 1,873 s
   for CI of commit d0144d3 on the release's machine (run record After the
-  release, CI on a clean clone), whose steps were the same but for the
-  counter wrap check. Every step took about twice as long. The longest chain
-  is the flow and then the sign-off command's routing check of the top,
-  which checks the die in 20 strips one after another, each a session that
-  reads the whole top again.
+  release, CI on a clean clone). The longest chain is the flow and then the
+  sign-off command's routing check of the top, which checks the die in 20
+  strips one after another, each a session that reads the whole top again.
+
+## Release 1.0
+
+Release 1.0 is commit b5f822d. Its layouts are those signed off at commit
+8648214: the bank with 58,010 routed cells as the flow counts them and the
+block with 371,823. On a clean checkout of it, `make signoff
+SIGNOFF_FLAGS=--release` ended in SIGNOFF PASS at both levels with every
+project check passing, and `make handoff` and `make model` passed (run
+record Release 1.0); CI and the same sign-off passed again on a clean clone
+of commit 40179fe (run record After the release). The signed-off top of
+commit d1b393f replaces its top layout.
 
 The RTL froze at commit acb1503. From then on an RTL change needs a reason
 from a report, a review or a failing test, written in its commit. The
@@ -91,8 +104,8 @@ places the pins, and the outline is derived in the specification
 
 Every figure names the run that made it (the records are in `runs/`). The
 sign-off rows come from `make signoff SIGNOFF_FLAGS=--release` on a clean
-checkout of commit b5f822d (run record Release 1.0), and the project checks'
-rows from the same run.
+clone of commit d1b393f (run record Launches and fetches in the order
+taken), and the project checks' rows from the same run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -100,25 +113,25 @@ rows from the same run.
 | Hit latency, input register to output register | at most 8 cycles | 7 cycles | sign-off bench, `+test=workload` |
 | Back-to-back misses to one line merge | one L2 request | one request, both waves answered | testbench `+test=merge` |
 | Bank setup and hold, every mode and corner | 0 ps or better | +10.1 and +7.5 ps | bank sign-off |
-| Top setup and hold, every mode and corner (banks by their timing views) | 0 ps or better | +22.1 and +6.0 ps | top sign-off |
-| Flat timing across both levels, setup and hold | 0 ps or better | slow +37.2 and +16.6 ps, fast +204.7 and +6.4 ps | `make check-flat-timing` (Project Checks, Flat timing) |
-| Bank port arrivals inside their budgets, four copies, both corners | every port group | every port group; closest `u_bank3`'s responses, 695.1 ps against 700 ps | `make check-flat-timing` |
-| Fetch port output registers from their pins | at most 60 um | 26.2 to 36.7 um | `make check-floorplan-basalt_ipf` |
-| Port-register clock skew (5% of the period) | at most 42.55 ps | bank 14.7 ps, top 21.7 ps | sign-off clock checks |
+| Top setup and hold, every mode and corner (banks by their timing views) | 0 ps or better | +32.2 and +10.1 ps | top sign-off |
+| Flat timing across both levels, setup and hold | 0 ps or better | slow +33.2 and +22.0 ps, fast +183.7 and +7.6 ps | `make check-flat-timing` (Project Checks, Flat timing) |
+| Bank port arrivals inside their budgets, four copies, both corners | every port group | every port group; the responses of `u_bank0` to `u_bank3` at 610.3, 642.2, 638.9 and 646.0 ps against 700 ps | `make check-flat-timing` |
+| Fetch port output registers from their pins | at most 60 um | 24.7 to 37.4 um | `make check-floorplan-basalt_ipf` |
+| Port-register clock skew (5% of the period) | at most 42.55 ps | bank 14.7 ps, top 17.6 ps | sign-off clock checks |
 | Static IR drop, bank and top shares of 2.5% | 1.0% and 1.5% | bank 0.58%, top 1.36% (worse rail) | sign-off IR checks |
-| Power on the workload, typical corner | | bank 46.1 mW, top 234.8 mW with four banks | sign-off power checks |
+| Power on the workload, typical corner | | bank 46.1 mW, top 234.9 mW with four banks | sign-off power checks |
 | Gate-level simulation, synthesized and final netlists, random and all-ones starts | every run passes | both levels pass | sign-off gate-level checks |
-| Mutants caught, all modules and control logic | 85% and 70% | bank 96.7% and 90%, top 90% and 85% | sign-off mutant checks |
-| Lines and branches covered | at least 90% | 100% and 100% at both levels; top 985 of 985 lines and 388 of 388 branches, one unreachable arm excluded | top: `signoff run signoff/basalt_ipf.toml --only design,bench,coverage` at commit 0f07125 (run record Register port reset at the walk end); bank: sign-off coverage checks |
+| Mutants caught, all modules and control logic | 85% and 70% | bank 96.7% and 90%, top 90% and 80% | sign-off mutant checks |
+| Lines and branches covered | at least 90% | 100% and 100% at both levels; top 990 of 990 lines and 390 of 390 branches, one unreachable arm excluded | sign-off coverage checks |
 | DRC and LVS | no violation | bank and top pass (the deck on 48 of 240 and 404 of 2,016 windows) | sign-off DRC and LVS checks |
-| SLVT share of cells | at most 35% | bank 10.8%, top 19.1% (routed) | the flow's route reports, `make check-vt-*` before routing |
+| SLVT share of cells | at most 35% | bank 10.8%, top 18.9% (routed) | the flow's route reports, `make check-vt-*` before routing |
 | Bank starting utilization | 63% | 62.8% | `make check-floorplan-ipf_bank` |
 | Outline, long edge north | about 2:1 | 627.3 x 317.5 um (1.98:1) | `make check-floorplan-basalt_ipf` |
 | Channels between partitions | at most 12 um | 9.94 to 10.37 um | `make check-floorplan-basalt_ipf` |
 | North-edge pins in the written order | bit for bit | 2,576 of 2,576 | `make check-pins` |
-| Bank cells (estimate 57,500) | MISS_ENTRIES 16 to 64 | 44,965 synthesized at 64 entries, 58,010 routed | bank sign-off size check, the flow's routed report (run record After the release) |
-| Top cells (estimate 37,000) | 1.5 times the planned 74,000 | 88,061 synthesized, 139,783 routed | top sign-off size check, run record Cell growth from synthesis to routing |
-| Whole block as placed (estimate about 267,000) | | 371,823 cells and 34 SRAMs (top and four banks, physical cells aside) | the flows' routed reports (run record After the release) |
+| Bank cells (estimate 57,500) | MISS_ENTRIES 16 to 64 | 44,965 synthesized at 64 entries, 58,010 routed | bank sign-off size check, the flow's routed report |
+| Top cells (estimate 37,000) | 1.5 times the planned 74,000 | 87,810 synthesized, 147,230 routed | top sign-off size check, the flow's routed report |
+| Whole block as placed (estimate about 267,000) | | 379,270 cells and 34 SRAMs (top and four banks, physical cells aside) | the flows' routed reports |
 
 ## Building and testing
 
