@@ -170,6 +170,11 @@ grew to 43,180 cycles, so the bench's watchdog moved from 40,000 to 50,000
 cycles. The whole sign-off, its mutant runs among them, was not run again on
 that commit.
 
+``.ci/run`` on another clean clone of commit d1b393f, with an empty home
+folder, passed 16 of 16 steps in 2,080 s (09:34 to 10:09 UTC): the top's
+flow routing 380 s, the top's routing check 1,420 s, the test command 1,791
+s. It ran beside the hand-off, after the sign-off had ended.
+
 Not run or left alone: the protocol models (``make model``, which needs
 rumur, not installed on this machine; the change touches no protocol), the
 density of 0.62 with the second form of the fix, and the layout at 0.50,

@@ -75,10 +75,11 @@ Open, with its figure and reason:
   again. The outputs' earliest arrivals are reported
   against their minimum budgets and not judged (Project Checks, Flat
   timing).
-- CI does not run near the aim of 30 minutes on the machine that replaced
-  the release's: 3,601 s for the landing of commit 71e0ebd, against 1,873 s
-  for CI of commit d0144d3 on the release's machine (run record After the
-  release, CI on a clean clone). The longest chain is the flow and then the
+- CI runs above the aim of 30 minutes: 2,080 s for `.ci/run` on a clean
+  clone of commit d1b393f with an empty home folder (16 of 16 steps passed,
+  the top's routing check 1,420 s of it and the test command 1,791 s beside
+  it; run record Launches and fetches in the order taken), and 3,601 s for
+  the landing of commit 71e0ebd. The longest chain is the flow and then the
   sign-off command's routing check of the top, which checks the die in 20
   strips one after another, each a session that reads the whole top again.
 
